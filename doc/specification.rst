@@ -1,0 +1,671 @@
+..
+   ===========================================================================
+   specification.rst
+   Design, floorplan, budgets and test of Merrickhill-SPC
+   ===========================================================================
+
+
+=============================
+Merrickhill-SPC Specification
+=============================
+
+1 Design
+========
+
+Merrickhill-SPC is the SIP and SDP parser and dialog correlator of a carrier
+VoIP monitoring probe. It receives SIP messages on four 64-bit AXI4-Stream
+inputs, one for each 100GbE port of the probe, reduces each message to a
+256-bit descriptor, and follows the descriptors as dialogs in an on-chip
+table. Dialogs that close, or that are evicted to make room, leave on a
+256-bit AXI4-Stream export. The block is built in ASAP7 for a main clock of
+1.0625 GHz (941 ps) at the slow corner.
+
+The design has two levels. The parser partition ``spc_parser`` is hardened
+once and placed four times, as ``u_parser0`` (north, stream 0) to
+``u_parser3`` (south, stream 3). The top ``spc_top`` places the partitions and
+holds the dialog table, the export queue, the register relay, the TAP and the
+BIST sequencing. The two levels are compared in the following table.
+
+=========  ==============  ======  =========  ==============================  =============  ==========================
+Level      Module          Copies  Own cells  Macros                          Signal layers  Supply layers
+=========  ==============  ======  =========  ==============================  =============  ==========================
+partition  ``spc_parser``  4       27,000     ``LANES`` x ``fakeram_256x64``  M1 to M6       M1 to M6, pins on M6
+                                                                                             straps
+top        ``spc_top``     1       17,000     4 x ``fakeram7_256x256``, 1 x   M1 to M7       M8 and M9 mesh to bumps,
+                                              ``fakeram7_64x256``                            M7 connections
+=========  ==============  ======  =========  ==============================  =============  ==========================
+
+The cell counts are estimates until the first synthesis (section 12).
+
+A partition writes each incoming message into the buffer of a free lane. After
+the last beat is stored, the lane reads the buffer back a word at a time,
+parses it one byte per cycle and holds the result, and the partition's merger
+sends one descriptor per message to the top. The top registers the four
+descriptor streams, arbitrates them onto one path and looks each descriptor up
+in a two-choice table of four banks. A hit updates the dialog or closes it,
+and an INVITE that misses is inserted, evicting the older candidate when both
+are taken. Closed and evicted dialogs are queued for export. The register port
+runs on a separate clock and reaches the counters and configuration of the
+partitions and the top through the relay. The TAP gives access to scan and
+memory BIST.
+
+The ports, parsing rules, descriptor, dialog actions, export record,
+registers, TAP instructions and the effect of each reset are given in the
+Interface Specification and are not repeated here. ``LANES``, the number of
+lanes in a partition, is 8 by default and may be set from 6 to 10
+(section 12). Figures that depend on it name it.
+
+2 Clocks, Resets and Modes
+==========================
+
+2.1 Clocks
+----------
+
+The three clocks are listed in the following table. They are asynchronous to
+each other, except in scan shift, where the tester drives all three in phase
+at 10 ns.
+
+===========  =======  =========  ====================================================
+Clock        Period   In shift   Logic
+===========  =======  =========  ====================================================
+``clk``      941 ps   10 ns      partitions, descriptor intake, dialog table, export,
+                                 BIST controllers, ``clk`` side of the register relay
+``reg_clk``  10 ns    10 ns      register port front end
+``tck``      20 ns    10 ns      TAP controller and its data registers
+===========  =======  =========  ====================================================
+
+2.2 Resets
+----------
+
+``rst_n`` and ``reg_rst_n`` each enter a two-stage reset synchronizer
+(``spc_reset_sync``) in their clock domain, and the flip-flops behind them are
+reset synchronously, because ASAP7 has no scan flip-flop with an asynchronous
+reset. A reset must therefore be held for at least four cycles of its clock
+with the clock running. The partitions receive the top's synchronized ``clk``
+reset on their ``rst_n`` port. In test mode the synchronizers are bypassed and
+the reset pins act directly, so that the tester controls reset during capture.
+
+The TAP is the exception. Its state register, instruction register and ``tdo``
+flip-flop are reset asynchronously by ``trst_n``, so the TAP reaches
+Test-Logic-Reset with ``tck`` stopped. The kit has no scan version of these
+flip-flops, and their scan path is therefore written in the RTL as a
+multiplexer at each D input. Test mode and the BIST request from the TAP are
+also gated with the raw ``trst_n`` pin.
+
+Selecting BIST_RUN holds the functional ``clk`` logic in reset (section 10.3).
+The effect of each reset alone, and the behaviour of the ports while the logic
+behind it is in reset, are given in the Interface Specification, section 4.
+
+2.3 Modes
+---------
+
+The five sign-off modes are listed in the following table. The partition has
+``clk`` only and is signed off in the first four.
+
+===========  =============  ===========  =======  ===========  =======  ==================================
+Mode         ``test_mode``  ``scan_en``  ``clk``  ``reg_clk``  ``tck``  Use
+===========  =============  ===========  =======  ===========  =======  ==================================
+``func``     0              0            941 ps   10 ns        20 ns    normal operation, BIST
+                                                                        multiplexers deselected
+``shift``    1              1            10 ns    10 ns        10 ns    scan load and unload at 100 MHz
+``capture``  1              0            941 ps   10 ns        20 ns    at-speed launch-off-capture
+``bist``     0              0            941 ps   10 ns        20 ns    March C- through the BIST
+                                                                        multiplexers
+``tap``      0              0            941 ps   10 ns        20 ns    TAP operation at its port budgets
+                                                                        (top only)
+===========  =============  ===========  =======  ===========  =======  ==================================
+
+Test mode is the OR of the ``test_mode`` pin and the SCAN instruction. The top
+passes it to each partition on the partition's ``test_mode`` port.
+
+3 Partition
+===========
+
+3.1 Units
+---------
+
+The partition ``spc_parser`` contains the units listed in the following table,
+one module per file.
+
+=======================  ==============================================================
+Unit                     Function
+=======================  ==============================================================
+writer                   AXI4-Stream intake, lane allocation, lane buffer writes
+lane (``LANES`` copies)  buffer reads, byte serializer, tokenizer, extractors, SDP
+                         parser, result register
+tokenizer                line and CRLF detection, start line, header names matched
+                         without regard to case, compact forms included
+extractors               Call-ID, From tag, To tag, CSeq number and method, top Via
+                         branch, with strings hashed byte-serially by CRC (no
+                         multipliers)
+SDP parser               ``c=`` address (IPv4 kept, IPv6 hashed and flagged) and first
+                         ``m=`` port
+merger                   FIFO of lane numbers in message arrival order, 256-bit
+                         descriptor on ``desc_valid`` and ``desc_ready``
+registers                counters and ``LANE_ENABLE`` on the ``csr_*`` bus
+memory BIST              one March C- controller for all lane buffers, one fail bit for
+                         each
+=======================  ==============================================================
+
+3.2 Lane Buffers and Throughput
+-------------------------------
+
+A lane buffer is one single-port ``fakeram_256x64``, which holds a message of
+up to 2,048 bytes and serves both the writer and its lane. The writer owns the
+port from the first beat of a message to its ``tlast`` beat, and the lane
+starts to parse only after that (store and forward). The two do not meet on
+the port, so no arbitration or tail buffer is needed. When a message starts
+and no enabled lane is free, ``s_axis_tready`` is low until one is.
+
+A message of L bytes keeps its lane busy for L/8 write cycles, L parse cycles
+and a turnaround of at most 10 cycles, which is L/8 + L + 10 cycles in all. A
+lane therefore sustains L/(1.125 L + 10) bytes per cycle, and a partition
+LANES x L/(1.125 L + 10), up to the 8 bytes per cycle that the 64-bit input
+delivers. For the 300 to 800 byte INVITE and 200 OK messages of the workload a
+lane sustains 0.863 to 0.879 bytes per cycle. The specification's bound is set
+below the 300-byte figure, at 850 x ``LANES`` bytes per 1,000 cycles for each
+partition. For 9 and 10 lanes it is capped at 7,600, which is 5% below the
+input's 8,000. The figures for each allowed value of ``LANES`` are given in
+the following table.
+
+=========  ==========  ==========  ======
+``LANES``  300 bytes   800 bytes   Bound
+=========  ==========  ==========  ======
+6          5.18        5.27        5,100
+7          6.04        6.15        5,950
+8          6.91        7.03        6,800
+9          7.77        7.91        7,600
+10         8.00        8.00        7,600
+=========  ==========  ==========  ======
+
+The middle columns are sustained bytes per cycle and the bound is in bytes per
+1,000 cycles. With 8 lanes the bound is about 58 Gb/s for each partition,
+against the 68 Gb/s at which the lanes parse, and the four partitions together
+must reach 27,200 bytes per 1,000 cycles. The bound is measured with every
+stream always valid, the export always ready, and a mix of INVITE and 200 OK
+messages of 300 to 800 bytes.
+
+Cut-through parsing, with the lane starting before the last beat, would raise
+a partition to about 7.8 bytes per cycle. It needs about 4,000 flip-flops of
+tail buffering in each partition, which costs about as many cells as one more
+lane, so it is not used.
+
+3.3 Descriptor Order
+--------------------
+
+Descriptors leave a partition in the order in which their messages arrived.
+The writer pushes the number of each lane it fills into a FIFO, and the merger
+sends the descriptor of the lane at the head of the FIFO once that lane has
+finished. A lane that finishes before its turn holds its descriptor in its
+result register and can take the next message at once, so the bound of
+section 3.2 still holds when a short message follows a long one. The order
+between partitions is set by the top's arbitration and is free.
+
+4 Top
+=====
+
+4.1 Units
+---------
+
+The top ``spc_top`` contains the units listed in the following table.
+
+=================  ====================================================================
+Unit               Function
+=================  ====================================================================
+descriptor intake  a register at each partition port, a transport register on the
+                   spine, pairwise then central round-robin arbitration
+dialog table       key hash, two-choice lookup, update, insert and eviction over four
+                   ``fakeram7_256x256`` banks
+export             64-record queue in one ``fakeram7_64x256`` and the ``m_axis`` master
+register relay     ``reg_clk`` front end, four-phase crossing to ``clk``, address
+                   decode, ``csr_*`` strobes to the partitions and the top registers
+TAP                IEEE 1149.1 controller, 4-bit instruction register, IDCODE, BYPASS,
+                   SCAN, BIST_RUN and BIST_STATUS
+BIST sequencing    March C- controllers for the four banks and for the export queue,
+                   start and status crossings between ``tck`` and ``clk``
+=================  ====================================================================
+
+4.2 Dialog Table Pipeline
+-------------------------
+
+Without contention a descriptor reaches the table within six cycles of the
+top's port, as shown in the following table. The north pair (partitions 0 and
+1) and the south pair (partitions 2 and 3) are arbitrated first, and then the
+two winners.
+
+=====  ========================================================================
+Cycle  Stage
+=====  ========================================================================
+1      partition port register
+2      transport register on the spine
+3      pairwise arbitration
+4      central arbitration and key hash
+5      read of both candidate rows started
+6      read data, signature and CSeq compare, hit and way choice, write enable
+       and write data registered into the SRAM
+=====  ========================================================================
+
+The banks capture the write at the edge that ends cycle 6, and the reads of
+the next descriptor start one cycle later. The table therefore completes one
+descriptor every two cycles, and each lookup sees the write of the one before
+it, which orders two descriptors with the same key without a bypass. The
+candidate banks and rows follow from the key as given in the Interface
+Specification, section 7.1. The 32-bit compare of the stored INVITE CSeq
+number, which decides whether a failure response closes the dialog, runs in
+parallel with the 64-bit signature compare and adds no depth.
+
+A descriptor without a valid start line or without a Call-ID is counted as
+ignored and starts no read. A fragment left by a reset in mid-message
+therefore cannot insert, update or close a dialog. No descriptor enters the
+table while the export queue has no free entry. After ``rst_n`` and after a
+BIST run the valid bits are cleared by a sweep of 256 writes, during which no
+descriptor is taken.
+
+The cycle from read data to write enable is the critical path of the top. The
+two candidate banks stand on opposite sides of the compare logic, with their
+pin edges facing it. The budget of this cycle at the slow corner is given in
+the following table. The SRAM figures come from a typical-only view and are
+derated by 10%, so the budget is an estimate.
+
+=====  ==============================================
+ps     Item
+=====  ==============================================
+941    clock period
+-28    setup uncertainty
+-240   SRAM clock to output, 218 ps derated by 10%
+-55    SRAM setup, 50 ps derated by 10%
+-20    clock skew between the two banks
+-28    5% derate on the logic
+570    available for logic and wire
+=====  ==============================================
+
+The planned use of the 570 ps is given in the following table.
+
+=====  ==============================================
+ps     Item
+=====  ==============================================
+130    64-bit signature compare
+60     hit and way choice
+50     crossing of the spine
+120    write select fan-out to the SRAM inputs
+25     BIST multiplexer in the SRAM wrapper
+65     wires
+0      hold padding
+450    total, leaving 120 ps of margin
+=====  ==============================================
+
+Hold padding on the SRAM inputs amounts to about 50 ps at each corner. It is
+placed on the register-side branches before they join the read-data path, to
+avoid spending the margin of this cycle.
+
+The workload of section 3.2 loads the table far below its rate. Four
+partitions of ``LANES`` lanes deliver at most 4 x LANES/(1.125 L + 10)
+descriptors per cycle, which for 8 lanes is 0.035 to 0.092 against the table's
+0.5, or 7% to 18%. Saturation would take messages of under about 60 bytes even
+with 10 lanes, and no legal SIP message is that short.
+
+4.3 Register Relay
+------------------
+
+``reg_addr[11:9]`` selects partition 0 to 3 (values 0 to 3) or the top
+(value 4), and a partition receives ``reg_addr[8:0]`` on ``csr_addr``. One
+access is in flight at a time. The crossing between ``reg_clk`` and ``clk`` is
+a four-phase level handshake, and each side's reset drives that side's level
+low. The ``reg_clk`` side raises its request level only while the synchronized
+acknowledge is low. The ``clk`` side serves a request level once, strobes
+``csr_req`` for one cycle, stores the read data in the crossing register and
+holds its acknowledge until the request falls. A request that is pending while
+``rst_n`` is asserted is served once, after the sweep.
+
+The read-data crossing register is not reset and changes only when a new
+access is served. An access that was acknowledged before a ``rst_n`` therefore
+completes with its original data. The ``reg_clk`` side takes the data only
+after the acknowledge has passed its synchronizer, by which time the data has
+been stable for at least one full ``reg_clk`` cycle. The data paths of each
+crossing are bounded as given in section 9.1.
+
+5 Memories
+==========
+
+The macros are the kit's fakeram views, listed in the following table. Each is
+placed behind a wrapper that also contains its BIST multiplexer.
+
+============  =====================  =============  ============  ==========================
+Use           Macro                  Count          Size (um)     Access
+============  =====================  =============  ============  ==========================
+lane buffer   ``fakeram_256x64``     4 x ``LANES``  16.72 x 42.0  218 ps, typical view only
+dialog bank   ``fakeram7_256x256``   4              33.25 x 84.0  218 ps, typical view only
+export queue  ``fakeram7_64x256``    1              33.25 x 46.8  218 ps, typical view only
+============  =====================  =============  ============  ==========================
+
+With 8 lanes the design holds 37 macros. The macros have their pins on M4
+along one long edge. The read latency is one cycle, and with ``ce_in`` high
+``rd_out`` takes ``mem[addr_in]``, which is the old data on a write cycle. The
+logic does not rely on ``rd_out`` holding its value in a cycle with ``ce_in``
+low, nor on read-during-write data.
+
+The kit's simulation models of ``fakeram_256x64`` and ``fakeram7_256x256`` OR
+the write data into the stored word, and ``fakeram7_64x256`` has no model. The
+testbench therefore uses plain-overwrite models of all three macros, and each
+sign-off configuration names them.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is a tall rectangle of about 1:2. The partitions form a column
+along the west edge, ``u_parser0`` at the north, each beside its input stream.
+The correlator spine lies east of them with the export on the east edge, and a
+strip at the south of the spine takes the register relay, the TAP, the BIST
+sequencing and the south pins. The regions are listed in the following table
+as first estimates, to be recomputed from the first synthesis.
+
+================  ===============  ======================================================
+Region            Extent (um)      Contents
+================  ===============  ======================================================
+die               250 x 500        four partitions, spine and south strip
+west strip        x 0 to 6         input port buffers
+partition column  x 6 to 131       four partitions of 125 x 112, with 8 um channels
+                                   between them
+channel           x 131 to 139     descriptor and register wiring to the spine
+spine             x 139 to 250     half A banks (pins east), compare and pipeline logic
+                                   about 40 um wide, half B banks and export queue (pins
+                                   west)
+south strip       under the spine  register relay, TAP, BIST sequencing
+================  ===============  ======================================================
+
+The column is 4 x 112 + 3 x 8 = 472 um tall, which sets the die height at
+500 um with a margin at each end. The width is the 6 um west strip, the 125 um
+partition, an 8 um channel and the spine. The spine needs two banks (2 x
+33.25 um) and the compare logic between them (about 40 um), 106.5 um in all,
+and is 111 um wide, which gives 250 um. The banks stand at mid-height of the
+spine, so the four descriptor paths are of similar length and no hop of the
+six-cycle path is longer than about 150 um. No channel between macros, or
+between macros and partitions, is wider than 10 um.
+
+The pins on each edge of the top are counted in the following table.
+
+======  ================================================  =====  ===========
+Edge    Ports                                             Pins   Length (um)
+======  ================================================  =====  ===========
+west    four input streams (75 each), ``clk``, ``rst_n``  302    472
+east    export                                            259    500
+south   register port (82), TAP (5), scan (114)           201    250
+======  ================================================  =====  ===========
+
+The densest edge, at the south, has 1.24 um for each pin, which is about 25 M5
+tracks. Each stream's 75 pins lie beside their partition, and ``clk`` and
+``rst_n`` enter at mid-height of the west edge between ``u_parser1`` and
+``u_parser2``.
+
+6.2 Partition
+-------------
+
+The partition size follows from its cell area at 56% utilization. The
+derivation for 8 lanes is given in the following table.
+
+==============  ==========  ==========================================================
+Item            Area (um²)  Basis
+==============  ==========  ==========================================================
+standard cells  4,700       27,000 cells at an average of 0.174 um², taps, buffers and
+                            clock tree included
+cell region     8,390       4,700 / 0.56
+lane buffers    5,620       8 x 16.72 x 42.0
+partition       14,010      125 x 112 = 14,000
+==============  ==========  ==========================================================
+
+For another value of ``LANES`` the area is the synthesized cell area divided
+by 0.56, plus 702 um² for each lane buffer. Four lane buffers stand flush with
+the north edge and four with the south edge, in mirrored pairs whose pin edges
+face a 10 um pin channel. A pair is 2 x 16.72 + 10 = 43.4 um wide, so two
+pairs take 87 um of each edge. The writer is placed at the west edge beside
+the stream pins, the merger at the east edge beside the descriptor pins, and
+the lane logic in the 28 um band between the two rows of buffers. With an odd
+``LANES`` the extra buffer stands on the north edge.
+
+The partition's west edge carries the stream, ``clk`` and ``rst_n`` pins (77).
+The east edge carries the descriptor, register, BIST and scan pins, 362 +
+``LANES`` in all, which leaves 0.3 um or six M4 tracks for each pin along
+112 um.
+
+6.3 Utilization
+---------------
+
+Utilization is the standard-cell area (taps, buffers and clock tree included,
+fill and decap excluded) divided by the core area less the macro area. The 56%
+target applies to this figure on the routed partition and is measured by the
+project's floorplan and scan target script. Sign-off reports a second figure,
+which counts the macros as used area. For the layout of section 6.2 that
+figure is (4,700 + 5,620) / 14,000, or about 74%. Both figures are reported.
+
+7 Clocking
+==========
+
+The clock entry points are listed in the following table.
+
+===========  ==================================  ========================================
+Clock        Entry                               Reason
+===========  ==================================  ========================================
+``clk``      west edge, mid-height, between      equal distance to the four partitions
+             ``u_parser1`` and ``u_parser2``     and the banks at mid-height
+``reg_clk``  south edge                          beside the register port and the relay
+                                                 front end
+``tck``      south edge                          beside the TAP
+===========  ==================================  ========================================
+
+Each partition contains a ``clk`` tree, built when it is hardened. The top's
+tree drives the four partition ``clk`` pins and the registers of the spine and
+south strip. The SRAM clock pins are sinks of the same tree as the registers
+that drive and capture them, and are balanced with those registers rather than
+placed on a separate tree. This keeps the skew between two banks within the
+20 ps of section 4.2. Clock gates are ``spc_clock_gate`` cells
+(``ICGx1_ASAP7_75t_R``). The ``reg_clk`` and ``tck`` trees are small and stay
+in the south strip. Paths across the partition boundary are timed with the
+partition's netlist and parasitics in place.
+
+8 Power
+=======
+
+8.1 Grid
+--------
+
+The power grid of each level is given in the following table. The supply nets
+are ``VDD`` and ``VSS``.
+
+=========  ==============================================  ==============================
+Level      Layers                                          Connection
+=========  ==============================================  ==============================
+partition  M1 rails, M2 followpins, M5 and M6 straps       supply pins are the M6 straps
+top        M1 rails, M2 followpins, M5 and M6 straps in    bumps at 50 um pitch
+           the spine, M7 connections, M8 and M9 mesh
+=========  ==============================================  ==============================
+
+A 50 um bump pitch gives 5 x 10 bump sites over the 250 x 500 um die, divided
+between ``VDD`` and ``VSS``. M8 and M9 carry power only.
+
+8.2 IR Drop
+-----------
+
+The static drop in the top's grid and that in a partition's grid add at every
+cell of a partition, so the limit of 3% per rail is divided between the
+levels. Static drop is proportional to current, and the limit holds at 1.25
+times the workload power, so the two shares at workload power total 2.4%,
+which is 3.0% divided by 1.25. The split is given in the following table.
+
+=========  =================  ========================
+Level      At workload power  At 1.25 x workload power
+=========  =================  ========================
+partition  0.8%               1.0%
+top        1.6%               2.0%
+sum        2.4%               3.0%
+=========  =================  ========================
+
+The workload is the throughput mix of section 3.2 on every stream at full
+rate, with the export always ready. It loads the table to only 7% to 18% of
+its rate (section 4.2), so each macro is charged at its power for one access
+per cycle, which is its saturated figure. The macro power is given in the
+following table.
+
+=====================  ==========  =============  ===================
+Macro                  Power (mW)  Count          Total (mW), 8 lanes
+=====================  ==========  =============  ===================
+``fakeram_256x64``     1.2         4 x ``LANES``  38.4
+``fakeram7_256x256``   3.5         4              14.0
+``fakeram7_64x256``    2.0         1              2.0
+=====================  ==========  =============  ===================
+
+The logic power comes from the activity of the workload run. The top's logic
+power at the table's full rate is taken from a separate run, and the margin
+that it leaves under the 1.25 factor is stated with the IR results.
+
+9 Port Budgets
+==============
+
+9.1 Top Port Budgets
+--------------------
+
+The top's port budgets are given in the following table. Delays are external,
+relative to the clock named, and apply in all modes except shift.
+
+==============================  ===========  ===========  ============  ==========================
+Ports                           Clock        Input delay  Output delay  Basis
+==============================  ===========  ===========  ============  ==========================
+``s0_axis_*`` to ``s3_axis_*``  ``clk``      425 ps       425 ps        stream classifier adjacent
+``m_axis_*``                    ``clk``      380 ps       380 ps        export sink on the same
+                                                                        die
+``reg_*``                       ``reg_clk``  5 ns         5 ns          half of 10 ns
+``tms``, ``tdi``, ``tdo``       ``tck``      5 ns         5 ns          50 MHz TAP
+``scan_*``                      ``clk``      3 ns         3 ns          100 MHz shift
+==============================  ===========  ===========  ============  ==========================
+
+The stream budget leaves 941 - 425 - 28 = 488 ps between the pin and the first
+register, and the export budget leaves 533 ps. In mode ``shift`` all ports
+have 3 ns each way. ``tck`` then has a 10 ns period and ``tdo`` changes on the
+falling edge, 5 ns before the tester samples it, so the 3 ns budget leaves
+2 ns where a 5 ns one would leave none. Each input is driven by a
+``BUFx4_ASAP7_75t_R`` and each output drives 5 fF, because the neighbours are
+on the same die. The crossings and the asynchronous inputs (``rst_n``,
+``reg_rst_n`` and ``trst_n``) are bounded by ``set_max_delay`` of 941 ps, one
+main clock period.
+
+9.2 Partition Port Budgets
+--------------------------
+
+The partition's port budgets are derived from the top budgets of section 9.1,
+less the wire and buffer delay between each top pin or spine register and the
+partition pin. That delay is known only from the first synthesis and
+floorplan, and the budgets will be entered here once they are derived.
+
+10 Test
+=======
+
+10.1 Scan Chains
+----------------
+
+The block has 56 scan chains, numbered as in the following table.
+
+===========  ======  ===================  =========================
+Level        Chains  Numbers at the top   Balance
+===========  ======  ===================  =========================
+top          8       0 to 7               equal within 3 flip-flops
+partition p  12      8 + 12p to 19 + 12p  equal within 3 flip-flops
+===========  ======  ===================  =========================
+
+Scan is inserted by a project script on the database. Flip-flops are mapped to
+``DFFHQN`` and ``DFFLQN`` cells and swapped for ``SDFH`` and ``SDFL`` after
+the floorplan, and the chains are stitched in placement order after global
+placement. The scan ports are declared in the RTL, where ``scan_out`` is tied
+low.
+
+Falling-edge flip-flops are placed at the head of their segment. A
+falling-edge flip-flop behind a rising-edge one would take the new value in
+the same shift cycle. A ``DLLx1`` lockup latch is inserted wherever a chain
+passes from one clock domain or clock tree to another, and its phase is chosen
+by the edge of the flip-flop that feeds it. Clock gates have SE on
+``scan_en``. In test mode the reset synchronizers are bypassed by the reset
+pins and the BIST multiplexers are deselected.
+
+10.2 TAP Segment
+----------------
+
+The TAP's flip-flops form one segment at the head of top chain 7, fed from
+``scan_in[7]``, with its falling-edge flip-flops first. The rest of chain 7
+follows through a lockup latch, which holds the last TAP bit for half a period
+and gives margin against skew between ``clk`` and ``tck`` at the tester. The
+segment shifts only when ``scan_en`` and the ``test_mode`` pin are both high.
+When test mode comes from the SCAN instruction alone, a multiplexer takes
+``scan_in[7]`` past the segment to the rest of the chain, so the instruction
+register keeps SCAN while the other chains shift. Chain 7 is then shorter by
+the length of the segment.
+
+10.3 Memory BIST
+----------------
+
+Each macro is tested at the main clock by a March C- controller. There is one
+in each partition for its lane buffers, one for the four dialog banks, and one
+for the export queue, which runs at its 64-word depth in parallel with the
+others. With ten operations for each word, a 256-word run takes 2,560 cycles
+of ``clk`` and the queue takes 640.
+
+BIST is run through the TAP. Selecting BIST_RUN holds the functional ``clk``
+logic in reset, so the streams are not ready and the export is not valid, and
+it starts all controllers. The start request crosses from ``tck`` to ``clk``
+through a synchronizer. The done and fail bits hold until the next run and are
+read through BIST_STATUS after they have crossed back to ``tck``. The
+valid-bit sweep of the table runs when BIST ends. The algorithm, status layout
+and the rules for a reset during a run are given in the Interface
+Specification, sections 10 and 11.
+
+11 Targets
+==========
+
+The targets are listed in the following table, with the check that measures
+each one.
+
+=====================  ==================================================  ==================================
+Target                 Value                                               Checked by
+=====================  ==================================================  ==================================
+main clock             941 ps (1.0625 GHz) at SS, 0.63 V, 100 C            sign-off timing
+hold                   at SS and at FF                                     sign-off timing
+clock uncertainty      28 ps setup, 8 ps hold                              sign-off timing
+on-chip variation      5%                                                  sign-off timing
+register clock         100 MHz, asynchronous                               sign-off timing
+test clock             50 MHz, asynchronous                                sign-off timing
+scan shift             100 MHz                                             sign-off timing, mode ``shift``
+stream ports           425 ps input and output delay                       sign-off port budgets
+export ports           380 ps input and output delay                       sign-off port budgets
+register port          5 ns each way                                       sign-off port budgets
+partition utilization  56% as defined in section 6.3                       floorplan and scan target script
+top channels           at most 10 um                                       floorplan and scan target script
+outline and pins       tall, about 1:2, streams west, export east,         floorplan and scan target script
+                       register port, TAP and scan south
+routing layers         partition M1 to M6, top M1 to M7, M8 and M9 for     floorplan and scan target script
+                       power
+SLVT share             at most 28% of cells at each level                  project script
+scan chains            12 per partition and 8 at the top, equal within 3   floorplan and scan target script
+                       flip-flops at each level
+static IR drop         at most 3% per rail at 1.25 x workload power        sign-off power grid
+                       (section 8.2)
+size                   about 125,000 placed cells and 37 macros with 8     sign-off
+                       lanes
+cell ceilings          54,000 per partition, 34,000 at the top             sign-off
+throughput             850 x ``LANES`` bytes per 1,000 cycles per          partition and top
+                       partition (section 3.2)                             ``test=workload``
+memory BIST            passes through the TAP on the final netlists        top ``test=bist``
+=====================  ==================================================  ==================================
+
+12 Sizing
+=========
+
+``LANES`` sets the size of the design. It is chosen after the first synthesis
+as the value from 6 to 10 at which four partitions and the top come nearest
+125,000 placed cells. The lane module's cell count and that of the rest of the
+partition are read from the hierarchical report of that synthesis, which is
+run with 8 lanes. Each lane adds one ``fakeram_256x64``, so the macro count is
+4 x ``LANES`` + 5, and the throughput bound follows the table of section 3.2.
+
+The first synthesis gives [to be entered] placed cells for one partition with
+8 lanes, of which [to be entered] are in each lane, and [to be entered] for
+the top, so ``LANES`` is [to be entered].
