@@ -195,8 +195,9 @@ lowest ``tkeep`` bit that is 0 (``tkeep`` of ``8'h0f`` keeps 4 bytes,
 ``8'h0d`` keeps 1 byte and ``8'h00`` keeps none).
 
 The partition stores at most 2,048 bytes (256 beats) of a message. Later
-beats are accepted and dropped, and the descriptor's ``truncated`` bit is
-set. Parsing covers the stored bytes only.
+beats are accepted and dropped. The descriptor's ``truncated`` bit is set
+when the message has more than 2,048 bytes, so a 257th beat that keeps no
+bytes does not set it. Parsing covers the stored bytes only.
 
 Every message gives exactly one descriptor, also an empty or malformed one.
 The descriptors of one partition leave in the order in which the messages
