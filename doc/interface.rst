@@ -61,7 +61,7 @@ Port                       Dir    Width  Clock        Function
 ``trst_n``                 in     1      --           TAP reset, active low, asynchronous
 ``tms``                    in     1      ``tck``      test mode select
 ``tdi``                    in     1      ``tck``      test data in
-``tdo``                    out    1      ``tck``      test data out, changes on the falling edge
+``tdo``                    out    1      ``tck``      test data out, falling edge, 0 outside Shift
 ``test_mode``              in     1      static       scan test mode
 ``scan_en``                in     1      static       scan shift enable
 ``scan_in``                in     56     ``clk``      scan chain inputs
@@ -170,7 +170,9 @@ Reset           Effect
                 request level to the ``clk`` side drops. A write that the
                 ``clk`` side has already taken takes effect exactly once. No
                 new request is accepted until the ``clk`` side's acknowledge,
-                seen through the synchronizer, is low.
+                seen through the synchronizer, is low. A ``reg_req`` still
+                high after the reset is taken as a new access, so the host
+                must reset its own side together with ``reg_rst_n``.
 ``trst_n``      Puts the TAP in Test-Logic-Reset with IDCODE selected, at
                 once and without ``tck``. Test mode from the TAP and the BIST
                 request fall at once. A BIST run already started continues to
@@ -582,7 +584,7 @@ parallel.
 
 Selecting BIST_RUN holds the functional logic of the ``clk`` domain in reset,
 so the streams are not ready, ``m_axis_tvalid`` is low and register accesses
-wait. Every controller then starts once. Done and fail bits hold until the
+wait. Counters, ``SCRATCH`` and ``LANE_ENABLE`` return to their reset values. Every controller then starts once. Done and fail bits hold until the
 next run or ``rst_n``. When BIST_RUN is left and every controller is idle,
 the dialog table sweeps its entries and normal operation resumes. A run that
 has started continues to its end even if BIST_RUN is left or ``trst_n`` is

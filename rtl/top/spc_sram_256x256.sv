@@ -1,0 +1,39 @@
+// ============================================================================
+// spc_sram_256x256.sv
+// Dialog bank macro with its BIST multiplexer
+// ============================================================================
+
+module spc_sram_256x256 (
+  input  logic                clk,
+  input  logic                test_mode,
+  input  logic                bist_select,
+
+  // functional port
+  input  logic                ce,
+  input  logic                we,
+  input  logic [7:0]          addr,
+  input  logic [255:0]        wdata,
+  output logic [255:0]        rdata,
+
+  // BIST port
+  input  logic                bist_ce,
+  input  logic                bist_we,
+  input  logic [7:0]          bist_addr,
+  input  logic [255:0]        bist_wdata
+);
+
+  logic use_bist;
+
+  // Deselected in test mode, where scan tests the functional inputs
+  assign use_bist = bist_select & ~test_mode;
+
+  fakeram7_256x256 u_macro (
+    .rd_out  (rdata),
+    .addr_in (use_bist ? bist_addr  : addr),
+    .we_in   (use_bist ? bist_we    : we),
+    .wd_in   (use_bist ? bist_wdata : wdata),
+    .clk     (clk),
+    .ce_in   (use_bist ? bist_ce    : ce)
+  );
+
+endmodule
