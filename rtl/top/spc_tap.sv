@@ -56,6 +56,8 @@ module spc_tap (
   logic        select_status;
   logic        select_bypass;
   logic        segment_shift;
+  logic        scan_held;
+  logic        run_held;
 
   // The segment shifts only under the test_mode pin, so the instruction
   // register keeps SCAN while the other chains shift in TAP test mode.
@@ -103,7 +105,7 @@ module spc_tap (
 
   always_ff @(posedge tck) begin
     if (segment_shift) begin
-      ir_shift <= {ir_shift[2:0], state[3]};
+      ir_shift <= {ir_shift[2:0], run_held};
     end else if (state == CAPTURE_IR) begin
       ir_shift <= IR_CAPTURE;
     end else if (state == SHIFT_IR) begin
@@ -136,13 +138,32 @@ module spc_tap (
     end
   end
 
+  // ==========================================================================
+  // Requests leaving the TAP
+  // ==========================================================================
+
+  // The decodes are registered so that an instruction update cannot glitch
+  // test mode or the BIST request. Both fall at once with trst_n, even with
+  // tck stopped.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      scan_held <= 1'b0;
+      run_held  <= 1'b0;
+    end else if (segment_shift) begin
+      scan_held <= state[3];
+      run_held  <= scan_held;
+    end else begin
+      scan_held <= (ir == IR_SCAN);
+      run_held  <= (ir == IR_BIST_RUN);
+    end
+  end
+
+  assign scan_selected = scan_held & trst_n;
+  assign bist_request  = run_held & trst_n;
+
   assign select_idcode = (ir == IR_IDCODE);
   assign select_status = (ir == IR_BIST_STATUS);
   assign select_bypass = ~select_idcode & ~select_status;
-
-  // Both requests fall at once with trst_n, even with tck stopped.
-  assign scan_selected = (ir == IR_SCAN) & trst_n;
-  assign bist_request  = (ir == IR_BIST_RUN) & trst_n;
 
   // ==========================================================================
   // Data registers, one shifter for IDCODE, BIST status and bypass
