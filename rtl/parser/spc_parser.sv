@@ -4,7 +4,7 @@
 // ============================================================================
 
 module spc_parser #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic             clk,
   input  logic             rst_n,

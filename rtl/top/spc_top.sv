@@ -67,7 +67,7 @@ module spc_top (
 
   // The partitions are placed without a parameter override. This must
   // equal the LANES default of spc_parser.
-  localparam int LANES = 8;
+  localparam int LANES = 6;
 
   // ==========================================================================
   // Test mode and resets
