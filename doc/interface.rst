@@ -179,6 +179,9 @@ Reset           Effect
                 its end.
 ==============  ===========================================================
 
+A reset or a BIST hold takes effect at the first ``clk`` edge at which the
+partition samples its ``rst_n`` low or its ``bist_start`` high. A beat
+transferred at that same edge belongs to the message that the reset clears.
 No port accepts a transfer while the logic behind it is in reset or held by
 BIST: ``sP_axis_tready`` and ``desc_ready`` are low, ``desc_valid`` and
 ``m_axis_tvalid`` are low, and no register access is acknowledged.
