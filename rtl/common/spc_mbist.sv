@@ -36,11 +36,11 @@ module spc_mbist #(
   logic [2:0]           element;
   logic                 second;
   logic [ADDR_BITS-1:0] address;
+  logic                 write_value;
 
   logic                 two_operations;
   logic                 descending;
   logic                 write_operation;
-  logic                 write_one;
   logic                 read_one;
   logic                 element_end;
   logic                 last_operation;
@@ -50,7 +50,6 @@ module spc_mbist #(
   assign two_operations  = (element >= 3'd1) & (element <= 3'd4);
   assign descending      = (element == 3'd3) | (element == 3'd4);
   assign write_operation = (element == 3'd0) | (two_operations & second);
-  assign write_one       = (element == 3'd1) | (element == 3'd3);
   assign read_one        = (element == 3'd2) | (element == 3'd4);
 
   assign element_end    = (~two_operations | second) & (address == (descending ? FIRST_ADDRESS : LAST_ADDRESS));
@@ -65,6 +64,7 @@ module spc_mbist #(
       element        <= 3'd0;
       second         <= 1'b0;
       address        <= FIRST_ADDRESS;
+      write_value    <= 1'b0;
     end else begin
       start_previous <= start;
       finishing      <= running & last_operation;
@@ -74,6 +74,7 @@ module spc_mbist #(
         element <= 3'd0;
         second  <= 1'b0;
         address <= FIRST_ADDRESS;
+        write_value <= 1'b0;
       end else if (running) begin
         if (two_operations & ~second) begin
           second <= 1'b1;
@@ -84,6 +85,7 @@ module spc_mbist #(
             running <= 1'b0;
           end else if (element_end) begin
             element <= element + 3'd1;
+            write_value <= (element == 3'd0) | (element == 3'd2);
             address <= ((element == 3'd2) | (element == 3'd3)) ? LAST_ADDRESS : FIRST_ADDRESS;
           end else if (descending) begin
             address <= address - 1'b1;
@@ -99,7 +101,9 @@ module spc_mbist #(
   assign mem_ce    = running;
   assign mem_we    = running & write_operation;
   assign mem_addr  = address;
-  assign mem_wdata = {WIDTH{write_one}};
+  // The data word is all zeros or all ones from a flop, because it fans out
+  // to every bit of every memory under test
+  assign mem_wdata = {WIDTH{write_value}};
 
   // --------------------------------------------------------------------------
   // Read compare
