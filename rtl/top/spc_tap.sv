@@ -143,8 +143,8 @@ module spc_tap (
   // ==========================================================================
 
   // The decodes are registered so that an instruction update cannot glitch
-  // test mode or the BIST request. Both fall at once with trst_n, even with
-  // tck stopped.
+  // test mode or the BIST request. The flops clear asynchronously, so both
+  // requests fall at once with trst_n, even with tck stopped.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       scan_held <= 1'b0;
@@ -158,8 +158,8 @@ module spc_tap (
     end
   end
 
-  assign scan_selected = scan_held & trst_n;
-  assign bist_request  = run_held & trst_n;
+  assign scan_selected = scan_held;
+  assign bist_request  = run_held;
 
   assign select_idcode = (ir == IR_IDCODE);
   assign select_status = (ir == IR_BIST_STATUS);

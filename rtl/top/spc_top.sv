@@ -99,6 +99,16 @@ module spc_top (
   // BIST holds the clk domain's functional logic in reset
   assign func_rst_n = rst_sync_n & ~bist_hold;
 
+  // Partition resets
+  // Each partition takes its reset from its own flop, placed beside its
+  // rst_n pin, because the reset fans out across the partition. The keep
+  // stops synthesis merging the four copies.
+  (* keep *) logic [3:0] partition_rst_n;
+
+  always_ff @(posedge clk) begin
+    partition_rst_n <= {4{rst_sync_n}};
+  end
+
   // ==========================================================================
   // Partitions
   // ==========================================================================
@@ -118,7 +128,7 @@ module spc_top (
 
   spc_parser u_parser0 (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (partition_rst_n[0]),
     .s_axis_tdata  (s0_axis_tdata),
     .s_axis_tkeep  (s0_axis_tkeep),
     .s_axis_tlast  (s0_axis_tlast),
@@ -144,7 +154,7 @@ module spc_top (
 
   spc_parser u_parser1 (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (partition_rst_n[1]),
     .s_axis_tdata  (s1_axis_tdata),
     .s_axis_tkeep  (s1_axis_tkeep),
     .s_axis_tlast  (s1_axis_tlast),
@@ -170,7 +180,7 @@ module spc_top (
 
   spc_parser u_parser2 (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (partition_rst_n[2]),
     .s_axis_tdata  (s2_axis_tdata),
     .s_axis_tkeep  (s2_axis_tkeep),
     .s_axis_tlast  (s2_axis_tlast),
@@ -196,7 +206,7 @@ module spc_top (
 
   spc_parser u_parser3 (
     .clk           (clk),
-    .rst_n         (rst_sync_n),
+    .rst_n         (partition_rst_n[3]),
     .s_axis_tdata  (s3_axis_tdata),
     .s_axis_tkeep  (s3_axis_tkeep),
     .s_axis_tlast  (s3_axis_tlast),

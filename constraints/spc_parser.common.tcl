@@ -1,0 +1,103 @@
+# ============================================================================
+# spc_parser.common.tcl
+# Partition constraints shared by every mode
+# ============================================================================
+
+# The mode file has created the clock, set its case analysis and named itself
+# in sdc_mode (func, shift, capture, bist or flow).
+
+# ----------------------------------------------------------------------------
+# Loads and drivers
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The lane buffer view is typical only, so its delays take 10% each way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_256x64]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Budgets count from the mean clock arrival at the partition's registers.
+# In shift every port gets 4 ns, the top's 3 ns plus its route to the pins.
+source /opt/signoff/sdc.tcl
+set clk_arrival [at_mean_arrival clk]
+
+proc port_delay {functional} {
+    expr {$::sdc_mode eq "shift" ? 4000 : $functional}
+}
+
+# ----------------------------------------------------------------------------
+# Streams
+# ----------------------------------------------------------------------------
+set stream_inputs  [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid}]
+set stream_outputs [get_ports s_axis_tready]
+
+set_input_delay  {*}$clk_arrival -max [port_delay 500] $stream_inputs
+set_input_delay  {*}$clk_arrival -min 0                $stream_inputs
+set_output_delay {*}$clk_arrival -max [port_delay 510] $stream_outputs
+set_output_delay {*}$clk_arrival -min 0                $stream_outputs
+
+# ----------------------------------------------------------------------------
+# Descriptor port
+# ----------------------------------------------------------------------------
+set desc_inputs  [get_ports desc_ready]
+set desc_outputs [get_ports {desc_data* desc_valid}]
+
+set_input_delay  {*}$clk_arrival -max [port_delay 300] $desc_inputs
+set_input_delay  {*}$clk_arrival -min 0                $desc_inputs
+set_output_delay {*}$clk_arrival -max [port_delay 250] $desc_outputs
+set_output_delay {*}$clk_arrival -min 0                $desc_outputs
+
+# ----------------------------------------------------------------------------
+# Register port
+# ----------------------------------------------------------------------------
+set csr_inputs  [get_ports {csr_req csr_we csr_addr* csr_wdata*}]
+set csr_outputs [get_ports {csr_ack csr_rdata*}]
+
+set_input_delay  {*}$clk_arrival -max [port_delay 300] $csr_inputs
+set_input_delay  {*}$clk_arrival -min 0                $csr_inputs
+set_output_delay {*}$clk_arrival -max [port_delay 250] $csr_outputs
+set_output_delay {*}$clk_arrival -min 0                $csr_outputs
+
+# ----------------------------------------------------------------------------
+# BIST
+# ----------------------------------------------------------------------------
+set bist_inputs  [get_ports bist_start]
+set bist_outputs [get_ports {bist_done bist_fail*}]
+
+set_input_delay  {*}$clk_arrival -max [port_delay 300] $bist_inputs
+set_input_delay  {*}$clk_arrival -min 0                $bist_inputs
+set_output_delay {*}$clk_arrival -max [port_delay 250] $bist_outputs
+set_output_delay {*}$clk_arrival -min 0                $bist_outputs
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+# rst_n comes from the top's reset synchronizer, so it is a clocked input
+set_input_delay  {*}$clk_arrival -max [port_delay 400] [get_ports rst_n]
+set_input_delay  {*}$clk_arrival -min 0                [get_ports rst_n]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Outside shift the chain ends carry no data, and take the budgets of the other
+# registered ports, which a chain's first and last flops meet with room.
+set_input_delay  {*}$clk_arrival -max [port_delay 300] [get_ports scan_in*]
+set_input_delay  {*}$clk_arrival -min 0                [get_ports scan_in*]
+set_output_delay {*}$clk_arrival -max [port_delay 250] [get_ports scan_out*]
+set_output_delay {*}$clk_arrival -min 0                [get_ports scan_out*]
+
+# In the flow both test pins are free, so that the scan paths they select get
+# hold repair. They are static on the tester, and are timed here only so that
+# the flow buffers their fanout.
+if {$sdc_mode eq "flow"} {
+    set_input_delay {*}$clk_arrival 0 [get_ports {test_mode scan_en}]
+}

@@ -1,0 +1,23 @@
+# ============================================================================
+# spc_parser.shift.sdc
+# Partition constraints, scan shift
+# ============================================================================
+
+set sdc_mode shift
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# The tester shifts at 100 MHz
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Case analysis
+# ----------------------------------------------------------------------------
+# In scan shift every flop takes its scan input
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] spc_parser.common.tcl]

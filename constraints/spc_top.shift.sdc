@@ -1,0 +1,26 @@
+# ============================================================================
+# spc_top.shift.sdc
+# Top-level constraints, scan shift
+# ============================================================================
+
+set sdc_mode shift
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# The tester drives all three clocks in phase at 100 MHz, so they are timed
+# together and tdo has half a cycle from its falling edge
+create_clock -name clk     -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+create_clock -name tck     -period 10000 [get_ports tck]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Case analysis
+# ----------------------------------------------------------------------------
+# In scan shift every flop takes its scan input and the reset pins act directly
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] spc_top.common.tcl]

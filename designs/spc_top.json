@@ -1,0 +1,53 @@
+{
+  "top": "spc_top",
+  "files": [
+    "rtl/common/spc_clock_gate.sv",
+    "rtl/common/spc_mbist.sv",
+    "rtl/common/spc_reset_sync.sv",
+    "rtl/common/spc_sync.sv",
+    "rtl/parser/spc_call_id_extractor.sv",
+    "rtl/parser/spc_crc.sv",
+    "rtl/parser/spc_cseq_extractor.sv",
+    "rtl/parser/spc_decimal_step.sv",
+    "rtl/parser/spc_keyword_match.sv",
+    "rtl/parser/spc_lane.sv",
+    "rtl/parser/spc_merger.sv",
+    "rtl/parser/spc_method_code.sv",
+    "rtl/parser/spc_parser.sv",
+    "rtl/parser/spc_parser_regs.sv",
+    "rtl/parser/spc_sdp_parser.sv",
+    "rtl/parser/spc_sram_256x64.sv",
+    "rtl/parser/spc_tag_extractor.sv",
+    "rtl/parser/spc_tokenizer.sv",
+    "rtl/parser/spc_writer.sv",
+    "rtl/top/spc_bist_seq.sv",
+    "rtl/top/spc_dialog_table.sv",
+    "rtl/top/spc_export.sv",
+    "rtl/top/spc_intake.sv",
+    "rtl/top/spc_reg_relay.sv",
+    "rtl/top/spc_sram_256x256.sv",
+    "rtl/top/spc_sram_64x256.sv",
+    "rtl/top/spc_tap.sv",
+    "rtl/top/spc_top.sv",
+    "rtl/top/spc_top_regs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "reg_clk", "period_ns": 10, "target_ns": 10},
+    {"port": "tck", "period_ns": 20, "target_ns": 20}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "reg_rst_n", "active": "low", "sync": false},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {"top": "spc_top_tb", "files": ["tb/spc_sip_tb_pkg.sv", "tb/spc_top_tb.sv"], "inc": [], "data": ["tests/cases"], "plusargs": ["+test=workload"]},
+  "spec": "doc/specification.rst",
+  "model": "model/spc_model.py",
+  "macros": ["spc_parser", "fakeram_256x64", "fakeram7_256x256", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/spc_top.cfg", "sdc": ["constraints/spc_top.flow.sdc"]},
+  "goal": {"figure": "bench_bytes_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
