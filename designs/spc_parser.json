@@ -47,13 +47,14 @@
     "plusargs": [
       "+test=workload",
       "+test=corner",
-      "+test=backpressure",
+      "+test=backpressure +seed=1",
       "+test=lanes",
-      "+test=lane_sweep",
       "+test=registers",
+      "+test=lane_sweep",
       "+test=reset",
       "+test=bist"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/spc_model.py",

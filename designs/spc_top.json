@@ -33,21 +33,83 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "reg_clk", "period_ns": 10, "target_ns": 10},
-    {"port": "tck", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "tck",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false},
-    {"port": "trst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": {"top": "spc_top_tb", "files": ["tb/spc_sip_tb_pkg.sv", "tb/spc_top_tb.sv"], "inc": [], "data": ["tests/cases"], "plusargs": ["+test=workload"]},
+  "bench": {
+    "top": "spc_top_tb",
+    "files": [
+      "tb/spc_sip_tb_pkg.sv",
+      "tb/spc_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=dialogs",
+      "+test=backpressure +seed=1",
+      "+test=reset_main",
+      "+test=reset_reg",
+      "+test=reset_tap",
+      "+test=registers",
+      "+test=tap",
+      "+test=bist"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
   "model": "model/spc_model.py",
-  "macros": ["spc_parser", "fakeram_256x64", "fakeram7_256x256", "fakeram7_64x256"],
+  "macros": [
+    "spc_parser",
+    "fakeram_256x64",
+    "fakeram7_256x256",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/spc_top.cfg", "sdc": ["constraints/spc_top.flow.sdc"]},
-  "goal": {"figure": "bench_bytes_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/spc_top.cfg",
+    "sdc": [
+      "constraints/spc_top.flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bytes_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
