@@ -732,6 +732,7 @@ def parser_corner():
         "Content-Type: APPLICATION/SDP",
         "Content-Type: application/sdp;charset=utf-8",
         "Content-Type: application/sdp \t",
+        "Content-Type: application/sdp\t; version=1",
         "Content-Type: application/sdpx",
         "c: application/sdp",
         "Content-Type:application/sdp",
