@@ -141,7 +141,8 @@ clock, and the logic behind them is reset synchronously. A reset must
 therefore be held for at least four cycles of its clock with the clock
 running. ``trst_n`` resets the TAP controller, its instruction register and
 ``tdo`` asynchronously, so it works with ``tck`` stopped. In test mode the
-synchronizers are bypassed and the reset pins act directly.
+synchronizers are bypassed and the reset pins act directly, except that each
+partition takes its reset from one register of the top in every mode.
 
 4.2 Effect of Each Reset Alone
 ------------------------------

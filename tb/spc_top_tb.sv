@@ -839,14 +839,17 @@ module spc_top_tb;
     disturbed = 1'b0;
   endtask
 
-  // The streams are sampled just before the second edge after rst_n falls.
-  // Only a bypassed synchronizer (test mode) shows the reset there. Callers
+  // The streams are sampled just before the third edge after rst_n falls.
+  // Only a bypassed synchronizer (test mode) shows the reset there, because
+  // the partition reset register adds one edge in every mode. Callers
   // let tck run for two cycles after an instruction update first, because the
   // TAP may register its decode of SCAN.
   task automatic reset_shows_early(output bit early);
     wait_streams_ready(2000);
     rst_n     = 1'b0;
     disturbed = 1'b1;
+    wait_sample();
+    next_cycle();
     wait_sample();
     next_cycle();
     wait_sample();
