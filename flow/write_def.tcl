@@ -1,0 +1,7 @@
+# ======================================================================
+# write_def.tcl
+# DEF of a stage database for pictures
+# ======================================================================
+
+read_db $::env(BUILD_DIR)/$::env(STAGE).odb
+write_def $::env(BUILD_DIR)/$::env(STAGE).def
