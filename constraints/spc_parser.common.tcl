@@ -99,5 +99,13 @@ set_output_delay {*}$clk_arrival -min 0                [get_ports scan_out*]
 # hold repair. They are static on the tester, and are timed here only so that
 # the flow buffers their fanout.
 if {$sdc_mode eq "flow"} {
-    set_input_delay {*}$clk_arrival 0 [get_ports {test_mode scan_en}]
+    set_input_delay {*}$clk_arrival 0 [get_ports scan_en]
+}
+
+# test_mode also reaches the partition from the TAP's SCAN decode, a tck
+# crossing that the top bounds to one main clock period. About 450 ps of it
+# are spent crossing the top, so the flow holds the partition's share of the
+# test_mode fanout to the rest.
+if {$sdc_mode eq "flow"} {
+    set_input_delay {*}$clk_arrival [port_delay 450] [get_ports test_mode]
 }

@@ -79,6 +79,20 @@ proc place_block {inst x y orient} {
 
 source flow/floorplan_$level.tcl
 
+# ---- macro keep-outs -------------------------------------------------
+# A placement blockage over each macro and its halo keeps cells a halo
+# away from the macro, so its pin edge stays open for routing
+set dbu  [$block getDbUnitsPerMicron]
+set die  [$block getDieArea]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block \
+    [expr {max([$box xMin] - $halo, [$die xMin])}] [expr {max([$box yMin] - $halo, [$die yMin])}] \
+    [expr {min([$box xMax] + $halo, [$die xMax])}] [expr {min([$box yMax] + $halo, [$die yMax])}]
+}
+
 # ---- taps and checks -------------------------------------------------
 check_macros
 tapcell -distance 25 \

@@ -239,7 +239,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set latch [odb::dbInst_create $block [$db findMaster $latch_master] $latch_name]
       [$latch findITerm CLK] connect $previous_clock
       [$latch findITerm D] connect $previous
-      set previous [make_net $latch_name]
+      set previous [make_net ${latch_name}_q]
       [$latch findITerm Q] connect $previous
       place_near $latch $inst
       puts $order_file "$chain  lockup  $latch_name  $latch_master"

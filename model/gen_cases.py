@@ -451,32 +451,24 @@ def parser_workload():
     return [stream_of(messages), [], [], []], FLAG_ORDER_FIXED
 
 
-def call_flow(rng, dialog):
-    style = "compact" if dialog["trunk"] else "mixed"
-    return [
-        lambda: bounded(lambda: workload_invite(rng, dialog)),
-        lambda: bounded(lambda: workload_answer(rng, dialog)),
-        lambda: request(rng, dialog, "ACK", style=style, to_tag=True),
-        lambda: request(rng, dialog, "BYE", cseq=dialog["cseq"] + 1, style=style, to_tag=True),
-        lambda: response(rng, dialog, 200, method="BYE", cseq=dialog["cseq"] + 1, style=style),
-    ]
-
-
 def top_workload():
+    # The throughput mix of the specification on every stream: INVITE and
+    # 200 OK of 300 to 800 bytes, each dialog in a half A slot of its own
     rng = random.Random(0x5C03)
     used_slots = set()
     streams = []
     for _ in range(STREAMS):
         messages = []
-        active = []
+        pending = []
         beats = 0
-        while beats < 17000 or active:
-            if beats < 17000 and len(active) < 3 and (not active or rng.random() < 0.3):
-                active.append(call_flow(rng, slotted_dialog(rng, used_slots, rng.random() < 0.4)))
-            flow = rng.choice(active)
-            data = flow.pop(0)()
-            if not flow:
-                active.remove(flow)
+        while beats < 13000 or pending:
+            if pending and (beats >= 13000 or rng.random() < 0.5 or len(pending) > 5):
+                dialog = pending.pop(rng.randrange(len(pending)))
+                data = bounded(lambda: workload_answer(rng, dialog))
+            else:
+                dialog = slotted_dialog(rng, used_slots, trunk=rng.random() < 0.4)
+                pending.append(dialog)
+                data = bounded(lambda: workload_invite(rng, dialog))
             messages.append(data)
             beats += (len(data) + 7) // 8
         streams.append(stream_of(messages))

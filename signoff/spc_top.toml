@@ -154,61 +154,4 @@ workload = "test=workload"
 # that arbitration steers to them
 [[mutants.keep]]
 module = "spc_parser"
-reason = "partition logic, judged by the partition bench at its own level"
-
-[[mutants.keep]]
-module = "spc_writer"
-reason = "partition logic, judged by the partition bench at its own level"
-
-[[mutants.keep]]
-module = "spc_lane"
-reason = "partition logic, judged by the partition bench at its own level"
-
-[[mutants.keep]]
-module = "spc_tokenizer"
-reason = "partition logic, judged by the partition bench at its own level"
-
-[[mutants.keep]]
-module = "spc_keyword_match"
-reason = "partition logic, judged by the partition bench at its own level"
-
-[[mutants.keep]]
-module = "spc_method_code"
-reason = "partition logic, judged by the partition bench at its own level"
-
-[[mutants.keep]]
-module = "spc_call_id_extractor"
-reason = "partition logic, judged by the partition bench at its own level"
-
-[[mutants.keep]]
-module = "spc_tag_extractor"
-reason = "partition logic, judged by the partition bench at its own level"
-
-[[mutants.keep]]
-module = "spc_cseq_extractor"
-reason = "partition logic, judged by the partition bench at its own level"
-
-[[mutants.keep]]
-module = "spc_decimal_step"
-reason = "partition logic, judged by the partition bench at its own level"
-
-[[mutants.keep]]
-module = "spc_crc"
-reason = "partition logic, judged by the partition bench at its own level"
-
-[[mutants.keep]]
-module = "spc_sdp_parser"
-reason = "partition logic, judged by the partition bench at its own level"
-
-[[mutants.keep]]
-module = "spc_merger"
-reason = "partition logic, judged by the partition bench at its own level"
-
-[[mutants.keep]]
-module = "spc_parser_regs"
-reason = "partition logic, judged by the partition bench at its own level"
-
-[[mutants.keep]]
-module = "spc_sram_256x64"
-reason = "partition logic, judged by the partition bench at its own level"
-
+reason = "partition logic, judged by the partition bench and its own mutant run"

@@ -70,6 +70,17 @@ module spc_lane (
     end
   end
 
+  // The parsing units initialize only on start, so they are started while
+  // the lane is in reset too, with their clock running
+  logic clearing;
+  logic clear;
+
+  always_ff @(posedge clk) begin
+    clearing <= ~rst_n;
+  end
+
+  assign clear = launch | clearing;
+
   assign idle = ~active & ~waiting;
   assign busy = active | waiting | result_valid;
 
@@ -92,7 +103,7 @@ module spc_lane (
 
   spc_clock_gate u_parse_gate (
     .clk       (clk),
-    .enable    (active),
+    .enable    (active | clearing),
     .scan_en   (scan_en),
     .gated_clk (parse_clk)
   );
@@ -254,7 +265,7 @@ module spc_lane (
 
   spc_tokenizer u_tokenizer (
     .clk                (parse_clk),
-    .start              (launch),
+    .start              (clear),
     .in_valid           (byte_valid),
     .in_byte            (word[7:0]),
     .in_end             (byte_end),
@@ -299,7 +310,7 @@ module spc_lane (
 
   spc_call_id_extractor u_call_id (
     .clk          (parse_clk),
-    .start        (launch),
+    .start        (clear),
     .data         (data),
     .char         (char & value_call_id),
     .call_id_hash (call_id_hash),
@@ -319,7 +330,7 @@ module spc_lane (
     .FIRST_VALUE_ONLY (1'b0)
   ) u_from_tag (
     .clk       (parse_clk),
-    .start     (launch),
+    .start     (clear),
     .data      (data),
     .char      (char & value_from),
     .eol       (eol & value_from),
@@ -333,7 +344,7 @@ module spc_lane (
     .FIRST_VALUE_ONLY (1'b0)
   ) u_to_tag (
     .clk       (parse_clk),
-    .start     (launch),
+    .start     (clear),
     .data      (data),
     .char      (char & value_to),
     .eol       (eol & value_to),
@@ -347,7 +358,7 @@ module spc_lane (
     .FIRST_VALUE_ONLY (1'b1)
   ) u_via_branch (
     .clk       (parse_clk),
-    .start     (launch),
+    .start     (clear),
     .data      (data),
     .char      (char & value_via),
     .eol       (eol & value_via),
@@ -361,7 +372,7 @@ module spc_lane (
 
   spc_cseq_extractor u_cseq (
     .clk          (parse_clk),
-    .start        (launch),
+    .start        (clear),
     .data         (data),
     .char         (char & value_cseq),
     .eol          (eol & value_cseq),
@@ -382,7 +393,7 @@ module spc_lane (
 
   spc_sdp_parser u_sdp (
     .clk       (parse_clk),
-    .start     (launch),
+    .start     (clear),
     .data      (data),
     .type_char (char & value_content_type),
     .type_eol  (eol & value_content_type),

@@ -114,6 +114,13 @@ module spc_merger #(
     end
   end
 
-  assign count_invalid = desc_valid & desc_ready & ~desc_data[187];
+  // The count event is registered because desc_ready arrives late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_invalid <= 1'b0;
+    end else begin
+      count_invalid <= desc_valid & desc_ready & ~desc_data[187];
+    end
+  end
 
 endmodule

@@ -53,12 +53,19 @@ module spc_bist_seq #(
   // Controllers
   // ==========================================================================
 
+  logic       start_delayed;
   logic       bank_busy;
   logic       bank_done;
   logic [3:0] bank_fail;
   logic       queue_busy;
   logic       queue_done;
   logic       queue_fail;
+
+  // The macro wrappers register the BIST select, so the controllers start
+  // one cycle after the hold rises
+  always_ff @(posedge clk) begin
+    start_delayed <= bist_start;
+  end
 
   spc_mbist #(
     .ADDR_BITS (8),
@@ -67,7 +74,7 @@ module spc_bist_seq #(
   ) u_bank_mbist (
     .clk       (clk),
     .rst_n     (rst_n),
-    .start     (bist_start),
+    .start     (start_delayed),
     .busy      (bank_busy),
     .done      (bank_done),
     .fail      (bank_fail),
@@ -85,7 +92,7 @@ module spc_bist_seq #(
   ) u_queue_mbist (
     .clk       (clk),
     .rst_n     (rst_n),
-    .start     (bist_start),
+    .start     (start_delayed),
     .busy      (queue_busy),
     .done      (queue_done),
     .fail      (queue_fail),

@@ -198,7 +198,6 @@ module spc_dialog_table (
   // from registers.
 
   logic [255:0]      insert_word;
-  logic              clear;
   logic [3:0][254:0] row_entry;
   logic [3:0]        row_valid;
   logic [3:0]        row_match;
@@ -207,12 +206,12 @@ module spc_dialog_table (
   logic [3:0][7:0]   issue_row;
   logic [3:0]        issue_select;
   logic [3:0]        stage_select;
+  logic [3:0]        close_write;
 
   assign insert_word = {1'b1, 1'b0, s6_stream, s6_sequence, 16'd0, 32'd0,
                         s6_caller_port, s6_caller_addr, 24'd0, s6_from_tag,
                         s6_cseq_number, s6_key};
 
-  assign clear        = sweeping | closing;
   assign stage_row    = {s6_row_b, s6_row_b, s6_row_a, s6_row_a};
   assign issue_row    = {desc_row_b, desc_row_b, desc_row_a, desc_row_a};
   assign stage_select = {s6_bank_b, ~s6_bank_b, s6_bank_a, ~s6_bank_a};
@@ -249,7 +248,7 @@ module spc_dialog_table (
     // insert. The valid bit of the row therefore chooses between the words.
     assign fill = evict_pending | ~row[255];
 
-    assign bank_wdata[b] = clear ? 256'd0 : (fill ? insert_word : update_word);
+    assign bank_wdata[b] = (sweeping | close_write[b]) ? 256'd0 : (fill ? insert_word : update_word);
   end
 
   // hit and way choice
@@ -283,6 +282,15 @@ module spc_dialog_table (
 
   assign evict_needed = lookup_valid & s6_insertable & ~hit_a & ~hit_b & valid_a & valid_b;
 
+  // The row to clear is chosen here and held in one flop for each bank,
+  // because the clear steers all 256 data bits of its bank in cycle 7
+  logic       close_needed;
+  logic [3:0] close_bank;
+
+  assign close_needed = lookup_valid & (hit_a ? (s6_bank_a ? row_close[1] : row_close[0])
+                                              : (hit_b & (s6_bank_b ? row_close[3] : row_close[2])));
+  assign close_bank   = {4{s6_valid & close_needed}} & stage_select & {~hit_a, ~hit_a, hit_a, hit_a};
+
   // ==========================================================================
   // Outcome stage registers (cycle 7)
   // ==========================================================================
@@ -303,9 +311,11 @@ module spc_dialog_table (
     if (!rst_n) begin
       s7_valid      <= 1'b0;
       evict_pending <= 1'b0;
+      close_write   <= '0;
     end else begin
       s7_valid      <= s6_valid;
       evict_pending <= evict_needed;
+      close_write   <= close_bank;
     end
   end
 
@@ -314,8 +324,7 @@ module spc_dialog_table (
       s7_lookup      <= s6_lookup;
       s7_hit         <= lookup_valid & (hit_a | hit_b);
       s7_hit_b       <= ~hit_a;
-      s7_close       <= lookup_valid & (hit_a ? (s6_bank_a ? row_close[1] : row_close[0])
-                                              : (hit_b & (s6_bank_b ? row_close[3] : row_close[2])));
+      s7_close       <= close_needed;
       s7_bye         <= s6_bye_final;
       s7_insert      <= lookup_valid & s6_insertable & ~hit_a & ~hit_b & ~(valid_a & valid_b);
       s7_miss        <= lookup_valid & ~s6_insertable & ~hit_a & ~hit_b;
@@ -333,7 +342,6 @@ module spc_dialog_table (
   logic [11:0]  age_b;
   logic         victim_b;
   logic [3:0]   evict_write;
-  logic [3:0]   close_write;
   logic         source_b;
   logic [2:0]   source_state;
   logic [239:0] source_fields;
@@ -349,9 +357,7 @@ module spc_dialog_table (
                      & {victim_b, victim_b, ~victim_b, ~victim_b};
 
   // the closed row is cleared to zero
-  assign closing     = s7_valid & s7_close;
-  assign close_write = {4{closing}} & stage_select
-                     & {s7_hit_b, s7_hit_b, ~s7_hit_b, ~s7_hit_b};
+  assign closing = |close_write;
 
   // no issue in a cycle that writes from registers
   assign late_write = evict_pending | closing;

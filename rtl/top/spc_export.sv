@@ -110,12 +110,16 @@ module spc_export (
   // Queue level
   // ==========================================================================
 
+  // The level drops one cycle after a transfer, from the registered event,
+  // because m_axis_tready arrives late in the cycle. The table then sees at
+  // most one record too many for one cycle, which only delays an issue.
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_level <= '0;
       record_sent <= 1'b0;
     end else begin
-      queue_level <= queue_level + {6'd0, record_valid} - {6'd0, transfer};
+      queue_level <= queue_level + {6'd0, record_valid} - {6'd0, record_sent};
       record_sent <= transfer;
     end
   end

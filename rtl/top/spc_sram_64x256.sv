@@ -22,10 +22,17 @@ module spc_sram_64x256 (
   input  logic [255:0]        bist_wdata
 );
 
+  // The select is registered apart from the BIST sequencer, because it
+  // steers every macro input. The controllers start one cycle after it.
+  logic select_held;
   logic use_bist;
 
+  always_ff @(posedge clk) begin
+    select_held <= bist_select;
+  end
+
   // Deselected in test mode, where scan tests the functional inputs
-  assign use_bist = bist_select & ~test_mode;
+  assign use_bist = select_held & ~test_mode;
 
   fakeram7_64x256 u_macro (
     .rd_out  (rdata),

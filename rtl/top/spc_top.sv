@@ -96,17 +96,25 @@ module spc_top (
     .rst_sync_n (reg_rst_sync_n)
   );
 
-  // BIST holds the clk domain's functional logic in reset
-  assign func_rst_n = rst_sync_n & ~bist_hold;
-
-  // Partition resets
-  // Each partition takes its reset from its own flop, placed beside its
-  // rst_n pin, because the reset fans out across the partition. The keep
-  // stops synthesis merging the four copies.
-  (* keep *) logic [3:0] partition_rst_n;
+  // BIST holds the clk domain's functional logic in reset. The macro
+  // wrappers release the BIST select one cycle after the hold
+  // falls, so the functional logic waits that cycle too
+  logic bist_hold_previous;
 
   always_ff @(posedge clk) begin
-    partition_rst_n <= {4{rst_sync_n}};
+    bist_hold_previous <= bist_hold;
+  end
+
+  assign func_rst_n = rst_sync_n & ~bist_hold & ~bist_hold_previous;
+
+  // Partition resets
+  // The partitions take their reset from a flop of its own, so that the
+  // synchronizer's output only resets the top and the partition reset has
+  // a whole cycle to cross the die
+  logic partition_rst_n;
+
+  always_ff @(posedge clk) begin
+    partition_rst_n <= rst_sync_n;
   end
 
   // ==========================================================================
@@ -126,9 +134,16 @@ module spc_top (
   logic [3:0]            partition_done;
   logic [4*LANES-1:0]    partition_fail;
 
+  // The BIST request reaches the partitions from a flop of its own too
+  logic partition_bist_start;
+
+  always_ff @(posedge clk) begin
+    partition_bist_start <= bist_start;
+  end
+
   spc_parser u_parser0 (
     .clk           (clk),
-    .rst_n         (partition_rst_n[0]),
+    .rst_n         (partition_rst_n),
     .s_axis_tdata  (s0_axis_tdata),
     .s_axis_tkeep  (s0_axis_tkeep),
     .s_axis_tlast  (s0_axis_tlast),
@@ -143,7 +158,7 @@ module spc_top (
     .csr_wdata     (csr_wdata),
     .csr_ack       (csr_ack[0]),
     .csr_rdata     (csr_rdata[0]),
-    .bist_start    (bist_start),
+    .bist_start    (partition_bist_start),
     .bist_done     (partition_done[0]),
     .bist_fail     (partition_fail[0*LANES +: LANES]),
     .test_mode     (test_mode_any),
@@ -154,7 +169,7 @@ module spc_top (
 
   spc_parser u_parser1 (
     .clk           (clk),
-    .rst_n         (partition_rst_n[1]),
+    .rst_n         (partition_rst_n),
     .s_axis_tdata  (s1_axis_tdata),
     .s_axis_tkeep  (s1_axis_tkeep),
     .s_axis_tlast  (s1_axis_tlast),
@@ -169,7 +184,7 @@ module spc_top (
     .csr_wdata     (csr_wdata),
     .csr_ack       (csr_ack[1]),
     .csr_rdata     (csr_rdata[1]),
-    .bist_start    (bist_start),
+    .bist_start    (partition_bist_start),
     .bist_done     (partition_done[1]),
     .bist_fail     (partition_fail[1*LANES +: LANES]),
     .test_mode     (test_mode_any),
@@ -180,7 +195,7 @@ module spc_top (
 
   spc_parser u_parser2 (
     .clk           (clk),
-    .rst_n         (partition_rst_n[2]),
+    .rst_n         (partition_rst_n),
     .s_axis_tdata  (s2_axis_tdata),
     .s_axis_tkeep  (s2_axis_tkeep),
     .s_axis_tlast  (s2_axis_tlast),
@@ -195,7 +210,7 @@ module spc_top (
     .csr_wdata     (csr_wdata),
     .csr_ack       (csr_ack[2]),
     .csr_rdata     (csr_rdata[2]),
-    .bist_start    (bist_start),
+    .bist_start    (partition_bist_start),
     .bist_done     (partition_done[2]),
     .bist_fail     (partition_fail[2*LANES +: LANES]),
     .test_mode     (test_mode_any),
@@ -206,7 +221,7 @@ module spc_top (
 
   spc_parser u_parser3 (
     .clk           (clk),
-    .rst_n         (partition_rst_n[3]),
+    .rst_n         (partition_rst_n),
     .s_axis_tdata  (s3_axis_tdata),
     .s_axis_tkeep  (s3_axis_tkeep),
     .s_axis_tlast  (s3_axis_tlast),
@@ -221,7 +236,7 @@ module spc_top (
     .csr_wdata     (csr_wdata),
     .csr_ack       (csr_ack[3]),
     .csr_rdata     (csr_rdata[3]),
-    .bist_start    (bist_start),
+    .bist_start    (partition_bist_start),
     .bist_done     (partition_done[3]),
     .bist_fail     (partition_fail[3*LANES +: LANES]),
     .test_mode     (test_mode_any),
