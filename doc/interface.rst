@@ -141,8 +141,8 @@ clock, and the logic behind them is reset synchronously. A reset must
 therefore be held for at least four cycles of its clock with the clock
 running. ``trst_n`` resets the TAP controller, its instruction register and
 ``tdo`` asynchronously, so it works with ``tck`` stopped. In test mode the
-synchronizers are bypassed and the reset pins act directly, except that each
-partition takes its reset from one register of the top in every mode.
+synchronizers are bypassed. In every mode the ``clk`` reset then passes one
+more register of the top, and one register inside each partition.
 
 4.2 Effect of Each Reset Alone
 ------------------------------
@@ -180,9 +180,12 @@ Reset           Effect
                 its end.
 ==============  ===========================================================
 
-A reset or a BIST hold takes effect at the first ``clk`` edge at which the
-partition samples its ``rst_n`` low or its ``bist_start`` high. A beat
-transferred at that same edge belongs to the message that the reset clears.
+The partition registers its reset. A reset or a BIST hold takes effect at
+the second ``clk`` edge at which the partition samples its ``rst_n`` low or
+its ``bist_start`` high, and ends one edge after it samples both released,
+so the first register strobe that is served comes one cycle after ``rst_n``
+rises. A beat transferred before the reset takes effect belongs to the
+message that the reset clears.
 No port accepts a transfer while the logic behind it is in reset or held by
 BIST: ``sP_axis_tready`` and ``desc_ready`` are low, ``desc_valid`` and
 ``m_axis_tvalid`` are low, and no register access is acknowledged.

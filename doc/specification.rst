@@ -553,10 +553,33 @@ main clock period.
 9.2 Partition Port Budgets
 --------------------------
 
-The partition's port budgets are derived from the top budgets of section 9.1,
-less the wire and buffer delay between each top pin or spine register and the
-partition pin. That delay is known only from the first synthesis and
-floorplan, and the budgets will be entered here once they are derived.
+The partition's port budgets are derived from the top budgets of section 9.1
+and the delay between each top pin or top register and the partition pin.
+The figures are for the slow corner: an x1 flop's clock-to-output of 63 ps, a
+BUFx4 stage of 72 ps with 16 ps of wire for each 75 um, and ASAP7 wire at
+32 ohm/um and 0.17 fF/um. Each budget adds the 5% derate and 30 ps for the
+partition's registers against the top's mean clock arrival. The budgets are
+listed in the following table, as the latest arrival (inputs) or the time
+needed outside (outputs) against a 941 ps cycle. Every minimum is 0.
+
+=================================  ===========================================  ======
+Ports                              Derivation (ps)                              Budget
+=================================  ===========================================  ======
+``s_axis_*`` inputs                425 + 34 port buffer + 1 wire + 2 + 30       500
+``s_axis_tready``                  425 + 1 wire + 43 buffer into 5 fF + 2 + 30  510
+``desc_*``, ``csr_*``, ``bist_*``  63 + 2 x (72 + 16) = 239, x 1.05, + 30       300
+inputs
+``desc_*``, ``csr_*``, ``bist_*``  2 x 88 for 150 um + 17 setup = 193, x 1.05,  250
+outputs                            + 30
+``rst_n``                          63 + 3 x 91 for 250 um = 336, x 1.05, + 30   400
+``scan_*`` outside shift           as the other registered ports                300, 250
+every port in shift                3,000 at the top + about 650 of route        4,000
+``test_mode`` (flow only)          share of the 941 ps crossing bound spent     450
+                                   crossing the top
+=================================  ===========================================  ======
+
+Every partition port has a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load, as
+at the top.
 
 10 Test
 =======
@@ -666,6 +689,21 @@ partition are read from the hierarchical report of that synthesis, which is
 run with 8 lanes. Each lane adds one ``fakeram_256x64``, so the macro count is
 4 x ``LANES`` + 5, and the throughput bound follows the table of section 3.2.
 
-The first synthesis gives [to be entered] placed cells for one partition with
-8 lanes, of which [to be entered] are in each lane, and [to be entered] for
-the top, so ``LANES`` is [to be entered].
+The first synthesis (Yosys, ASAP7 slow corner, macros as black boxes) gave
+42,011 cells for one partition with 8 lanes, of which about 4,790 are in each
+lane, and 24,949 cells for the top. Four partitions and the top therefore
+come to about 193,000 cells with 8 lanes and 155,000 with 6, and 6 is the
+nearest value to 125,000. ``LANES`` is 6, so the block has 29 macros
+(24 lane buffers and 5 at the top) in place of the 37 that 8 lanes give.
+
+The placed counts of the flow run on the committed RTL are 39,399 cells for
+the partition and 27,391 for the top, taps excluded, or 185,000 for the
+block. The estimate of 27,000 cells for a partition did not hold because
+each lane keeps a 256-bit result register and five CRC engines.
+
+With 6 lanes the strict bound of section 3.2 is 5,100 bytes per 1,000
+cycles. Each lane skips the bytes that cannot change its descriptor (the
+rest of an ignored header line, and body lines other than ``c=`` and
+``m=``), so the partition bench's workload run measures 7,215 bytes per
+1,000 cycles on the 300 to 800 byte mix, and the specification's 6,800 for
+each partition (27,200 for the block) still holds.

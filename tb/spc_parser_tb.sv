@@ -372,6 +372,7 @@ module spc_parser_tb;
   bit          monitor_on      = 1'b0;
   longint      stall_cycles    = 0;
   bit          previous_rst_n  = 1'b0;
+  bit          earlier_rst_n   = 1'b0;
   bit          previous_bist   = 1'b0;
   bit          previous_stall  = 1'b0;
   logic [255:0] previous_desc  = '0;
@@ -423,7 +424,8 @@ module spc_parser_tb;
   endfunction
 
   function automatic void sample_cycle();
-    bit reset_acted = !previous_rst_n;
+    // The partition registers its reset, so it acts one edge after rst_n is sampled
+    bit reset_acted = !previous_rst_n && !earlier_rst_n;
 
     // Outputs are not judged until the first reset has acted, because gate-level runs start at random.
     if (!monitor_on) begin
@@ -489,6 +491,7 @@ module spc_parser_tb;
       end
     end
 
+    earlier_rst_n  = previous_rst_n;
     previous_rst_n = rst_n;
     previous_bist  = bist_start;
   endfunction
@@ -570,6 +573,9 @@ module spc_parser_tb;
     beats_in_message = 0;
     wait_cycles(hold_cycles);
     rst_n = 1'b1;
+
+    // out of reset one edge after rst_n is sampled high
+    next_cycle();
   endtask
 
   task automatic start_up();
@@ -880,6 +886,7 @@ module spc_parser_tb;
     beats_in_message = 0;
     wait_cycles(12);
     rst_n = 1'b1;
+    next_cycle();
     csr_expect(AddrMessages, 0, "MESSAGES in the first cycle after reset");
     wait_drained(200000);
     check_counters();

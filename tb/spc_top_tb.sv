@@ -730,6 +730,38 @@ module spc_top_tb;
     if (data !== expected) fail($sformatf("%s (%03h) read %08h, expected %08h", what, address, data, expected));
   endtask
 
+  // The fastest legal host answers within the reg_clk cycle in which it
+  // sees reg_ack change, so the next reg_req follows the fall of reg_ack by
+  // one edge. Sampling is at 8 ns, after the monitor, and inputs change
+  // there with 2 ns of setup left. Start on reg_edge() and chain the calls.
+  task automatic reg_back_to_back(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                  output logic [31:0] read_data);
+    int waited = 0;
+
+    reg_raise(write, address, data);
+    forever begin
+      @(posedge reg_clk);
+      #8.0;
+      if (reg_ack) break;
+      waited++;
+      if (waited > 3000) fail($sformatf("no reg_ack for %03h within 3,000 reg_clk cycles", address));
+    end
+    read_data = reg_rdata;
+
+    reg_req   = 1'b0;
+    reg_we    = 1'($urandom);
+    reg_addr  = 12'($urandom);
+    reg_wdata = $urandom;
+    waited    = 0;
+    forever begin
+      @(posedge reg_clk);
+      #8.0;
+      if (!reg_ack) break;
+      waited++;
+      if (waited > 100) fail("reg_ack stayed high after reg_req fell");
+    end
+  endtask
+
   // TAP
 
   task automatic tap_clock(input bit tms_value, input bit tdi_value, output bit tdo_value);
@@ -839,15 +871,18 @@ module spc_top_tb;
     disturbed = 1'b0;
   endtask
 
-  // The streams are sampled just before the third edge after rst_n falls.
+  // The streams are sampled just before the fourth edge after rst_n falls.
   // Only a bypassed synchronizer (test mode) shows the reset there, because
-  // the partition reset register adds one edge in every mode. Callers
+  // the top's reset register and the partition's add one edge each in every
+  // mode. Callers
   // let tck run for two cycles after an instruction update first, because the
   // TAP may register its decode of SCAN.
   task automatic reset_shows_early(output bit early);
     wait_streams_ready(2000);
     rst_n     = 1'b0;
     disturbed = 1'b1;
+    wait_sample();
+    next_cycle();
     wait_sample();
     next_cycle();
     wait_sample();
@@ -1383,6 +1418,32 @@ module spc_top_tb;
     for (int stream = 0; stream < Streams; stream++)
       reg_expect(partition_address(stream, RegPartScratch), scratch[stream], $sformatf("SCRATCH %0d", stream));
     reg_expect(RegScratch, 32'h1234_5678, "SCRATCH after writes to missing registers");
+
+    // back-to-back accesses
+    begin
+      logic [11:0] scratch_addresses [5];
+      logic [31:0] chain_values [5];
+      logic [31:0] ignored;
+
+      scratch_addresses[0] = RegScratch;
+      for (int stream = 0; stream < Streams; stream++)
+        scratch_addresses[stream + 1] = partition_address(stream, RegPartScratch);
+      for (int round = 0; round < 3; round++) begin
+        reg_edge();
+        foreach (scratch_addresses[index]) begin
+          chain_values[index] = {4'(round), 4'(index), 24'($urandom)};
+          reg_back_to_back(1'b1, scratch_addresses[index], chain_values[index], ignored);
+        end
+        foreach (scratch_addresses[index]) begin
+          reg_back_to_back(1'b0, scratch_addresses[index], '0, data);
+          if (data !== chain_values[index])
+            fail($sformatf("back-to-back read of %03h gave %08h, expected %08h",
+                           scratch_addresses[index], data, chain_values[index]));
+        end
+        reg_back_to_back(1'b0, RegId, '0, data);
+        if (data !== IdValue) fail($sformatf("back-to-back read of ID gave %08h", data));
+      end
+    end
 
     // region decode
     for (int stream = 0; stream < Streams; stream++) begin

@@ -70,10 +70,13 @@ module spc_parser #(
     .mem_rdata (bist_rdata)
   );
 
-  // BIST holds the functional logic in reset for the whole run
+  // BIST holds the functional logic in reset for the whole run. The reset
+  // is taken from a flop because it fans out to every lane.
   logic function_rst_n;
 
-  assign function_rst_n = rst_n & ~bist_start & ~bist_busy;
+  always_ff @(posedge clk) begin
+    function_rst_n <= rst_n & ~bist_start & ~bist_busy;
+  end
 
   // --------------------------------------------------------------------------
   // Writer

@@ -96,6 +96,15 @@ module spc_top (
     .rst_sync_n (reg_rst_sync_n)
   );
 
+  // The clk reset reaches its logic through one more flop, also in test
+  // mode, so that neither the test-mode select of the synchronizer bypass
+  // nor the reset tree has to fit in the cycle of the other
+  logic reset_held_n;
+
+  always_ff @(posedge clk) begin
+    reset_held_n <= rst_sync_n;
+  end
+
   // BIST holds the clk domain's functional logic in reset. The macro
   // wrappers release the BIST select one cycle after the hold
   // falls, so the functional logic waits that cycle too
@@ -105,17 +114,7 @@ module spc_top (
     bist_hold_previous <= bist_hold;
   end
 
-  assign func_rst_n = rst_sync_n & ~bist_hold & ~bist_hold_previous;
-
-  // Partition resets
-  // The partitions take their reset from a flop of its own, so that the
-  // synchronizer's output only resets the top and the partition reset has
-  // a whole cycle to cross the die
-  logic partition_rst_n;
-
-  always_ff @(posedge clk) begin
-    partition_rst_n <= rst_sync_n;
-  end
+  assign func_rst_n = reset_held_n & ~bist_hold & ~bist_hold_previous;
 
   // ==========================================================================
   // Partitions
@@ -143,7 +142,7 @@ module spc_top (
 
   spc_parser u_parser0 (
     .clk           (clk),
-    .rst_n         (partition_rst_n),
+    .rst_n         (reset_held_n),
     .s_axis_tdata  (s0_axis_tdata),
     .s_axis_tkeep  (s0_axis_tkeep),
     .s_axis_tlast  (s0_axis_tlast),
@@ -169,7 +168,7 @@ module spc_top (
 
   spc_parser u_parser1 (
     .clk           (clk),
-    .rst_n         (partition_rst_n),
+    .rst_n         (reset_held_n),
     .s_axis_tdata  (s1_axis_tdata),
     .s_axis_tkeep  (s1_axis_tkeep),
     .s_axis_tlast  (s1_axis_tlast),
@@ -195,7 +194,7 @@ module spc_top (
 
   spc_parser u_parser2 (
     .clk           (clk),
-    .rst_n         (partition_rst_n),
+    .rst_n         (reset_held_n),
     .s_axis_tdata  (s2_axis_tdata),
     .s_axis_tkeep  (s2_axis_tkeep),
     .s_axis_tlast  (s2_axis_tlast),
@@ -221,7 +220,7 @@ module spc_top (
 
   spc_parser u_parser3 (
     .clk           (clk),
-    .rst_n         (partition_rst_n),
+    .rst_n         (reset_held_n),
     .s_axis_tdata  (s3_axis_tdata),
     .s_axis_tkeep  (s3_axis_tkeep),
     .s_axis_tlast  (s3_axis_tlast),
@@ -508,7 +507,7 @@ module spc_top (
     .LANES (LANES)
   ) u_bist_seq (
     .clk            (clk),
-    .rst_n          (rst_sync_n),
+    .rst_n          (reset_held_n),
     .tck            (tck),
     .bist_request   (bist_request),
     .bist_status    (bist_status),
