@@ -204,3 +204,15 @@ endif
 
 .PHONY: FORCE
 FORCE:
+
+# ======================================================================
+# Back end, own checks and CI
+# ======================================================================
+
+include make/backend.mk
+include make/checks.mk
+
+# The README's test command; CI runs it through .ci/run
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,228 @@
+# ======================================================================
+# cts.tcl
+# Clock tree and post-tree timing repair
+# ======================================================================
+
+source flow/setup.tcl
+source flow/reports.tcl
+load_stage 6_place {slow fast}
+set_route_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# The platform's clock wire is 51 ohm/um, and the tree runs on M5 at 19
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# ---- SRAM clock pins off the tree ------------------------------------
+# The tree builder gives SRAMs a macro tree of their own that arrives well
+# ahead of the flops, so they are taken off and hung on the register tree
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fakeram* [$master getName]]} continue
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  lappend sram_pins [list $iterm $net]
+  $iterm disconnect
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
+
+# ---- tree ------------------------------------------------------------
+set clock_buffer BUFx12f_ASAP7_75t_L
+clock_tree_synthesis \
+  -root_buf $clock_buffer \
+  -buf_list [list $clock_buffer BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L] \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -apply_ndr none \
+  -dont_use_dummy_load
+repair_clock_nets
+
+# ---- SRAM clock pins onto the register tree --------------------------
+# Each SRAM gets a leaf buffer of its own, placed on the nearest leaf buffer
+# of its clock and fed from the same net. Hung on that leaf net instead, the
+# long wire to the pin made the SRAM 50 ps late, on top of its 50 ps hold time.
+proc tree_leaf_nets {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    set drives_register 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+        set drives_register 1
+      }
+    }
+    if {$drives_register} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc add_clock_buffer {name master input output x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set index 0
+foreach pair $sram_pins {
+  lassign $pair iterm root
+  set sram [$iterm getInst]
+  lassign [$iterm getAvgXY] found px py
+  set best {}
+  set best_distance 1e12
+  foreach net [tree_leaf_nets $root] {
+    lassign [[$net getFirstOutput] getAvgXY] found bx by
+    set distance [expr {abs($bx - $px) + abs($by - $py)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 701 "no register leaf net below [$root getName] for [$sram getName]"
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  lassign [$leaf_buffer getLocation] x y
+  set output [odb::dbNet_create $block clknet_sram_$index]
+  $output setSigType CLOCK
+  add_clock_buffer clkbuf_sram_$index [[$leaf_buffer getMaster] getName] $parent $output $x $y
+  $iterm connect $output
+  puts [format "%-36s from %-36s %7.1f um" [$sram getName] [$parent getName] \
+    [expr {$best_distance / double($dbu)}]]
+  incr index
+}
+global_connect
+
+# ---- free and gated registers balanced --------------------------------
+# The tree builder gives registers on the free clock a tree of their own
+# and balances it against the clock gates' pins, not against the registers
+# behind them, so free registers arrived about 60 ps early. Buffers are
+# added at the root of the free tree until both means agree at the slow corner.
+source flow/clock_report.tcl
+set_propagated_clock [all_clocks]
+
+proc slow_means {free_insts} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set free {}
+  set gated {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    dict for {key time} [clock_pin_arrivals $pin] {
+      if {[lindex $key 1] ne "slow"} continue
+      if {[dict exists $free_insts [$inst getName]]} {
+        lappend free $time
+      } else {
+        lappend gated $time
+      }
+    }
+  }
+  if {[llength $free] == 0 || [llength $gated] == 0} {
+    return {0 0}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$free] / [llength $free]}] \
+               [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]]
+}
+
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_regs_* [[$driver getInst] getName]]} continue
+  set name [$net getName]
+  set free_insts {}
+  foreach leaf [tree_leaf_nets $net] {
+    foreach iterm [$leaf getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        dict set free_insts [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  set root $net
+  for {set stage 0} {$stage < 8} {incr stage} {
+    lassign [slow_means $free_insts] free_mean gated_mean
+    puts [format "%s stage %d: free %.1f ps, gated %.1f ps" $name $stage $free_mean $gated_mean]
+    if {$gated_mean - $free_mean < 12} break
+    set driver [[$root getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    set load {}
+    foreach iterm [$root getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+        set load $iterm
+        break
+      }
+    }
+    insert_buffer -net [$root getName] -buffer_cell $clock_buffer \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set root [$load getNet]
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# ---- constraints on the built tree -----------------------------------
+# Port budgets now count from the registers' mean arrival, so the SDC is
+# read again once the tree exists
+set ::clock_tree_built 1
+read_sdc_strict $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tree_setup [slack_ps max]
+set tree_hold [slack_ps min]
+source flow/clock_report.tcl
+write_clock_report $out/reports/cts_clocks.txt
+
+# ---- timing repair ---------------------------------------------------
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -skip_last_gasp -max_passes 20
+detailed_placement
+estimate_parasitics -placement
+
+# ---- checks ----------------------------------------------------------
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 702 "$violations placement violations"
+}
+global_connect
+check_supply_pins
+
+# ---- reports ---------------------------------------------------------
+lassign [utilization] cells macro_area core_area plan_util signoff_util
+set report [open $out/reports/cts.txt w]
+puts $report [format "%-30s %10s %10s" "" "tree" "repaired"]
+puts $report [format "%-30s %10s %10s" "setup WNS (ps)" $tree_setup [slack_ps max]]
+puts $report [format "%-30s %10s %10s" "setup TNS (ps)" "" [tns_ps max]]
+puts $report [format "%-30s %10s %10s" "hold WNS (ps)" $tree_hold [slack_ps min]]
+puts $report [format "%-30s %10s %10s" "hold TNS (ps)" "" [tns_ps min]]
+puts $report [format "%-30s %10.1f" "cell area (um2)" $cells]
+puts $report [format "%-30s %10.1f" "utilization, plan (%)" $plan_util]
+puts $report [format "%-30s %10.1f" "utilization, signoff (%)" $signoff_util]
+close $report
+write_cell_mix $out/reports/cts_cells.txt
+write_clock_report $out/reports/cts_clocks.txt
+
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} \
+  -digits 1 > $out/reports/cts_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -fields {fanout cap slew} \
+  -digits 1 > $out/reports/cts_hold_paths.txt
+
+write_stage 7_cts

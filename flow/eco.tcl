@@ -1,0 +1,105 @@
+# ======================================================================
+# eco.tcl
+# Timing ECO on the routed database
+# ======================================================================
+
+source flow/setup.tcl
+source flow/reports.tcl
+set ::clock_tree_built 1
+load_stage 8_route {slow fast}
+set_propagated_clock [all_clocks]
+set_route_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/final.spef
+}
+set block [ord::get_db_block]
+set start_setup [slack_ps max]
+set start_hold [slack_ps min]
+
+# ---- snapshot --------------------------------------------------------
+proc instance_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $state
+}
+
+remove_fillers
+set before [instance_state]
+
+# ---- edits -----------------------------------------------------------
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells may move in legalisation
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ---- wires of touched nets -------------------------------------------
+# The router keeps old wires on nets whose pins moved, which then end in
+# opens, so every net on a changed cell loses its wiring
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [llength $changed] cells changed, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt
+
+# ---- route and fill --------------------------------------------------
+# Each Vt flavour needs its own, since the rows carry the implant of the cells
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement -prefix FILL_ $fill_cells
+global_connect
+detailed_route \
+  -output_drc $out/reports/eco_drc.rpt \
+  -verbose 1
+global_connect
+check_supply_pins
+
+# ---- reports ---------------------------------------------------------
+estimate_parasitics -global_routing
+set report [open $out/reports/eco.txt w]
+puts $report [format "%-30s %10s %10s" "" "routed" "eco"]
+puts $report [format "%-30s %10s %10s" "setup WNS (ps)" $start_setup [slack_ps max]]
+puts $report [format "%-30s %10s %10s" "hold WNS (ps)" $start_hold [slack_ps min]]
+puts $report [format "%-30s %10d" "cells changed" [llength $changed]]
+puts $report [format "%-30s %10d" "nets routed again" [dict size $touched]]
+close $report
+
+write_stage 9_eco

@@ -1,0 +1,140 @@
+# ======================================================================
+# backend.mk
+# Clock tree, routing, GDS and final views
+# ======================================================================
+
+BACKEND_STAGES := cts route finish gds final-timing
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
+KLAYOUT        ?= klayout
+
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Macros of a level, from the 'set macros' line of its configuration
+cfg_macros = $(shell awk '/^set macros/ { gsub(/[{}]/, ""); for (i = 3; i <= NF; i++) print $$i }' flow/$(1).cfg)
+macro_lef  = $(if $(filter fakeram%,$(1)),$(PLATFORM_DIR)/lef/$(1).lef,$(BUILD_ROOT)/$(1)/views/$(1).lef)
+macro_gds  = $(if $(filter fakeram%,$(1)),,$(BUILD_ROOT)/$(1)/final.gds)
+
+# $(1) level
+define backend_rules
+
+$(1)_MACROS     := $$(call cfg_macros,$(1))
+$(1)_MACRO_LEFS := $$(foreach name,$$($(1)_MACROS),$$(call macro_lef,$$(name)))
+$(1)_MACRO_GDS  := $$(foreach name,$$($(1)_MACROS),$$(call macro_gds,$$(name)))
+$(1)_FINAL      := $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef
+
+# ---- 7 clock tree ----------------------------------------------------
+$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/6_place.odb FORCE
+	$$(call stamp,$$< $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl flow/cts.tcl \
+	  flow/clock_report.tcl,$(1),synthesis floorplan placement)
+
+$$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/stamps/cts
+	$$(call run,$(1),7_cts,env $$($(1)_ENV) $(OPENROAD) flow/cts.tcl)
+
+# ---- 8 routing -------------------------------------------------------
+$$($(1)_DIR)/stamps/route: $$($(1)_DIR)/7_cts.odb FORCE
+	$$(call stamp,$$< $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl flow/route.tcl,$(1),synthesis floorplan placement)
+
+$$($(1)_DIR)/8_route.odb: $$($(1)_DIR)/stamps/route
+	$$(call run,$(1),8_route,env $$($(1)_ENV) $(OPENROAD) flow/route.tcl)
+
+# ---- final database and parasitics -----------------------------------
+$$($(1)_DIR)/stamps/finish: $$($(1)_DIR)/8_route.odb FORCE
+	$$(call stamp,$$< $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl flow/clock_report.tcl \
+	  flow/finish.tcl,$(1),synthesis floorplan placement)
+
+$$($(1)_FINAL) &: $$($(1)_DIR)/stamps/finish
+	$$(call run,$(1),finish,env $$($(1)_ENV) $(OPENROAD) flow/finish.tcl)
+
+# ---- GDS -------------------------------------------------------------
+# The .lyt names its LEFs relative to the DEF's folder; streamed with
+# paths from elsewhere, the GDS loses its vias with only a warning
+$$($(1)_DIR)/objects/klayout.lyt: $$($(1)_DIR)/final.def
+	@mkdir -p $$(@D)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $$@ \
+	  --lef-files $(KIT_LEFS) $$($(1)_MACRO_LEFS) --reference-dir $$($(1)_DIR)
+
+# fakerams have no layout in the kit and stay empty black boxes
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.def $$($(1)_DIR)/objects/klayout.lyt $$($(1)_MACRO_GDS)
+	$$(call run,$(1),gds,env GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz \
+	  -rd design_name=$(1) -rd in_def=$$($(1)_DIR)/final.def \
+	  -rd in_files="$(KIT_GDS) $$($(1)_MACRO_GDS)" -rd seal_file= \
+	  -rd out_file=$$@ -rd tech_file=$$($(1)_DIR)/objects/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
+# ---- final timing by mode and corner ---------------------------------
+$(1)_FINAL_TIMING := $$(foreach mode,$$($(1)_MODES),$$(foreach corner,$(CORNERS), \
+                       $$($(1)_DIR)/reports/timing/final_$$(mode)_$$(corner).txt))
+
+$$($(1)_DIR)/reports/timing/final_%.txt: $$($(1)_DIR)/final.spef flow/finish.tcl
+	@mkdir -p $$(@D)
+	$$(call run,$(1),final_timing_$$*,env $$($(1)_ENV) \
+	  MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  MODE_SDC=constraints/$(1).$$(word 1,$$(subst _, ,$$*)).sdc $(OPENROAD) flow/finish.tcl)
+
+$$($(1)_DIR)/reports/timing_final.txt: $$($(1)_FINAL_TIMING)
+	@awk 'FNR > 1 || NR == 1' $$^ > $$@
+	@cat $$@
+
+# ---- ECO on the routed database --------------------------------------
+$$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/8_route.odb flow/eco.tcl
+	$$(call run,$(1),9_eco,env $$($(1)_ENV) $(OPENROAD) flow/eco.tcl)
+
+# ---- stage targets ---------------------------------------------------
+.PHONY: cts-$(1) route-$(1) finish-$(1) gds-$(1) final-timing-$(1) eco-$(1)
+cts-$(1):          $$($(1)_DIR)/7_cts.odb
+route-$(1):        $$($(1)_DIR)/8_route.odb
+finish-$(1):       $$($(1)_FINAL)
+gds-$(1):          $$($(1)_DIR)/final.gds
+final-timing-$(1): $$($(1)_DIR)/reports/timing_final.txt
+eco-$(1):          $$($(1)_DIR)/9_eco.odb
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+
+# ======================================================================
+# Routed partition views
+# ======================================================================
+# The routed partition's views replace the placed ones, so that the top is
+# floorplanned and routed against the abstract that matches the GDS. The
+# top's flow reads the _slow and _fast files, sign-off the _ss, _tt and _ff.
+FINAL_VIEWS := $(foreach code,ss tt ff,$(PARTITION_VIEWS)/spc_parser_$(code).lib)
+PARTITION_FINAL := $(BUILD_ROOT)/spc_parser/final.odb $(BUILD_ROOT)/spc_parser/final.spef
+
+$(BUILD_ROOT)/spc_parser/stamps/final_views: $(BUILD_ROOT)/spc_parser/final.odb FORCE
+	$(call stamp,$< $(BUILD_ROOT)/spc_parser/final.spef flow/views_final.tcl flow/setup.tcl \
+	  flow/libs.tcl $(spc_parser_SDC_FILES),spc_parser,synthesis)
+
+$(PARTITION_VIEWS)/spc_parser.lef $(PARTITION_VIEWS)/spc_parser_ss.lib &: $(BUILD_ROOT)/spc_parser/stamps/final_views
+	$(call run,spc_parser,final_views_slow,env $(spc_parser_ENV) CORNER=slow $(OPENROAD) flow/views_final.tcl)
+
+$(PARTITION_VIEWS)/spc_parser_tt.lib: $(BUILD_ROOT)/spc_parser/stamps/final_views
+	$(call run,spc_parser,final_views_typical,env $(spc_parser_ENV) CORNER=typical $(OPENROAD) flow/views_final.tcl)
+
+$(PARTITION_VIEWS)/spc_parser_ff.lib: $(BUILD_ROOT)/spc_parser/stamps/final_views
+	$(call run,spc_parser,final_views_fast,env $(spc_parser_ENV) CORNER=fast $(OPENROAD) flow/views_final.tcl)
+
+$(PARTITION_VIEWS)/spc_parser_slow.lib: $(PARTITION_VIEWS)/spc_parser_ss.lib
+	cp $< $@
+
+$(PARTITION_VIEWS)/spc_parser_fast.lib: $(PARTITION_VIEWS)/spc_parser_ff.lib
+	cp $< $@
+
+.PHONY: final-views
+final-views: $(PARTITION_VIEWS)/spc_parser.lef $(FINAL_VIEWS) $(VIEWS_FOR_spc_top)
+
+# ======================================================================
+# Level targets
+# ======================================================================
+.PHONY: $(BACKEND_STAGES) eco backend
+ifeq ($(LEVEL),)
+$(BACKEND_STAGES) eco: %: $(foreach level,$(LEVELS),%-$(level))
+floorplan-spc_top: final-views
+backend: gds final-timing
+else
+$(BACKEND_STAGES) eco: %: %-$(LEVEL)
+backend: gds-$(LEVEL) final-timing-$(LEVEL)
+endif

@@ -1,0 +1,96 @@
+# Merrickhill-SPC
+
+Merrickhill-SPC is the SIP/SDP parser and dialog correlator of a carrier VoIP
+monitoring probe. Four 64-bit AXI4-Stream inputs feed four copies of the
+parser partition `spc_parser`, each of which parses every message one byte a
+cycle in one of its lanes and sends one 256-bit descriptor per message, in
+arrival order, to the top `spc_top`. The top looks the descriptors up in a
+two-choice dialog table of four 256x256 SRAM banks, updates, inserts, closes
+or evicts dialogs, and exports closed and evicted dialogs on a 256-bit
+AXI4-Stream. A register port, an IEEE 1149.1 TAP, scan chains and March C-
+memory BIST complete the block. It is built in ASAP7 for 1.0625 GHz (941 ps)
+at the slow corner.
+
+![placed partition](runs/spc_parser_placed.png)
+
+The block is **not signed off**. Both levels are synthesized, scan-stitched
+and placed at full size; the clock tree, routing, GDS and the whole sign-off
+run are work in progress, and every open item stands in `signoff/pending`.
+
+## Targets and results
+
+Each figure names the run that made it (records in `runs/`). Timing figures
+are from placement with ideal clocks, so they are not sign-off figures.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, WNS >= 0 at sign-off | FIGURES_TIMING | FIGURES_TIMING_RUN |
+| Hold, fast corner | >= 0 | FIGURES_HOLD | FIGURES_TIMING_RUN |
+| Partition throughput | >= 6,800 bytes per 1,000 cycles | 7,215 | partition bench `test=workload`, commit FIGURES_COMMIT |
+| Block throughput | >= 27,200 bytes per 1,000 cycles | 28,914 | top bench `test=workload`, commit FIGURES_COMMIT |
+| Partition cells | <= 54,000 | FIGURES_PCELLS | FIGURES_TIMING_RUN |
+| Top cells | <= 34,000 | FIGURES_TCELLS | FIGURES_TIMING_RUN |
+| Partition utilization (cells over core less macros) | 56% routed | FIGURES_UTIL | FIGURES_TIMING_RUN |
+| SLVT share | <= 28% | FIGURES_SLVT | FIGURES_TIMING_RUN |
+| Scan chains | 12 per partition, 8 at the top, equal within 3 | FIGURES_CHAINS | FIGURES_TIMING_RUN |
+| Top channels | <= 10 um | FIGURES_CHANNELS | FIGURES_TIMING_RUN |
+| Static IR drop | <= 3% (0.8% partition, 1.6% top) | not measured yet | |
+| Coverage | 90% lines and branches | FIGURES_COVERAGE | `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | FIGURES_MUTANTS | `signoff --only mutants` |
+
+`LANES` is 6, set after the first synthesis so that four partitions and the
+top come nearest the requirements' 125,000 cells; the block therefore has 29
+SRAM macros, not 37 (Specification, section 12).
+
+## Test command
+
+```
+make ci
+```
+
+CI runs it through `.ci/run`, which installs what it uses. It runs the
+reference model's tests, `signoff run --only lock,design,bench,mutants` at
+both levels, the partition flow through global placement (which stops on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro
+or an unconnected supply), `signoff run --early` on both levels, the
+floorplan and scan target check with its bad-input test, and the four-state
+simulation. It closes with a line `N passed, N failed`.
+
+## Required tools
+
+- `signoff`, the project's sign-off command. Only its `SIGNOFF PASS` counts as
+  signed off; the project writes no copy or wrapper of its checks.
+- Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator 5, Icarus
+  Verilog, KLayout, Python 3 with pytest, GNU make.
+- The ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME` (read at run
+  time, never copied).
+
+## Building
+
+`make place` synthesizes, floorplans, builds the power grid, swaps in scan
+flops, places, stitches the chains and repairs timing at both levels;
+`make timing` reports every mode at the slow and fast corners. The back-end
+stages (`make/backend.mk`: clock tree, routing, GDS, routed partition views)
+and the project's own checks (`make/checks.mk`: four-state simulation, scan
+shift simulation, floorplan and scan targets) have targets of their own.
+Stages rerun when the content of their inputs changes. `build/` holds every
+result and is not committed.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels and the shared wrappers |
+| `tb/` | self-checking benches and the plain-overwrite SRAM models |
+| `model/` | reference model and the case generator |
+| `tests/cases/` | generated stimulus and expected results |
+| `constraints/` | SDC by level and mode |
+| `flow/`, `make/` | Yosys and OpenROAD scripts, one a stage |
+| `designs/`, `signoff/` | design descriptions, sign-off configurations, locked limits, open items |
+| `scripts/` | the project's own checks and the CI script |
+| `doc/` | specification, interface specification, design review, integration notes |
+| `runs/` | run table, run records, layout picture |
+
+## Status
+
+FIGURES_STATUS
