@@ -107,6 +107,15 @@ if {$sdc_mode eq "flow"} {
     set_input_delay {*}$clk_arrival 0 [get_ports {test_mode scan_en}]
 }
 
+# scan_en changes only between shift and capture, with the 10 ns shift
+# clock, and sign-off times it in mode shift. Against the 941 ps clock of
+# the flow it only cost repair effort on a net of thousands of loads, so
+# its setup is cut in the flow alone. Hold through the scan multiplexers
+# stays timed.
+if {$sdc_mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------------
 # Resets and crossings
 # ----------------------------------------------------------------------------

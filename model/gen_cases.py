@@ -142,8 +142,8 @@ def field(rng, style, name, value):
     return f"{header_name(rng, name, style)}: {value}"
 
 
-def message_text(start, headers, body="", eol="\r\n"):
-    return (eol.join([start] + headers) + eol + eol + body).encode()
+def message_text(start, headers, body="", eol="\r\n", encoding="utf-8"):
+    return (eol.join([start] + headers) + eol + eol + body).encode(encoding)
 
 
 def with_length(rng, style, start, headers, body, target=0, extras=()):
@@ -517,7 +517,8 @@ def corner_headers(number, **replace):
     return [line for line in headers.values() if line is not None]
 
 
-def corner(number, start=CORNER_REQUEST, extra=(), body=None, content_type=True, **replace):
+def corner(number, start=CORNER_REQUEST, extra=(), body=None, content_type=True, encoding="utf-8",
+           **replace):
     headers = corner_headers(number, **replace) + list(extra)
     if body is None:
         body = CORNER_SDP if content_type else ""
@@ -526,7 +527,7 @@ def corner(number, start=CORNER_REQUEST, extra=(), body=None, content_type=True,
     elif content_type:
         headers.append(content_type)
     headers.append(f"Content-Length: {len(body)}")
-    return message_text(start, headers, body)
+    return message_text(start, headers, body, encoding=encoding)
 
 
 def sdp_with(connection, media, extra_lines=()):
@@ -733,6 +734,9 @@ def parser_corner():
     )
     for line in content_types:
         add(corner(next_number(), content_type=line, body=CORNER_SDP))
+    # Byte 0x89 after the media type is HT with bit 7 set, so sdp stays 0
+    add(corner(next_number(), content_type="Content-Type: application/sdp\x89", body=CORNER_SDP,
+               encoding="latin-1"))
     add(corner(next_number(), content_type="Content-Type: application/sdp", body=""))
     add(corner(next_number(), content_type=False, body=CORNER_SDP))
 
@@ -969,6 +973,33 @@ def top_dialogs():
         response(rng, registration, 200, method="REGISTER", cseq=2),
     ]
 
+    # Failed calls with large CSeq numbers
+    for cseq in (2 ** 18 + rng.randint(1, 999), 3_000_000_000, model.CSEQ_MAX):
+        call = dialog()
+        call["cseq"] = cseq
+        messages += [
+            request(rng, call, "INVITE", body=caller_sdp(rng, call)),
+            response(rng, call, 100, to_tag=False),
+            response(rng, call, 486),
+            request(rng, call, "ACK", to_tag=True),
+        ]
+        expected.append((model.REASON_FAILED, 486, call))
+
+    # Stale failures one bit away from the INVITE CSeq leave the dialog open
+    call = dialog()
+    call["cseq"] = 0xA5C3_5A3C
+    messages += [
+        request(rng, call, "INVITE", body=caller_sdp(rng, call)),
+        response(rng, call, 180),
+    ]
+    for bit in range(32):
+        messages.append(response(rng, call, 487, cseq=call["cseq"] ^ (1 << bit)))
+    messages += [
+        response(rng, call, 603),
+        request(rng, call, "ACK", to_tag=True),
+    ]
+    expected.append((model.REASON_FAILED, 603, call))
+
     # Left open at the end of the case
     call = dialog()
     messages += [
@@ -1000,6 +1031,40 @@ def colliding_groups(rng, sizes):
     return groups
 
 
+def half_b_pairs(rng, bits):
+    # For each row bit, two Call-IDs that share a half A slot and whose half
+    # B rows are in one bank and differ only in that bit, plus a third Call-ID
+    # that holds the half A slot. Each group is closed before the next opens.
+    def slots(call_id):
+        return model.candidates(model.crc64(call_id.encode()))
+
+    def fresh_call_id():
+        return random_call_id(rng, f"sbc{rng.randint(1, 4)}.voice.example.net")
+
+    by_slot = {}
+    groups = {}
+    while len(groups) < len(bits):
+        call_id = fresh_call_id()
+        half_a, (bank, row) = slots(call_id)
+        for other_id in by_slot.get(half_a, []):
+            other_bank, other_row = slots(other_id)[1]
+            difference = other_row ^ row
+            if other_bank == bank and difference in bits and difference not in groups:
+                low, high = sorted((other_id, call_id), key=lambda item: slots(item)[1][1] & difference)
+                groups[difference] = (half_a, low, high)
+                break
+        by_slot.setdefault(half_a, []).append(call_id)
+
+    result = []
+    for difference in bits:
+        half_a, low, high = groups[difference]
+        holder = fresh_call_id()
+        while slots(holder)[0] != half_a:
+            holder = fresh_call_id()
+        result.append((holder, low, high))
+    return result
+
+
 def top_evict():
     rng = random.Random(0x5C05)
     groups = colliding_groups(rng, (3, 3, 4, 3))
@@ -1021,6 +1086,7 @@ def top_evict():
 
     # Younger-looking half A survives, half B evicted
     first, second, third = (new_dialog(rng, call_id) for call_id in groups[0])
+    third["cseq"] = 2 ** 18 + 0x123
     messages += [invite(first), invite(second), answer(first), invite(third), answer(second)]
     expected.append((model.REASON_EVICTED, 0, second))
 
@@ -1031,6 +1097,7 @@ def top_evict():
 
     # Four dialogs on one pair of rows
     seventh, eighth, ninth, tenth = (new_dialog(rng, call_id) for call_id in groups[2])
+    ninth["cseq"] = model.CSEQ_MAX
     messages += [invite(seventh), invite(eighth), invite(ninth), invite(tenth)]
     expected.append((model.REASON_EVICTED, 0, seventh))
     expected.append((model.REASON_EVICTED, 0, eighth))
@@ -1038,6 +1105,7 @@ def top_evict():
     # Equal ages: the 12-bit sequence wraps between the two inserts, so both
     # entries hold the same last_seen and half A must be chosen.
     eleventh, twelfth, thirteenth = (new_dialog(rng, call_id) for call_id in groups[3])
+    thirteenth["cseq"] = 3_000_000_000
     messages.append(invite(eleventh))
     messages += [b"SIP/2.0 200 OK\r\ni:ka\r\n\r\n"] * (model.SEQUENCE_MASK)
     messages += [invite(twelfth), invite(thirteenth), response(rng, eleventh, 180)]
@@ -1047,12 +1115,27 @@ def top_evict():
     messages.append(request(rng, first, "BYE", cseq=first["cseq"] + 1, to_tag=True))
     messages.append(response(rng, first, 200, method="BYE", cseq=first["cseq"] + 1))
     expected.append((model.REASON_COMPLETED, 200, first))
+
+    # Stale failures one high bit away from the CSeq of dialogs that were
+    # inserted by eviction
+    for call, bit in ((third, 18), (ninth, 31), (thirteenth, 18)):
+        messages.append(response(rng, call, 487, cseq=call["cseq"] ^ (1 << bit)))
     for call, status in ((third, 486), (fifth, 486), (ninth, 603), (thirteenth, 486)):
         messages.append(response(rng, call, status))
         expected.append((model.REASON_FAILED, status, call))
     for call in (sixth, tenth, twelfth):
         messages += [answer(call)] + hang_up(call)
         expected.append((model.REASON_COMPLETED, 200, call))
+
+    # Half B rows one bit apart in one bank, both held at once, then closed
+    for holder_id, low_id, high_id in half_b_pairs(rng, [1 << bit for bit in range(8)]):
+        holder, low, high = (new_dialog(rng, call_id) for call_id in (holder_id, low_id, high_id))
+        messages += [invite(holder), invite(low), invite(high)]
+        messages += [response(rng, low, 486), response(rng, high, 603)]
+        messages += [answer(holder)] + hang_up(holder)
+        expected.append((model.REASON_FAILED, 486, low))
+        expected.append((model.REASON_FAILED, 603, high))
+        expected.append((model.REASON_COMPLETED, 200, holder))
 
     return [stream_of(messages)], FLAG_TOP | FLAG_ORDER_FIXED, expected
 

@@ -134,6 +134,12 @@ def test_limits():
     assert model.parse_message(padded, 1030)["length_beats"] == 1023
     assert model.parse_message(padded[:2048], 256)["truncated"] == 0
 
+
+def test_content_type_end():
+    for ending, sdp in ((b"", 1), (b";v=1", 1), (b" ", 1), (b"\t", 1), (b"\x89", 0), (b"x", 0)):
+        text = INVITE_TEXT.replace(b"application/sdp", b"application/sdp" + ending)
+        assert model.parse_message(text, 41)["sdp"] == sdp, ending
+
 # -----------------------------------------------------------------------------
 # Dialog table
 # -----------------------------------------------------------------------------
@@ -159,3 +165,14 @@ def test_invite_then_busy():
     assert (fields["answered"], fields["valid"]) == (0, 1)
     assert table["counters"] == {"lookups": 2, "hits": 1, "inserts": 1, "closes": 1,
                                  "evictions": 0, "misses": 0, "ignored": 0}
+
+
+def test_stale_failure_keeps_dialog():
+    table = model.new_table()
+    invite = dict(model.parse_message(INVITE_TEXT, 41), cseq_number=0xFFFFFFFF)
+    busy = dict(invite, is_response=1, request_method=0, status_code=486)
+    assert model.table_step(table, invite, 0) == []
+    for bit in range(32):
+        assert model.table_step(table, dict(busy, cseq_number=0xFFFFFFFF ^ (1 << bit)), 0) == []
+    (record,) = model.table_step(table, busy, 0)
+    assert model.unpack(record, model.RECORD_LAYOUT)["invite_cseq"] == 0xFFFFFFFF
