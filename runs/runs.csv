@@ -2,3 +2,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-22-scratch-flow-checks,2026-12-22,scratch,6_place,-76.0,-3349.4,5.1,,,1982.6,0a2d876,scratch partition and SDC; fatal checks seen failing on damaged inputs
 2026-12-22-spc_parser-place,2026-12-22,spc_parser,6_place,-31.3,-40.6,8.1,,,5533.8,2d15882,LANES 6; setup func slow; hold worst mode and corner; ideal clocks; flow files uncommitted
 2026-12-22-spc_top-place,2026-12-22,spc_top,6_place,-183.8,-8006.7,6.8,,,4453.6,2d15882,setup func/bist/tap slow; shift met; ideal clocks; flow files uncommitted
+2026-12-22-spc_parser-route,2026-12-22,spc_parser,final,-1.7,-1.7,-8.9,0,0,5819.5,c57ce76,func slow setup and hold after extraction; fast hold -4.5; working-tree RTL; build root build/h_back
+2026-12-22-placement-closure,2026-12-22,spc_parser,6_place,-4.3,-5.4,4.9,,,,7633fae,setup worst functional mode slow; hold fast; ideal clocks
+2026-12-22-placement-closure,2026-12-22,spc_parser,6_place,-11.0,-11.0,5.3,,,,7acd354,registered partition reset; ideal clocks
+2026-12-22-placement-closure,2026-12-22,spc_top,6_place,-119.7,-5720.4,7.0,,,,7633fae,setup func/bist/tap slow; ideal clocks
+2026-12-22-placement-closure,2026-12-22,spc_parser,6_place,4.0,0.0,4.4,,,5524.7,5d45729,every mode met at placement; ideal clocks
+2026-12-22-placement-closure,2026-12-22,spc_top,6_place,2.9,0.0,5.1,,,4396.4,5d45729,against placed partition views; every mode met at placement; ideal clocks

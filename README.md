@@ -24,19 +24,19 @@ are from placement with ideal clocks, so they are not sign-off figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, WNS >= 0 at sign-off | FIGURES_TIMING | FIGURES_TIMING_RUN |
-| Hold, fast corner | >= 0 | FIGURES_HOLD | FIGURES_TIMING_RUN |
-| Partition throughput | >= 6,800 bytes per 1,000 cycles | 7,215 | partition bench `test=workload`, commit FIGURES_COMMIT |
-| Block throughput | >= 27,200 bytes per 1,000 cycles | 28,914 | top bench `test=workload`, commit FIGURES_COMMIT |
-| Partition cells | <= 54,000 | FIGURES_PCELLS | FIGURES_TIMING_RUN |
-| Top cells | <= 34,000 | FIGURES_TCELLS | FIGURES_TIMING_RUN |
-| Partition utilization (cells over core less macros) | 56% routed | FIGURES_UTIL | FIGURES_TIMING_RUN |
-| SLVT share | <= 28% | FIGURES_SLVT | FIGURES_TIMING_RUN |
-| Scan chains | 12 per partition, 8 at the top, equal within 3 | FIGURES_CHAINS | FIGURES_TIMING_RUN |
-| Top channels | <= 10 um | FIGURES_CHANNELS | FIGURES_TIMING_RUN |
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, WNS >= 0 at sign-off | placed: partition +4.0 ps, top +2.9 ps (every mode) | 2026-12-22-placement-closure, commit 5d45729 |
+| Hold, fast corner | >= 0 | placed: partition +4.4 ps, top +5.1 ps | 2026-12-22-placement-closure, commit 5d45729 |
+| Partition throughput | >= 6,800 bytes per 1,000 cycles | 7,215 | partition bench `test=workload`, commit 5d45729 |
+| Block throughput | >= 27,200 bytes per 1,000 cycles | 28,914 | top bench `test=workload`, commit 5d45729 |
+| Partition cells | <= 54,000 | 39,108 placed (42,338 with taps) | 2026-12-22-placement-closure, commit 5d45729 |
+| Top cells | <= 34,000 | 26,943 placed (40,271 with taps) | 2026-12-22-placement-closure, commit 5d45729 |
+| Partition utilization (cells over core less macros) | 56% routed | 51.3% placed (65.1% by sign-off's figure) | `scripts/check_floorplan.tcl` on the run above |
+| SLVT share | <= 28% | partition 17.2%, top 8.9% | `scripts/check_floorplan.tcl` on the run above |
+| Scan chains | 12 per partition, 8 at the top, equal within 3 | 12 of 460 to 461; 8 of 600 to 601 | `scripts/check_floorplan.tcl` on the run above |
+| Top channels | <= 10 um | widest 8.64 um | `scripts/check_floorplan.tcl` on the run above |
 | Static IR drop | <= 3% (0.8% partition, 1.6% top) | not measured yet | |
-| Coverage | 90% lines and branches | FIGURES_COVERAGE | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | FIGURES_MUTANTS | `signoff --only mutants` |
+| Coverage | 90% lines and branches | partition 96.9% / 97.3%, top 93.3% / 93.3% | `signoff run --only coverage`, commit 5d45729 |
+| Mutants | 26 of 30, 14 of 20 in control | partition 30 and 20, top 27 and 19 | `signoff run --only mutants`, commit 5d45729 |
 
 `LANES` is 6, set after the first synthesis so that four partitions and the
 top come nearest the requirements' 125,000 cells; the block therefore has 29
