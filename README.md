@@ -93,4 +93,21 @@ result and is not committed.
 
 ## Status
 
-FIGURES_STATUS
+The RTL, the reference model, both benches, the constraints of every mode
+and the flow through placement are complete at full size. Both levels meet
+setup and hold in every mode at placement with ideal clocks. The partition
+has been taken through clock tree and routing in a first pass
+(`runs/2026-12-22-spc_parser-route.rst`); the top has not been routed, no
+GDS has been streamed for sign-off, and no whole `signoff run` has been made
+at either level. RTL freeze has not been declared.
+
+Open items are listed in `signoff/pending`. Those with keys without a colon
+are the project's own checks:
+
+- `four_state_netlist`: the four-state simulation passes on the RTL, and on
+  the synthesized netlists its `tck_stopped` case passes, but its traffic
+  case exports no record. CI runs the RTL case only.
+- `ir_combined`: the combined static IR drop needs the routed grids of both
+  levels.
+
+No `tool:` row has been needed so far.
