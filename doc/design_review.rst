@@ -31,7 +31,7 @@ edge, the six-cycle descriptor path and the IR split, in which 1.25 x (0.8% +
 ==========
 
 The findings are listed in the following table. Bench runs are named by level
-and test (for example top ``test=review``).
+and test (for example top ``test=dialogs``).
 
 ===  ==============================================  ========  ============================================  ============================
 ID   Failing case                                    Severity  Fix, or reason for none                       Covered by
@@ -49,8 +49,8 @@ R2   The kit's models of ``fakeram_256x64`` and      serious   Plain-overwrite m
      X, later messages merge into earlier ones, a                                                            netlists
      valid bit cannot be cleared, and March C-
      fails every macro.
-R3   A toggle handshake in the register relay,       serious   Four-phase level handshake, with each side's  top ``test=rst``, top
-     reset on one side only. After ``reg_rst_n``               level cleared by that side's reset. A         ``test=regrst``
+R3   A toggle handshake in the register relay,       serious   Four-phase level handshake, with each side's  top ``test=reset_main``, top
+     reset on one side only. After ``reg_rst_n``               level cleared by that side's reset. A         ``test=reset_reg``
      alone the ``clk`` side sees a toggle and                  request is raised only while the
      replays the last access, and the next request             synchronized acknowledge is low, and one
      takes the false acknowledge with stale data.              pending across ``rst_n`` is served once
@@ -65,7 +65,7 @@ R4   Test mode entered through the TAP. If the TAP   serious   The TAP flip-flop
      mode drops.
 R5   A synchronous ``trst_n`` needs ``tck``. On a    serious   Test mode and the BIST request from the TAP   four-state simulation with
      board that never drives ``tck``, the                      are gated with the raw ``trst_n`` pin, and    ``tck`` stopped, top
-     instruction register powers up at random,                 the TAP itself is now reset asynchronously    ``test=trst``
+     instruction register powers up at random,                 the TAP itself is now reset asynchronously    ``test=reset_tap``
      decodes SCAN in one case of sixteen, and test             (S1). The Merrickhill-SPC Integration Notes
      mode then bypasses the reset synchronizers in             require ``trst_n`` low when the TAP is
      normal operation.                                         unused.
@@ -102,13 +102,13 @@ R13  The specification's utilization (cells over     minor     Both figures are 
      core less macros) differs from the sign-off               target applies to the specification's         script
      figure (cells and macros over core), which                figure.
      reads about 74% for the same layout.
-S1   A ``trst_n`` pulse with ``tck`` stopped.        serious   The TAP state, the instruction register and   top ``test=trst``,
+S1   A ``trst_n`` pulse with ``tck`` stopped.        serious   The TAP state, the instruction register and   top ``test=reset_tap``,
      ``trst_n`` entered a ``tck`` synchronizer and             ``tdo`` are reset asynchronously by           four-state simulation
      the TAP flip-flops were reset synchronously,              ``trst_n``, and their scan path is a
      so a random instruction could decode as                   multiplexer in the RTL at each D input.
      BIST_RUN or SCAN after ``trst_n`` rose with
      ``tck`` idle.
-S2   A short response overtook its INVITE in a       serious   Descriptors leave each partition in message   top ``test=review``,
+S2   A short response overtook its INVITE in a       serious   Descriptors leave each partition in message   top ``test=dialogs``,
      partition. Round-robin release of finished                arrival order through a FIFO of lane          partition ``test=workload``
      lanes let a 486 descriptor leave 460 cycles               numbers. A lane that finishes early keeps     (throughput figure)
      before its INVITE, so the dialog never closed.            its descriptor in its result register, so
@@ -117,16 +117,16 @@ S3   The lockup latch in front of the TAP segment    serious   The TAP segment i
      at the end of chain 7 gave no margin against              fed from ``scan_in[7]`` with its
      skew between ``clk`` and ``tck`` at the                   falling-edge flip-flops first, and the rest
      tester.                                                   of the chain follows through a lockup latch.
-S4   A retransmitted 407 for an old INVITE closed    serious   The entry keeps the CSeq number of the        top ``test=dialogs``, top
-     the new call attempt, because the lookup used             inserting INVITE, and a failure response      ``test=review``
+S4   A retransmitted 407 for an old INVITE closed    serious   The entry keeps the CSeq number of the        top ``test=dialogs``
+     the new call attempt, because the lookup used             inserting INVITE, and a failure response
      the Call-ID only.                                         closes the dialog only if its CSeq number is
                                                                equal. The compare runs in parallel with the
                                                                signature compare.
-S5   After a reset in mid-message, the rest of the   minor     Each descriptor carries ``start_valid``. The  top ``test=review``, top
-     message (no start line, a Call-ID, CSeq INVITE            table counts a descriptor without a valid     ``test=rst``
+S5   After a reset in mid-message, the rest of the   minor     Each descriptor carries ``start_valid``. The  top ``test=dialogs``, top
+     message (no start line, a Call-ID, CSeq INVITE            table counts a descriptor without a valid     ``test=reset_main``
      and no To tag) could insert a false dialog.               start line or without a Call-ID as ignored,
                                                                and it neither looks up, inserts nor closes.
-S6   A ``rst_n`` could complete a register read      minor     The relay's read-data crossing register is    top ``test=review``
+S6   A ``rst_n`` could complete a register read      minor     The relay's read-data crossing register is    top ``test=reset_main``
      with zero instead of its data, because the                not reset and changes only when a new access
      acknowledge had already reached the                       is served. The Interface Specification,
      ``reg_clk`` side when the reset cleared the               section 4.2, states that an acknowledged
