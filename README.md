@@ -104,9 +104,13 @@ at either level. RTL freeze has not been declared.
 Open items are listed in `signoff/pending`. Those with keys without a colon
 are the project's own checks:
 
-- `four_state_netlist`: the four-state simulation passes on the RTL, and on
-  the synthesized netlists its `tck_stopped` case passes, but its traffic
-  case exports no record. CI runs the RTL case only.
+- `four_state_netlist`: on the synthesized netlists no control output is
+  unknown after reset, but the traffic case exports none of its 8 records.
+  Parse registers that are not reset synthesize to logic of the form
+  `Q & ~Q`, which Icarus keeps at X, and the first descriptor then carries
+  X fields that the SRAM model treats as no write. The RTL run passes, and
+  CI runs the RTL case only. The SRAM models let an X on `we_in` or `ce_in`
+  skip the access, so they hide such faults.
 - `ir_combined`: the combined static IR drop needs the routed grids of both
   levels.
 
