@@ -109,15 +109,83 @@ foreach pair $sram_pins {
 }
 global_connect
 
+# ---- hardened blocks against the register tree ------------------------
+# The tree builder took the blocks' internal latency too short and clocked
+# the top's registers 100 to 180 ps after the blocks' own registers, which
+# the blocks' port budgets don't allow. Buffers are added ahead of each
+# block's clock pin until the pin's arrival plus the view's latency meets
+# the register mean at the slow corner.
+proc view_latency_ps {name} {
+  set handle [open [macro_lib $name slow]]
+  set text [read $handle]
+  close $handle
+  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latency]} {
+    return {}
+  }
+  return $latency
+}
+
+proc slow_arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  set late {}
+  dict for {key time} [clock_pin_arrivals $pin] {
+    if {[lindex $key 1] eq "slow"} {
+      set late $time
+    }
+  }
+  return $late
+}
+
+proc register_mean_ps {clock} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    set arrivals [clock_pin_arrivals $pin]
+    if {[dict exists $arrivals [list $clock slow]]} {
+      lappend times [dict get $arrivals [list $clock slow]]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+source flow/clock_report.tcl
+set_propagated_clock [all_clocks]
+set block_index 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fakeram* [$master getName]]} continue
+  set latency [view_latency_ps [$master getName]]
+  set iterm [$inst findITerm clk]
+  if {$latency eq "" || $iterm eq "NULL"} continue
+  set pin_name "[$inst getName]/clk"
+  lassign [$iterm getAvgXY] found px py
+  set x [expr {$px - round(3.0 * $dbu)}]
+  for {set stage 0} {$stage < 16} {incr stage} {
+    set target [register_mean_ps clk]
+    set arrival [slow_arrival $pin_name]
+    set early [expr {$target - $arrival - $latency}]
+    puts [format "%s stage %d: pin %.1f ps, view %.1f ps, registers %.1f ps" \
+      [$inst getName] $stage $arrival $latency $target]
+    if {$early < 15} break
+    set input [$iterm getNet]
+    set output [odb::dbNet_create $block clknet_block_${block_index}_$stage]
+    $output setSigType CLOCK
+    $iterm disconnect
+    add_clock_buffer clkbuf_block_${block_index}_$stage BUFx4_ASAP7_75t_L $input $output $x $py
+    $iterm connect $output
+  }
+  incr block_index
+}
+
 # ---- free and gated registers balanced --------------------------------
 # The tree builder gives registers on the free clock a tree of their own
 # and balances it against the clock gates' pins, not against the registers
-# behind them, so free registers arrived about 60 ps early. Buffers are
-# added at the root of the free tree until both means agree at the slow corner.
-source flow/clock_report.tcl
-set_propagated_clock [all_clocks]
-
-proc slow_means {free_insts} {
+# behind them. In one partition run the free registers arrived 30 ps early.
+# Buffers are added at the root of the free tree until the means of free and
+# gated registers of that clock agree at the slow corner.
+proc slow_means {free_insts clock} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   set free {}
@@ -126,7 +194,7 @@ proc slow_means {free_insts} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} continue
     dict for {key time} [clock_pin_arrivals $pin] {
-      if {[lindex $key 1] ne "slow"} continue
+      if {[lindex $key 0] ne $clock || [lindex $key 1] ne "slow"} continue
       if {[dict exists $free_insts [$inst getName]]} {
         lappend free $time
       } else {
@@ -155,7 +223,7 @@ foreach net [$block getNets] {
   }
   set root $net
   for {set stage 0} {$stage < 8} {incr stage} {
-    lassign [slow_means $free_insts] free_mean gated_mean
+    lassign [slow_means $free_insts [string range $name 0 end-5]] free_mean gated_mean
     puts [format "%s stage %d: free %.1f ps, gated %.1f ps" $name $stage $free_mean $gated_mean]
     if {$gated_mean - $free_mean < 12} break
     set driver [[$root getFirstOutput] getInst]

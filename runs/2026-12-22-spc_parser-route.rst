@@ -103,12 +103,35 @@ utilization, signoff figure     67.0%
 filler and decap cells          48,362
 ==============================  ==========
 
-5 Open Items
+5 ECO
+=====
+
+``make eco-spc_parser`` (flow/eco.tcl, 4 threads, 758 s) read the extracted
+parasitics, repaired hold and setup, fixed every unchanged cell while the new
+ones were legalized, destroyed the wires of the 448 nets on the 230 changed
+cells and routed them again. Detailed routing ended with no violation. The
+result was extracted and timed in a scratch folder with flow/finish.tcl, and
+is listed in the following table.
+
+===============================  ==========  ==========
+Figure (ps)                      8_route     9_eco
+===============================  ==========  ==========
+func setup, slow                 -1.7        1.3
+func hold, slow                  -8.9        7.7
+func hold, fast                  -4.5        0.0
+shift hold, fast                 -0.2        4.8
+===============================  ==========  ==========
+
+The ECO's own report reads setup and hold from the global route's estimate
+after detailed routing, and its figures (41.8 and -62.2 ps) are not to be
+used. The flow SDC, in which ``scan_en`` is free, shows -93.9 ps of setup on
+the ``scan_en`` fanout after the ECO, which no sign-off mode times.
+
+6 Open Items
 ============
 
-The remaining hold misses (-8.9 ps at slow, -4.5 ps at fast) were left for
-the ECO stage, which was started on 8_route.odb separately and does not feed
-the views. The top was built on views from this database. The register skew
-of 96 ps at the slow corner comes from the gated lane trees, and was not
-checked against sign-off's port skew limit. No sign-off check was run on
-this database.
+The final database, GDS and views are still made from 8_route.odb, and the
+top was built on those views, so the ECO result is not in the delivered
+layout. The register skew of 96 ps at the slow corner comes from the gated
+lane trees, and was not checked against sign-off's port skew limit. Bist
+and capture were not timed on the ECO database. No sign-off check was run.

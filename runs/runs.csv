@@ -8,3 +8,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-22-placement-closure,2026-12-22,spc_top,6_place,-119.7,-5720.4,7.0,,,,7633fae,setup func/bist/tap slow; ideal clocks
 2026-12-22-placement-closure,2026-12-22,spc_parser,6_place,4.0,0.0,4.4,,,5524.7,5d45729,every mode met at placement; ideal clocks
 2026-12-22-placement-closure,2026-12-22,spc_top,6_place,2.9,0.0,5.1,,,4396.4,5d45729,against placed partition views; every mode met at placement; ideal clocks
+2026-12-22-spc_parser-route,2026-12-22,spc_parser,9_eco,1.3,0.0,0.0,,0,5839.5,c57ce76,ECO on 8_route extracted in a scratch folder; func slow setup and fast hold; not in the delivered GDS
+2026-12-22-spc_top-route,2026-12-22,spc_top,7_cts,-616.6,-281514.0,4.4,863,,4893.3,c57ce76,flow SDC after the tree; routed partition views; overflow from a 3-iteration probe; global route did not finish; no GDS
+2026-12-22-spc_top-route,2026-12-22,spc_top,7_cts,-233.3,-27509.6,-21.7,,,4642.8,5d45729,flow SDC after the tree's repair; global route stopped without an answer; no GDS
+2026-12-22-spc_parser-route,2026-12-22,spc_parser,final,2.9,0.0,-15.0,0,0,5828.6,5d45729,flow report after extraction; build root build/lead/flow; no ECO
