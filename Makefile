@@ -32,7 +32,8 @@ spc_top_THREADS    := $(TOP_THREADS)
 help:
 	@echo "make synth|floorplan|pdn|scan|gpl|place [LEVEL=spc_parser|spc_top]"
 	@echo "    without LEVEL, both levels in order (the top reads the partition's views)"
-	@echo "make views        partition abstract LEF and Liberty views"
+	@echo "make views        routed partition abstract LEF and Liberty views"
+	@echo "make signoff      both levels to GDS, then signoff and the own checks"
 	@echo "make timing       slack of every sign-off mode at both corners"
 	@echo "make picture      PNG of the placed layout"
 	@echo "make clean-LEVEL  remove build/LEVEL"
@@ -176,20 +177,11 @@ clean-$(1):
 endef
 
 # ---- partition views for the top -------------------------------------
-# One corner a session: with both loaded, the fast view takes the slow
-# clock-to-output and hides hold misses at the top
+# The top is placed against the routed partition's views, which
+# make/backend.mk writes one corner a session
 PARTITION_VIEWS := $(BUILD_ROOT)/spc_parser/views
 VIEWS_FOR_spc_top := $(PARTITION_VIEWS)/spc_parser.lef \
                      $(foreach corner,$(CORNERS),$(PARTITION_VIEWS)/spc_parser_$(corner).lib)
-
-$(BUILD_ROOT)/spc_parser/stamps/views: $(BUILD_ROOT)/spc_parser/6_place.odb FORCE
-	$(call stamp,$< flow/views.tcl $(spc_parser_TCL) $(spc_parser_SDC_FILES),spc_parser,synthesis)
-
-$(PARTITION_VIEWS)/spc_parser.lef $(PARTITION_VIEWS)/spc_parser_slow.lib &: $(BUILD_ROOT)/spc_parser/stamps/views
-	$(call run,spc_parser,views_slow,env $(spc_parser_ENV) CORNER=slow $(OPENROAD) flow/views.tcl)
-
-$(PARTITION_VIEWS)/spc_parser_fast.lib: $(BUILD_ROOT)/spc_parser/stamps/views
-	$(call run,spc_parser,views_fast,env $(spc_parser_ENV) CORNER=fast $(OPENROAD) flow/views.tcl)
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -216,3 +208,11 @@ include make/checks.mk
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Both levels to GDS, then the sign-off command and the project's own checks.
+# It takes hours and runs outside CI.
+.PHONY: signoff
+signoff: gds final-timing
+	signoff run signoff/spc_parser.toml --out $(BUILD_ROOT)/signoff/spc_parser
+	signoff run signoff/spc_top.toml --out $(BUILD_ROOT)/signoff/spc_top
+	$(MAKE) four-state scan-shift check-floorplan CHECK_STAGE=final
