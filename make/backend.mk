@@ -40,7 +40,8 @@ $$($(1)_DIR)/8_route.odb: $$($(1)_DIR)/stamps/route
 	$$(call run,$(1),8_route,env $$($(1)_ENV) $(OPENROAD) flow/route.tcl)
 
 # ---- final database and parasitics -----------------------------------
-$$($(1)_DIR)/stamps/finish: $$($(1)_DIR)/8_route.odb FORCE
+# The final database is the routed one after its ECO round
+$$($(1)_DIR)/stamps/finish: $$($(1)_DIR)/9_eco.odb FORCE
 	$$(call stamp,$$< $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl flow/clock_report.tcl \
 	  flow/finish.tcl,$(1),synthesis floorplan placement)
 
