@@ -55,3 +55,31 @@ scripted ECO stage closed on an earlier layout (run
 leaf trees split, and the IR drop needs denser M5 and M6 straps or an M7
 connection at the top, since the partition's share is 0.8%. The whole run
 of the top waits for its routed layout.
+
+4 Second Run, After the ECO Round
+=================================
+
+The finish stage now reads the ECO round's database (commit c8b5f7d). On
+the same build root the ECO took 374 s and routed with no violation, and
+the flow's extracted report gave +6.0 ps setup at SS and +3.7 ps hold at
+FF in every mode. The sign-off command was run whole again::
+
+   signoff run signoff/spc_parser.toml --out build/lead/so_parser_full2
+
+The results of both runs are compared in the following table.
+
+============  =================================  =================================
+Check         Before the ECO                     After the ECO
+============  =================================  =================================
+slack         hold -12.9 ps at SS                pass in every mode and corner
+electrical    20 pins over the slew limit; 5     slews pass; 3 ``scan_in`` ports
+              ``scan_in`` ports with no buffer   with no buffer
+clocks        72.5 ps on 5 clock pins            72.5 ps on 5 clock pins
+ir            1.26% VDD, 0.92% VSS               1.25% VDD, 0.92% VSS
+record        no recorded run                    no recorded run
+============  =================================  =================================
+
+Every other check passed in both runs. Some ``scan_in`` ports drive the
+first flop of their chain directly, because the chains are stitched after
+the ports were buffered; the ECO round's repair buffered two of the five.
+The stitching script must put a buffer behind each scan port.

@@ -13,3 +13,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-22-spc_top-route,2026-12-22,spc_top,7_cts,-233.3,-27509.6,-21.7,,,4642.8,5d45729,flow SDC after the tree's repair; global route stopped without an answer; no GDS
 2026-12-22-spc_parser-route,2026-12-22,spc_parser,final,2.9,0.0,-15.0,0,0,5828.6,5d45729,flow report after extraction; build root build/lead/flow; no ECO
 2026-12-22-spc_parser-signoff,2026-12-22,spc_parser,signoff,2.9,0.0,-12.9,0,0,5734.4,5d45729,whole signoff run; open: slack (hold) clocks electrical ir record
+2026-12-22-spc_parser-signoff,2026-12-22,spc_parser,signoff,6.0,0.0,3.7,0,0,5748.8,c8b5f7d,whole signoff run after the ECO round; open: clocks electrical(port buffers) ir record
