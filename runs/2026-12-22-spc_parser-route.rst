@@ -13,7 +13,7 @@ spc_parser Clock Tree and Routing
 
 The partition was taken from 6_place.odb to final.gds and the routed views
 with ``make gds-spc_parser final-timing-spc_parser`` at 8 threads, in a
-build root of its own (build/h_back), from a copy of the working tree on
+build root of its own, from a copy of the working tree on
 commit c57ce76 with its uncommitted RTL and flow edits. The RTL list was
 given on the command line, as in the placement run. Detailed routing took
 976 s, the clock tree 257 s, finish 59 s, streaming 6 s and each view

@@ -12,11 +12,11 @@ spc_parser First Whole Sign-Off Run
 =====
 
 The partition was built by ``make place`` and ``make gds-spc_parser`` in
-build root build/lead/flow from commit 5d45729 (the flow SDC's comments
+separate build root from commit 5d45729 (the flow SDC's comments
 changed afterwards), and its results were copied to build/spc_parser. The
 sign-off command then ran whole with the configuration of commit a9d10f1::
 
-   signoff run signoff/spc_parser.toml --out build/lead/so_parser_full
+   signoff run signoff/spc_parser.toml --out OUT
 
 It took about 11 minutes. The ECO stage was not applied to this layout.
 
@@ -64,7 +64,7 @@ the same build root the ECO took 374 s and routed with no violation, and
 the flow's extracted report gave +6.0 ps setup at SS and +3.7 ps hold at
 FF in every mode. The sign-off command was run whole again::
 
-   signoff run signoff/spc_parser.toml --out build/lead/so_parser_full2
+   signoff run signoff/spc_parser.toml --out OUT
 
 The results of both runs are compared in the following table.
 

@@ -12,7 +12,7 @@ spc_top Clock Tree and Global Route, Routed Views
 =====
 
 The top was built with ``make gds-spc_top`` at 6 threads in the same build
-root as the partition's routed run (build/h_back), from synthesis onwards,
+root as the partition's routed run, from synthesis onwards,
 on the routed partition's abstract LEF and its slow and fast views. It
 reached 7_cts.odb. Global routing did not converge before the run had to
 be stopped, so the top has no routed database and no GDS.
@@ -105,8 +105,8 @@ through routing. No sign-off check was run.
 5 Repeat on Commit 5d45729
 ==========================
 
-The top was built again by ``make gds-spc_top`` in build root
-build/lead/flow, on the partition routed from the same commit (setup
+The top was built again by ``make gds-spc_top`` in a separate
+build root, on the partition routed from the same commit (setup
 +2.9 ps and hold -15.0 ps in the flow's extracted report, no overflow and no
 router violation). The tree's repair left the top at -233.3 ps setup and
 -21.7 ps hold in the flow SDC, with register insertion of 681 ps mean and

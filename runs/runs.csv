@@ -2,7 +2,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-22-scratch-flow-checks,2026-12-22,scratch,6_place,-76.0,-3349.4,5.1,,,1982.6,0a2d876,scratch partition and SDC; fatal checks seen failing on damaged inputs
 2026-12-22-spc_parser-place,2026-12-22,spc_parser,6_place,-31.3,-40.6,8.1,,,5533.8,2d15882,LANES 6; setup func slow; hold worst mode and corner; ideal clocks; flow files uncommitted
 2026-12-22-spc_top-place,2026-12-22,spc_top,6_place,-183.8,-8006.7,6.8,,,4453.6,2d15882,setup func/bist/tap slow; shift met; ideal clocks; flow files uncommitted
-2026-12-22-spc_parser-route,2026-12-22,spc_parser,final,-1.7,-1.7,-8.9,0,0,5819.5,c57ce76,func slow setup and hold after extraction; fast hold -4.5; working-tree RTL; build root build/h_back
+2026-12-22-spc_parser-route,2026-12-22,spc_parser,final,-1.7,-1.7,-8.9,0,0,5819.5,c57ce76,func slow setup and hold after extraction; fast hold -4.5; working-tree RTL; separate build root
 2026-12-22-placement-closure,2026-12-22,spc_parser,6_place,-4.3,-5.4,4.9,,,,7633fae,setup worst functional mode slow; hold fast; ideal clocks
 2026-12-22-placement-closure,2026-12-22,spc_parser,6_place,-11.0,-11.0,5.3,,,,7acd354,registered partition reset; ideal clocks
 2026-12-22-placement-closure,2026-12-22,spc_top,6_place,-119.7,-5720.4,7.0,,,,7633fae,setup func/bist/tap slow; ideal clocks
@@ -11,6 +11,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-22-spc_parser-route,2026-12-22,spc_parser,9_eco,1.3,0.0,0.0,,0,5839.5,c57ce76,ECO on 8_route extracted in a scratch folder; func slow setup and fast hold; not in the delivered GDS
 2026-12-22-spc_top-route,2026-12-22,spc_top,7_cts,-616.6,-281514.0,4.4,863,,4893.3,c57ce76,flow SDC after the tree; routed partition views; overflow from a 3-iteration probe; global route did not finish; no GDS
 2026-12-22-spc_top-route,2026-12-22,spc_top,7_cts,-233.3,-27509.6,-21.7,,,4642.8,5d45729,flow SDC after the tree's repair; global route stopped without an answer; no GDS
-2026-12-22-spc_parser-route,2026-12-22,spc_parser,final,2.9,0.0,-15.0,0,0,5828.6,5d45729,flow report after extraction; build root build/lead/flow; no ECO
+2026-12-22-spc_parser-route,2026-12-22,spc_parser,final,2.9,0.0,-15.0,0,0,5828.6,5d45729,flow report after extraction; separate build root; no ECO
 2026-12-22-spc_parser-signoff,2026-12-22,spc_parser,signoff,2.9,0.0,-12.9,0,0,5734.4,5d45729,whole signoff run; open: slack (hold) clocks electrical ir record
 2026-12-22-spc_parser-signoff,2026-12-22,spc_parser,signoff,6.0,0.0,3.7,0,0,5748.8,c8b5f7d,whole signoff run after the ECO round; open: clocks electrical(port buffers) ir record
