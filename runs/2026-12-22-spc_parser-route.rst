@@ -49,13 +49,13 @@ drives the whole distance to the pin.
 The clock figures are listed in the following table (late arrivals,
 estimated at the tree and extracted after routing).
 
-==========================  =========  =========  =========  =========
-Figure                      tree slow  tree fast  final slow final fast
-==========================  =========  =========  =========  =========
-register mean (ps)          295.8      169.5      295.9      171.0
-register skew (ps)          87.5       62.1       95.8       64.5
-SRAM mean (ps)              319.6      195.1      317.0      193.4
-==========================  =========  =========  =========  =========
+==========================  =========  =========  ==========  ==========
+Figure                      tree slow  tree fast  final slow  final fast
+==========================  =========  =========  ==========  ==========
+register mean (ps)          295.8      169.5      295.9       171.0
+register skew (ps)          87.5       62.1       95.8        64.5
+SRAM mean (ps)              319.6      195.1      317.0       193.4
+==========================  =========  =========  ==========  ==========
 
 3 Routing
 =========
