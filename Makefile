@@ -213,7 +213,11 @@ ci:
 # Both levels to GDS, then the sign-off command and the project's own checks.
 # It takes hours and runs outside CI.
 .PHONY: signoff
+# The hand-off and the chain description come first, since the sign-off
+# configurations compare them with the committed views.
 signoff: gds final-timing final-views
+	$(MAKE) handoff chain-description
 	signoff run signoff/spc_parser.toml --out $(BUILD_ROOT)/signoff/spc_parser
 	signoff run signoff/spc_top.toml --out $(BUILD_ROOT)/signoff/spc_top
-	$(MAKE) four-state scan-shift check-floorplan flat-timing ir-combined CHECK_STAGE=final
+	$(MAKE) four-state scan-shift check-floorplan flat-timing ir-combined bist-netlist \
+	  bist-netlist-bad CHECK_STAGE=final

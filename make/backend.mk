@@ -274,5 +274,6 @@ VIEWS_DIR ?= views
 
 views-commit: $(HANDOFF_DIR)/MANIFEST.txt
 	@mkdir -p $(VIEWS_DIR)
-	cp $(HANDOFF_VIEWS) $(VIEWS_DIR)/
+	$(MAKE) chain-description
+	cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/spc_top_chains.txt $(VIEWS_DIR)/
 	@ls -l $(VIEWS_DIR)

@@ -178,6 +178,10 @@ reason = "partition logic, judged by the partition bench and its own mutant run"
 committed = "views/spc_top.*.sdc"
 built     = "build/handoff/spc_top.*.sdc"
 
+[[rebuilt]]
+committed = "views/spc_top_chains.txt"
+built     = "build/handoff/spc_top_chains.txt"
+
 # ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
