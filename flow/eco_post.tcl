@@ -42,7 +42,12 @@ foreach {port value} $eco_setup_case {
   lappend case_pins $port
 }
 set start_setup [slack_ps max]
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp
+# A level's configuration may add options to this repair (eco_post_setup_args)
+set setup_args {}
+if {[info exists eco_post_setup_args]} {
+  set setup_args $eco_post_setup_args
+}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp {*}$setup_args
 set repaired_setup [slack_ps max]
 unset_case_analysis [get_ports $case_pins]
 
