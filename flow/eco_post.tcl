@@ -129,6 +129,18 @@ foreach vt {L R SL} {
 }
 filler_placement -prefix FILL_ $fill_cells
 global_connect
+# Where the level asks for it (eco_post_route_all), every signal wire but the
+# clocks' is removed and the router works from the guides, as in the ECO
+# round (eco.tcl).
+if {[info exists eco_post_route_all] && $eco_post_route_all} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 detailed_route -output_drc $out/reports/eco_post_drc.rpt -verbose 1
 global_connect
 check_supply_pins
