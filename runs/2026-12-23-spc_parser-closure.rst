@@ -136,6 +136,35 @@ The run had no ``[[rebuilt]]`` or ``[[fault]]`` entries, which were added to
 the configuration afterwards. The sign-off cell area (5,861 um²) leaves out
 the taps that the floorplan script counts.
 
+5.1 Second Run in the Project's Home
+------------------------------------
+
+The partition's build was copied from r1 into the project's build folder
+(the stage stamps compare content, so no stage ran again), its views and
+mode SDCs were committed in ``views/``, and the whole run
+``signoff run signoff/spc_parser.toml --record`` was made again at commit
+9123bf0 (run m1). It ended in SIGNOFF PASS with 30 checks passed, now with
+the lock compared, the ``[[rebuilt]]`` entries (8 of 8) and the
+``[[fault]]`` entry (1 of 1). Its 14 figures equal r1's, so
+``runs/signoff.csv`` did not change.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 1 s
+   PASS  slack        72 of 72 items passed, 252 s
+   PASS  rtl          6 of 6 items passed, 5288 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 175 s
+   SIGNOFF PASS spc_parser: 30 passed; not applicable: frozen, antenna,
+            levels, record
+
+Later commits change ``flow/eco_post.tcl``: the setup repair takes options
+from the level's configuration, and the route of every signal net can be
+asked for. The partition's configuration sets neither, so its commands are
+unchanged. The partition's fix-up stage was not run again after these
+edits.
+
 6 Not Checked
 =============
 
