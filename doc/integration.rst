@@ -190,19 +190,21 @@ the ``clk`` registers at SS, to keep hold between the domains in shift.
 Insertion delay is the mean arrival of the rising edge at the sinks, measured
 from the clock port of the level on the routed and extracted layout. Skew is
 the difference between the latest and the earliest sink. The figures are given in the following table (ps), for the partition from
-the final database of run r1 of 2026-12-23 and for the top from the clock
-tree stage of the same run (placed, not routed). The top's row for macros
-holds the five SRAM macros and the four partitions' ``clk`` pins together.
+the final database of run r1 of 2026-12-23 and for the top from the final
+database of run m1 of the same day (r1's top, finished through its ECO and
+fix-up, ``reports/final_clocks.txt``). The top's row for macros holds the
+five SRAM macros and the four partitions' ``clk`` pins together.
 
 =========  ===========  ==========================  ========  =======  ========  =======
 Level      Clock        Sinks                       SS delay  SS skew  FF delay  FF skew
 =========  ===========  ==========================  ========  =======  ========  =======
 partition  ``clk``      registers                   293.1     110.7    172.4     66.5
 partition  ``clk``      lane buffers                302.1     52.0     185.8     30.3
-top        ``clk``      registers                   497.1     131.4    295.8     86.7
-top        ``clk``      SRAM macros and partitions  373.5     395.3    227.3     235.3
-top        ``reg_clk``  registers                   492.1     49.9     301.0     33.3
-top        ``tck``      registers                   482.8     56.2     290.1     33.5
+top        ``clk``      registers                   509.1     153.0    306.1     103.1
+top        ``clk``      export port registers       523.0     13.9     311.6     14.0
+top        ``clk``      SRAM macros and partitions  362.5     476.7    220.9     287.2
+top        ``reg_clk``  registers                   532.3     64.0     329.7     44.8
+top        ``tck``      registers                   481.2     60.8     291.2     43.4
 =========  ===========  ==========================  ========  =======  ========  =======
 
 The arrival at a partition's registers through the top is the arrival at its
@@ -476,10 +478,15 @@ length within 3 flip-flops.
 ===================  ============  =============  ===================================
 Chains               Level         Length         Notes
 ===================  ============  =============  ===================================
-0 to 7               top           not measured   chain 7 starts with the TAP segment
+0 to 7               top           610 to 611     chain 7 starts with the TAP segment
 8 + 12p to 19 + 12p  partition p   460 to 461     ``scan_in[c]`` of partition p is
                                                    chain 8 + 12p + c
 ===================  ============  =============  ===================================
+
+The lengths are those of the chain description of the final netlists of run
+m1 (``make chain-description``, ``views/spc_top_chains.txt``). Under the
+SCAN instruction chain 7 holds 531 flip-flops, because the TAP segment is
+skipped.
 
 Test mode is entered in one of two ways.
 

@@ -59,9 +59,115 @@ The clock groups came out as follows at SS (``reports/cts_clocks.txt``).
    clk  slow  intake2   218  500.5  508.6  559.0   58.6
    clk  slow  register 4655  436.8  497.1  568.2  131.4
 
-3 Not Checked
+3 ECO, Fix-up and Final Database
+================================
+
+The build was finished in the project's home folder (run m1): r1's top
+build was copied there, the stamps compare content, so only the ECO and the
+stages after it ran, at 7 threads.
+
+Run r1's own ECO round stopped in its detailed route on DRT-1231 (no access
+point on ``u_intake.port_fields[651]`` SE), after its hold step had put
+1,392 buffers at ``u_intake``. The hold miss that they repair is real: with
+the routed SPEF, ``u_parser3/desc_data[231]`` to
+``u_intake.port_fields[854]`` reads -20.2 ps at FF, the capture clock at
+316.4 ps against a partition pin at 78.3 ps and a 210.1 ps output arc. The
+top's ECO now routes every signal net again, as the partition's does
+(commit c80f416).
+
+The fix-up stage then stopped twice in its setup repair on RSZ-0074, a tree
+built from a global route of ``partition_bist_start`` that reached 1 of its
+3 pins: once with buffering and once with buffer removal left. A third
+session with a fresh global route and the net set dont_touch stopped the
+same way. The top's fix-up now sizes, swaps Vt and pins and clones only
+(``eco_post_setup_args``), and routes every signal net again, since its
+incremental route stopped on DRT-1231 too (commits f46001e and ceb4c1c).
+
+.. code-block:: text
+
+   ECO (reports/eco.txt)           setup step        eco
+   hold WNS at FF (ps)                  -40.6       -5.2
+   cells changed                         1631
+   nets routed again                     3042
+   router violations                        0
+
+   fix-up (reports/eco_post.txt)          eco   repaired     fix-up
+   setup WNS, test pins held (ps)       -27.5      -27.5
+   hold WNS (ps)                         -5.5                   2.8
+   delay buffers                           25
+   router violations                        0
+
+The final database's timing by mode (``reports/timing_final.txt``, views of
+the partition, both corners) is as follows.
+
+.. code-block:: text
+
+   mode     corner   setup_ps setup_tns_ps    hold_ps  hold_tns_ps
+   bist     slow        -28.3       -156.9        6.6          0.0
+   bist     fast        233.7          0.0        2.8          0.0
+   func     slow        -25.8        -89.0        6.6          0.0
+   func     fast        233.7          0.0        2.8          0.0
+   shift    slow        -28.3        -67.9        6.6          0.0
+   tap      slow        -28.3       -156.9        6.6          0.0
+
+The worst setup path is the BIST start. Synthesis merged
+``partition_bist_start`` with ``u_bist_seq.start_delayed``, so one flip-flop
+drives the bank and queue controllers and all four partitions over about
+300 um of the spine: 345 ps from its clock to ``u_parser0/bist_start`` at SS
+through a BUFx24 and three BUFx12f, against a 236 ps setup arc of the view.
+The remedy is one register for each partition, kept apart in synthesis and
+placed beside it, or a repair that can buffer this net.
+
+The clock groups of the final database at SS (``reports/final_clocks.txt``)
+are as follows.
+
+.. code-block:: text
+
+   clock  corner  sinks     count  min_ps  mean_ps  max_ps  skew_ps
+   clk    slow    export      514   515.0    523.0   528.9     13.9
+   clk    slow    intake0     218   477.0    480.5   483.2      6.2
+   clk    slow    intake1     218   498.4    503.0   546.0     47.6
+   clk    slow    intake2     218   526.5    536.9   592.2     65.7
+   clk    slow    intake3     218   507.6    511.8   517.6     10.0
+   clk    slow    register   4655   446.1    509.1   599.1    153.0
+   reg_clk slow   register     84   502.3    532.3   566.3     64.0
+   tck    slow    register    145   458.6    481.2   519.5     60.8
+
+The final top holds 233,421 cells, 12,051 of them buffers and 13,328 taps,
+with 68.1% LVT, 27.9% RVT and 3.9% SLVT cells, and 5,220.5 um2 of cell
+area (``reports/final_cells.txt`` and ``reports/final.txt``).
+
+4 Flat Timing
 =============
 
-The session ended during the ECO's hold step, so the top has no final
-database. Sign-off, flat timing, combined IR drop, the drop maps of the
-channels, the netlist runs and the plan picture were not made.
+``make flat-timing`` timed both final netlists flat, the partition's SPEF
+under each of its four instances, in every mode and at both corners. The
+verdict is FAIL.
+
+.. code-block:: text
+
+   flat func slow    setup_wns_ps -54.1 setup_tns_ps -181.1 hold_wns_ps -4.2 hold_tns_ps -4.2
+   flat func fast    setup_wns_ps 248.3 setup_tns_ps    0.0 hold_wns_ps -1.5 hold_tns_ps -2.6
+   flat bist slow    setup_wns_ps -54.1 setup_tns_ps -248.9 hold_wns_ps -4.2 hold_tns_ps -4.2
+   flat shift slow   setup_wns_ps -28.3 setup_tns_ps  -67.9 hold_wns_ps -4.2 hold_tns_ps -4.2
+
+The worst setup paths run from ``u_bist_seq.start_delayed`` into the
+partitions' BIST controllers (``u_parser0/u_mbist.fail[5]``, -54.1 ps), and
+from ``u_reg_relay.csr_wdata[1]`` to ``u_parser3/u_regs.request_data[1]``
+(-22.4 ps). Through the views the first reads -25.8 ps, so the view's setup
+arc at ``bist_start`` is 28 ps shorter than the flat path: the view
+comparison checks the views against the partition alone, with its own input
+transitions, and does not see it.
+
+The boundary hold of the earlier delivered top (-85.3 ps at FF, -123.1 ps at
+SS) is down to -1.5 ps at FF and -4.2 ps at SS, on
+``u_parser0/u_merger.desc_data[50]`` to ``u_intake.port_fields[50]``.
+
+5 Plan Picture
+==============
+
+``make plan-picture-spc_top`` drew ``runs/spc_top_plan.png`` from the final
+database: the four partitions, the five SRAM macros with their instance
+names, the channel straps on M6 and M7, and the standard cells coloured by
+unit.
+

@@ -24,6 +24,8 @@ module fakeram7_64x256 (
   // +stuck_sram lists instance names separated by commas (g_bank[2],u_queue).
   // Each is matched against whole levels of this instance's path with
   // backslashes and spaces removed, because a netlist escapes flattened names.
+  // The sign-off netlist simulation gives every instance of the flattened top
+  // a u_ prefix (u_g_bank[2], u_u_parser1), so a site also matches with it.
   // A listed model reads bit +stuck_bit of word +stuck_address as +stuck_value.
   bit         stuck         = 1'b0;
   int         stuck_address = 0;
@@ -40,12 +42,16 @@ module fakeram7_64x256 (
 
     for (int index = 0; index <= sites.len(); index++) begin
       if (index == sites.len() || sites.substr(index, index) == ",") begin
-        string site = {".", sites.substr(from, index - 1), "."};
+        string site    = {".", sites.substr(from, index - 1), "."};
+        string renamed = {".u_", sites.substr(from, index - 1), "."};
 
         from = index + 1;
         if (site.len() > 2)
-          for (int start = 0; start + site.len() <= levels.len(); start++)
+          for (int start = 0; start + site.len() <= levels.len(); start++) begin
             if (levels.substr(start, start + site.len() - 1) == site) return 1'b1;
+            if (start + renamed.len() <= levels.len() &&
+                levels.substr(start, start + renamed.len() - 1) == renamed) return 1'b1;
+          end
       end
     end
     return 1'b0;
