@@ -135,7 +135,7 @@ S6   A ``rst_n`` could complete a register read      minor     The relay's read-
 O1   Rows of cells beyond the straps. The top's      serious   The grid's halo around every macro equals     top sign-off static IR, with
      keep-out around a partition was 1 um and its              the placement keep-out (1 um), so no row of   the drop map of the channels
      grid halo 2 um, so every M1 to M6 strap and               cells lies outside the straps and rails.      and strips in the run record
-     rail stopped 2 um short of the partition while                                                          of the top
+     rail stopped 2 um short of the partition while                                                          of the top (run m1)
      cells stood from 1 um. Two rows of the channel
      between ``u_parser1`` and ``u_parser2``
      crossed no strap for 137 um, and the top

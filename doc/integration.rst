@@ -344,21 +344,25 @@ section 5.3.
 The static drop of the top and that of a partition add at every cell of a
 partition. The limit of 3% per rail at 1.25 times the workload power is
 therefore shared between the levels, as derived in the Merrickhill-SPC
-Specification, section 8.2. The shares and the results of run r1 of
-2026-12-23 are given in the following table. Each drop is
-that of the worse rail, and the last row is 1.25 times the sum of the two
-levels' drops.
+Specification, section 8.2. The shares and the results of runs r1
+(partition) and m1 (top) of 2026-12-23 are given in the following table.
+Each drop is that of the worse rail, and the last row is 1.25 times the sum
+of the two levels' drops (``make ir-combined``).
 
 ==============================  ===================  =====  ===========
 Level                           Workload power (mW)  Limit  Static drop
 ==============================  ===================  =====  ===========
 partition, at workload power    37.6                 0.8%   0.36%
-top, at workload power          not measured         1.6%   not measured
-both, at 1.25 x workload power                       3.0%   not measured
+top, at workload power          193.1                1.6%   3.92%
+both, at 1.25 x workload power                       3.0%   5.34%
 ==============================  ===================  =====  ===========
 
-The top's workload power is that of the whole block. The top's figures were
-not measured, because no sign-off run was made on the routed top of run r1.
+The top's workload power is that of the whole block. Both of the top's
+figures exceed their limits and stand in the project's open items. Sign-off
+reads each partition as one node at its centre that carries the partition's
+whole current, and those four nodes are the top's worst (3.55% to 3.92%).
+Among the top's standard cells the worst drop is 1.81% on VDD and 1.68% on
+VSS, in the middle of the channels between the partitions.
 
 6 Partition Abstract
 ====================

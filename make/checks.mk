@@ -112,3 +112,12 @@ chain-description-bad:
 
 handoff-sdc-bad:
 	BUILD_ROOT=$(BUILD_ROOT) HANDOFF_BAD_WORK=$(CHECK_WORK)/handoff_sdc_bad tests/handoff_sdc_bad.sh
+
+# ---- drop map of the top ---------------------------------------------
+# Tiles of the top's standard-cell nodes coloured by static drop, from the
+# node voltages of its sign-off run
+.PHONY: drop-picture
+
+drop-picture: $(BUILD_ROOT)/spc_top/reports/plan.txt
+	$(KLAYOUT) -zz -r flow/drop_image.py -rd ir_dir=$(BUILD_ROOT)/signoff/spc_top/ir \
+	  -rd plan_file=$< -rd image=$(BUILD_ROOT)/spc_top/reports/drop.png -rd width=700 -rd supply=0.7

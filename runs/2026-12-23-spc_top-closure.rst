@@ -171,3 +171,88 @@ database: the four partitions, the five SRAM macros with their instance
 names, the channel straps on M6 and M7, and the standard cells coloured by
 unit.
 
+6 Sign-off
+==========
+
+The whole run ``signoff run signoff/spc_top.toml --record`` was made on the
+final database of m1 at commit 1bdf320 (the hand-off SDCs were not yet
+committed). It ended as follows.
+
+.. code-block:: text
+
+   ERROR rebuilt      0 of 1 items passed   (views/spc_top.*.sdc not yet committed)
+   OPEN  electrical   16 of 31 items passed (14 pins over 0.32 ns at SS, worst wire7281/A 0.405 ns)
+   OPEN  slack        97 of 102 items passed
+                      func SS -25.8 ps, u_bist_seq.start_delayed to u_parser0/bist_start, 33 endpoints
+                      shift, capture, bist, tap SS -28.3 ps, reg_rst_n to u_reg_relay.reg_rdata[14]
+   FAIL  crossings    19 of 20 items passed (only the stale pending row spc_top:crossings)
+   FAIL  gatesim      20 of 22 items passed (bist_fault, stuck-fault sites not matched)
+   OPEN  clocks       50 of 55 items passed (clock-pin slew 77.4 ps at TT on 11 pins of
+                      u_intake.central_fields)
+   OPEN  ir           0 of 2 items passed   (3.92% on VDD, 3.79% on VSS)
+   PASS  drc, lvs, routing, equiv, rtl, bench, coverage, mutants, power, sdc,
+         constrained, exceptions, corners, parasitics, grid, macros, placement,
+         structure, size, design, lock, levels, goals, faults
+   figures: die_area_um2=1.3414e+05 power_mw=193.14 setup_slack_ns=-0.028264
+            hold_slack_ns=0.002821 timed_endpoints=59125
+   SIGNOFF FAIL spc_top (not signed off): 24 passed; failed: gatesim, crossings,
+            rebuilt; open: ir, slack, clocks, electrical
+
+Hold passes at both corners in every mode (+2.8 ps), and the export port
+registers' skew passes (13.9 ps at SS). The gatesim failure was in the SRAM
+models: the sign-off netlist simulation names every flattened instance with
+a ``u_`` prefix (``u_g_bank[2]``, ``u_u_parser1``), so no stuck-fault site
+matched. With the models fixed (commit 763eb06), ``signoff run --only
+bench,gatesim`` passed 16 of 16 and 22 of 22 at the top and 16 of 16 at the
+partition. The crossings and rebuilt checks were run again with
+``--only crossings,rebuilt`` after the pending row was removed and the views
+committed (commit 622d77d, ``--out build/signoff/top_fix``): both passed,
+crossings 19 of 19 and rebuilt 6 of 6. The whole run was not repeated.
+
+7 Static IR Drop
+================
+
+``make drop-picture`` draws ``runs/spc_top_drop.png`` from the node voltages
+of the sign-off run: tiles of 4 um coloured by the worst drop of their
+standard-cell nodes, VDD on the left and VSS on the right, at workload
+power (193.1 mW) with the bumps of ``power.sources``.
+
+.. image:: spc_top_drop.png
+
+Sign-off reads each partition as one node at its centre, which carries the
+partition's whole current. Those four nodes are the worst, 3.55% to 3.92% on
+VDD and 3.64% to 3.79% on VSS. Among the standard cells the worst is 1.81% on
+VDD and 1.68% on VSS, in the middle of the three channels between the
+partitions, at the x of the partitions' centre. Both strips between the
+partition column and the banks read 0.5% to 1.6%. The 29.6% of the earlier
+delivered top is gone: every row now lies under the straps. The limit is
+1.6%, so the item stays open; the combined drop is 5.34% against 3%
+(``make ir-combined``).
+
+
+8 Project Checks on the Final Netlists
+======================================
+
+Run on the final netlists of m1 (partition of r1), each from ``make``:
+
+.. code-block:: text
+
+   four-state-netlist   FOUR-STATE PASS: netlist (all four partitions traced)
+   scan-shift           SCAN SHIFT PASS: spc_parser; SCAN SHIFT PASS: spc_top
+   chain-description    8 top chains of 610 to 611 flops, 48 through 4 partitions
+                        of 460 to 461; chain 7 under SCAN has 531; PASS
+   bist-netlist         BIST NETLIST PASS: all controllers done, no fail, IDCODE read
+   bist-netlist-bad     BIST_STATUS shows lane 3 of every partition failed; verdict FAIL
+   check-floorplan      spc_top PASS (channels 8.64 um, SLVT 8.9%, 8 chains);
+                        spc_parser FAIL on utilization 57.3% only
+   flat-timing          FAIL (section 4)
+   ir-combined          FAIL 5.34% (section 7)
+
+9 Not Checked
+=============
+
+The whole sign-off run of the top was not repeated after the fixes of
+gatesim, crossings and rebuilt; each was run alone with ``--only``. No
+build of one commit from an empty folder covers both levels: the top's ECO
+and fix-up ran at later commits than its routing. The drop map's tiles show
+standard-cell nodes only.

@@ -11,68 +11,88 @@ AXI4-Stream. A register port, an IEEE 1149.1 TAP, scan chains and March C-
 memory BIST complete the block. It is built in ASAP7 for 1.0625 GHz (941 ps)
 at the slow corner.
 
-![routed partition](runs/spc_parser_routed.png)
+![top plan](runs/spc_top_plan.png)
 
-The picture is the routed partition of run r1 (`make picture-final-spc_parser`),
-with its six lane buffers at the north and south edges. The top's picture
-by unit, macro names and channel straps (`make plan-picture-spc_top`) needs
-the rebuilt top's final database, which this commit does not have.
+The picture is the final top of run m1 (`make plan-picture-spc_top`): the
+four partitions, the five SRAM macros with their instance names, the
+channel straps on M6 and M7, and the standard cells coloured by unit. The
+routed partition of run r1 is `runs/spc_parser_routed.png`.
 
 ## Status
 
-The block is **not signed off**. The partition is signed off (below). The
-top was rebuilt in run r1 against the signed-off partition's views, with a
-1 um keep-out equal to the grid halo around every macro. It routed with no
-global-route overflow and no router violation, but the session ended while
-its ECO round was running, so the top has no final database, GDS, sign-off
-run, flat timing, combined IR drop, four-state or BIST run on netlists,
-chain description or hand-off views at this commit. The top's figures in
-the table are from the stages of run r1 that finished, each marked with its
-stage. The delivered top of the earlier runs
-(`runs/2026-12-23-spc_top-signoff.rst`) predates the partition's new outline
-and is not valid with it.
+The block is **not signed off**, and release 1.0 is not tagged.
 
-The partition is signed off. Its whole `signoff run --record` ended in
-SIGNOFF PASS at commit 513dd2f (run r1, `runs/2026-12-23-spc_parser-closure.rst`),
-on the layout that `make` built from an empty build folder at 8 threads.
-The commits after it change no partition flow input.
+- **Partition: signed off.** Its whole `signoff run --record` ended in
+  SIGNOFF PASS at commit 513dd2f (run r1, built by `make` from an empty
+  build folder at 8 threads) and again at 9123bf0 (run m1, in the project's
+  home, with the lock, the `[[rebuilt]]` views and the `[[fault]]` entry
+  checked), with the same figures (`runs/2026-12-23-spc_parser-closure.rst`).
+- **Top: SIGNOFF FAIL** in its whole `--record` run on the final database of
+  run m1 (r1's top, finished through the ECO and the fix-up in the
+  project's home, `runs/2026-12-23-spc_top-closure.rst`). 24 checks passed,
+  DRC, LVS, routing, equivalence, RTL, bench, coverage, mutants, power and
+  the fault entry among them. Open are setup (-25.8 ps in `func`, -28.3 ps
+  in the test modes), clock-pin slew (77.4 ps on 11 pins), data slew (14
+  pins, worst 0.405 ns) and static IR drop (3.92%). Three checks failed in
+  that run for causes since fixed, each passing again with `signoff run
+  --only`: gatesim (the SRAM models' fault sites), crossings (a stale
+  pending row) and rebuilt (the top's views were committed after the run
+  started).
+- The project's own checks on the final netlists: four-state run, scan
+  shift on all 56 chains (by `test_mode` and by SCAN), BIST through the TAP
+  with its planted fault, the chain description and the top's floorplan
+  check pass. Flat timing fails (setup -54.1 ps, hold -4.2 ps at SS), the
+  combined IR drop fails (5.34%), and the partition's utilization (57.3%)
+  is 0.3 points over its band.
+- **Reproducibility.** The partition was built from an empty folder at
+  513dd2f. The top's stages up to routing ran at 513dd2f in r1; its ECO and
+  fix-up ran at later commits whose changes touch only those stages' inputs
+  (`flow/spc_top.cfg` ECO section, `flow/eco_post.tcl`). The partition's
+  fix-up stage was not run again after `flow/eco_post.tcl` gained options
+  that its configuration does not set. No build of one commit from an empty
+  folder covers both levels yet; that is the release's first step.
 
-Every open item stands in `signoff/pending` with its figure and its reason.
-Keys without a colon there are the project's own checks.
+Every open item stands in `signoff/pending` with its figure, its cause and
+what was tried. Keys without a colon there are the project's own checks.
 
 ## Targets and results
 
-Each figure names its run. "r1" is the build of 2026-12-23 (records
+Each figure names its run. "r1" is the build of 2026-12-23 at 513dd2f, "m1"
+its finish in the project's home (records
 `runs/2026-12-23-spc_parser-closure.rst` and
-`runs/2026-12-23-spc_top-closure.rst`). Partition figures are from its whole
-sign-off run at 513dd2f unless a script is named. Every timing and power
+`runs/2026-12-23-spc_top-closure.rst`). Partition figures are from its
+whole sign-off run unless a script is named; top figures are from the top's
+whole sign-off run of m1 unless a script is named. Every timing and power
 figure rests on the fakeram macros' typical-only views (with a 10% derate)
 and is an estimate.
 
-| Target | Specification | Partition (r1) | Top or block (r1) |
+| Target | Specification | Partition (r1, m1) | Top or block (m1) |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +15.3 ps | -95.3 ps after route repair, flow SDC with `test_mode` free (r1, route); not signed off |
-| Hold, every corner | >= 0 | +5.0 ps at FF | -3.9 ps after route repair (r1, route); not signed off |
-| Clock-pin slew at TT | <= 60 ps | 49.7 ps | not measured |
-| Port register skew at SS | <= 47.05 ps | 37.3 ps | export group 10.7 ps at SS (r1, clock tree report); not signed off |
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +15.3 ps | -25.8 ps in `func`, -28.3 ps in the test modes; open |
+| Hold, every corner | >= 0 | +5.0 ps at FF | +2.8 ps |
+| Clock-pin slew at TT | <= 60 ps | 49.7 ps | 77.4 ps on 11 of 4,889 pins; open |
+| Port register skew at SS | <= 47.05 ps | 37.3 ps | passes (export group 13.9 ps, `reports/final_clocks.txt`) |
+| Data slew at SS | <= 320 ps | passes | 14 pins over, worst 405 ps; open |
 | Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,215 | 28,914 |
-| Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | not measured |
+| Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | 25,134 synthesized (sign-off `size` passes) |
 | Die area | <= 15,700 and 135,500 um² | 15,676 | 134,139 (260.928 x 514.080 um) |
 | Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 57.3%, open | no target |
-| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 14.2% | not measured |
-| Scan chains, equal within 3 | 12 and 8 | 12 of 460 to 461 | 8 chains stitched (r1); not traced on a final netlist |
-| Top channels | <= 10 um | | 8.64 um between partitions, 8.21 um to the banks |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.36% on VSS | not measured |
-| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | not measured |
-| Workload power | (IR input) | 37.6 mW | not measured |
-| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | not run |
-| Coverage, lines and branches | 90% | 97.0% and 97.3% | 93.7% and 93.5% (`signoff run --only bench,coverage,mutants`, 513dd2f RTL) |
-| Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 (same run) |
+| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 14.2% | 8.9% |
+| Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 460 to 461 | 8 of 610 to 611 |
+| Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions, 8.21 um to the banks |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.92% at the partitions' nodes, 1.81% among cells; open |
+| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 5.34%; open |
+| Workload power | (IR input) | 37.6 mW | 193.1 mW |
+| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | setup -54.1 ps, hold -4.2 ps at SS and -1.5 ps at FF; open |
+| Coverage, lines and branches | 90% | 97.0% and 97.3% | passes (`coverage` 3 of 3) |
+| Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS; planted fault caught |
 
 `LANES` is 6, set after the first synthesis so that four partitions and the
 top come nearest the requirements' 125,000 cells. The block therefore has 29
 SRAM macros, not 37, and its placed size is about 200,000 cells, not the
-first estimate of 125,000 (Specification, section 12).
+first estimate of 125,000 (Specification, section 12). The final top of m1
+holds 233,421 cells with its buffers and taps, the partitions' cells aside.
 
 ## Test command
 
@@ -116,9 +136,14 @@ their inputs changes. `build/` holds every result and is not committed.
 
 The thread counts are pinned in the Makefile, 8 for the partition and 7 for
 the top, so that a rebuild repeats a run exactly. A partition build takes
-about 110 minutes and a top build about two hours on this machine, most of it
-in detailed routing. The partition's whole sign-off run took about 90 minutes, most of it in its
-`rtl` check.
+about 110 minutes on this machine. The top takes about two hours to routing,
+then about 80 minutes of ECO and 55 minutes of fix-up, since both route
+every signal net again (runs r1 and m1). The partition's whole sign-off run
+took about 90 minutes, most of it in its `rtl` check, and the top's about 55
+minutes, most of it in `drc`. Run one `make` at a time in a build folder:
+every call rewrites the stage stamps, and two calls side by side race on
+them (the project's checks that have no file prerequisites are safe to run
+beside one).
 
 The project's own checks are in `make/checks.mk`:
 
@@ -133,8 +158,9 @@ The project's own checks are in `make/checks.mk`:
 | `bist-netlist` | BIST through the TAP on both final netlists, every macro done and passing |
 | `chain-description` | the tester's chain description from the final netlists |
 | `table-rate-power` | the top's logic power at the table's full rate |
+| `drop-picture` | the top's static drop map from its sign-off node voltages (a picture, not a check) |
 
-Each has a bad-input test (`make NAME-bad`), and the `[[fault]]` entries of
+Each check has a bad-input test (`make NAME-bad`), and the `[[fault]]` entries of
 the sign-off configurations plant a removed lockup latch, a tied BIST done
 flag and a removed port hold buffer.
 
@@ -157,10 +183,19 @@ flag and a removed port hold buffer.
 
 ## Known weaknesses
 
-- The top is not signed off (Status). The open items of the earlier
-  delivered top (IR drop in the channels, boundary hold, port skew, clock
-  slew, slew misses, crossings) each got a change in the flow, constraints
-  or configuration, but no sign-off run has judged them on a rebuilt top.
+- The top is not signed off (Status). Its setup misses come from one
+  flip-flop that synthesis merged from `partition_bist_start` and
+  `u_bist_seq.start_delayed`, which drives the BIST controllers and all four
+  partitions across about 300 um, and from the test-mode reset bypass of
+  `reg_rst_n` into `u_reg_relay.reg_rdata`. The fix-up's setup repair could
+  not buffer the first (RSZ-0074, a global route that reaches 1 of the
+  net's 3 pins), so it sizes only at the top.
+- The partition's timing view reads the setup arc at `bist_start` 28 ps
+  shorter than the flat path (-25.8 ps through the views, -54.1 ps flat).
+  `make view-compare` compares the views with the partition alone, with
+  its own input transitions, and does not see it.
+- Sign-off reads each partition as one node at its centre that carries the
+  partition's whole current, which gives the top's worst drop (3.92%).
 - Partition utilization is 57.3%, 0.3 points over the floorplan check's
   band, because the die-area goal was derived from less cell area than the
   routed partition holds (`signoff/pending`).
@@ -183,11 +218,12 @@ flag and a removed port hold buffer.
   models (`+stuck_sram`).
 - The BIST status fail bits are not cleared before a run, so a status read
   before the first run shows the synchronizers' reset value.
-- Flat timing has no `[[fault]]` entry, because the routed top's flat hold
-  has not been measured and a clean copy may already fail it.
+- Flat timing has no `[[fault]]` entry; the final top already fails it.
 - The table-rate power run uses zero-delay simulation, so glitch power is
   not counted, and the fakeram Liberty charges every clock edge.
 - `flow/spc_top.cfg` still carries the comment of the 2 um halo above the
   1 um setting. It is left as built, because every line of that section is
   part of the stage stamps of run r1.
+- The stuck-fault sites of the SRAM models know the `u_` prefix that the
+  sign-off netlist simulation gives flattened instances.
 - No `tool:` row was needed. `signoff` served every check it was asked for.
