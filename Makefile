@@ -178,11 +178,13 @@ clean-$(1):
 endef
 
 # ---- partition views for the top -------------------------------------
-# The top is placed against the routed partition's views, which
-# make/backend.mk writes one corner a session
+# The routed partition's views are written to the build folder one corner a
+# session (make/backend.mk) and committed in views/. The top is built
+# against the committed ones, so both levels build side by side at one
+# commit; the partition's [[rebuilt]] entries check that a rebuild gives the
+# same files.
 PARTITION_VIEWS := $(BUILD_ROOT)/spc_parser/views
-VIEWS_FOR_spc_top := $(PARTITION_VIEWS)/spc_parser.lef \
-                     $(foreach corner,$(CORNERS),$(PARTITION_VIEWS)/spc_parser_$(corner).lib)
+VIEWS_FOR_spc_top := views/spc_parser.lef views/spc_parser_ss.lib views/spc_parser_ff.lib
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 

@@ -2,6 +2,7 @@
   "top": "spc_top",
   "files": [
     "rtl/common/spc_clock_gate.sv",
+    "rtl/common/spc_keep_flop.sv",
     "rtl/common/spc_mbist.sv",
     "rtl/common/spc_reset_sync.sv",
     "rtl/common/spc_sync.sv",

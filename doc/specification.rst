@@ -780,4 +780,10 @@ Module                     Change                                             Re
                            the start of a message                             ``c_addr`` unknown in exported records
 ``spc_mbist`` at the top    read data compared in 16-bit groups whose results  top sign-off setup, -10.1 ps from SRAM read
                            are registered, so a run takes one cycle more      data to ``u_bist_seq.u_bank_mbist.fail[2]``
+``spc_top``                the BIST request reaches each partition from a     top sign-off setup (run m1), -25.8 ps in func
+                           flop of its own (``spc_keep_flop``), kept apart    from ``u_bist_seq.start_delayed`` to
+                           from the others in synthesis; same cycle as        ``u_parser0/bist_start``: synthesis had
+                           before, so the run's cycle count is unchanged      merged the partitions' request flop with the
+                                                                              controllers' one, which then drove all four
+                                                                              partitions across the spine
 =========================  =================================================  ===========================================

@@ -104,12 +104,20 @@ foreach entry $clock_groups {
 }
 
 # ---- tree ------------------------------------------------------------
+# Sinks per leaf and leaf diameter (um); a level's configuration may set
+# smaller leaves
+if {![info exists cts_cluster_size]} {
+  set cts_cluster_size 20
+}
+if {![info exists cts_cluster_diameter]} {
+  set cts_cluster_diameter 40
+}
 clock_tree_synthesis \
   -root_buf $clock_buffer \
   -buf_list [list $clock_buffer BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L] \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
   -apply_ndr none \
   -dont_use_dummy_load
 # The builder joined sinks of a gated lane clock 107 um apart on one leaf,

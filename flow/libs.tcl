@@ -40,19 +40,25 @@ proc cell_lefs {} {
   return $files
 }
 
+# A hardened partition is read from its committed views, so that the top
+# builds at the same commit as the partition without waiting for it; the
+# partition's [[rebuilt]] entries check that its rebuild gives the same files
+set committed_views [file normalize [file join [file dirname [info script]] .. views]]
+
 # Kit SRAMs have one typical view, used at every corner
 proc macro_lib {name corner} {
-  global lib_dir
+  global lib_dir committed_views
   if {[string match fakeram* $name]} {
     return $lib_dir/$name.lib
   }
-  return $::env(BUILD_ROOT)/$name/views/${name}_$corner.lib
+  set code [dict get {slow ss typical tt fast ff} $corner]
+  return $committed_views/${name}_$code.lib
 }
 
 proc macro_lef {name} {
-  global lef_dir
+  global lef_dir committed_views
   if {[string match fakeram* $name]} {
     return $lef_dir/$name.lef
   }
-  return $::env(BUILD_ROOT)/$name/views/$name.lef
+  return $committed_views/$name.lef
 }

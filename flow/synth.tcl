@@ -85,6 +85,14 @@ foreach pattern [concat $dont_use_cells {DFF* DHL* DLL*}] {
 }
 abc {*}$abc_args
 
+# Levels kept apart through mapping (spc_keep_flop) join the flat netlist now,
+# after every step that merges equal cells
+set kept_modules [tee -q -s result.string select -list-mod A:keep_hierarchy]
+if {[llength $kept_modules]} {
+  setattr -mod -unset keep_hierarchy A:keep_hierarchy
+  flatten
+}
+
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L

@@ -13,7 +13,7 @@ KIT_GDS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 
 # Macros of a level, from the 'set macros' line of its configuration
 cfg_macros = $(shell awk '/^set macros/ { gsub(/[{}]/, ""); for (i = 3; i <= NF; i++) print $$i }' flow/$(1).cfg)
-macro_lef  = $(if $(filter fakeram%,$(1)),$(PLATFORM_DIR)/lef/$(1).lef,$(BUILD_ROOT)/$(1)/views/$(1).lef)
+macro_lef  = $(if $(filter fakeram%,$(1)),$(PLATFORM_DIR)/lef/$(1).lef,views/$(1).lef)
 macro_gds  = $(if $(filter fakeram%,$(1)),,$(BUILD_ROOT)/$(1)/final.gds)
 
 # $(1) level
@@ -159,7 +159,6 @@ final-views: $(PARTITION_VIEWS)/spc_parser.lef $(FINAL_VIEWS) $(VIEWS_FOR_spc_to
 .PHONY: $(BACKEND_STAGES) eco backend
 ifeq ($(LEVEL),)
 $(BACKEND_STAGES) eco: %: $(foreach level,$(LEVELS),%-$(level))
-floorplan-spc_top: final-views
 backend: gds final-timing
 else
 $(BACKEND_STAGES) eco: %: %-$(LEVEL)

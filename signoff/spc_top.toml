@@ -7,9 +7,10 @@ include  = "signoff/spc_top.limits.toml"
 design   = "designs/spc_top.json"
 patience = 3
 
-# The partition's views; an early run may point this at views of a placed partition
+# The partition's committed views, which the top is built against; the
+# partition's own sign-off checks that its rebuild gives the same files
 [vars]
-parser_views = "build/spc_parser/views"
+parser_views = "views"
 
 [files]
 synth = "build/spc_top/1_synth.v"
@@ -45,7 +46,7 @@ sdc  = ["constraints/spc_top.tap.sdc"]
 # The partition is hardened once and placed four times
 [[macro]]
 name = "spc_parser"
-lef  = "build/spc_parser/views/spc_parser.lef"
+lef  = "$parser_views/spc_parser.lef"
 gds  = "build/spc_parser/final.gds"
 lib  = { slow = "$parser_views/spc_parser_ss.lib", typical = "$parser_views/spc_parser_tt.lib", fast = "$parser_views/spc_parser_ff.lib" }
 

@@ -133,11 +133,18 @@ module spc_top (
   logic [3:0]            partition_done;
   logic [4*LANES-1:0]    partition_fail;
 
-  // The BIST request reaches the partitions from a flop of its own too
-  logic partition_bist_start;
+  // The BIST request reaches each partition from a flop of its own, one
+  // cycle after bist_start as the top's own controllers see it. The four
+  // flops are kept apart in synthesis, so that each is placed beside its
+  // partition rather than one flop driving all four across the spine.
+  logic [3:0] partition_bist_start;
 
-  always_ff @(posedge clk) begin
-    partition_bist_start <= bist_start;
+  for (genvar p = 0; p < 4; p++) begin : g_bist_start
+    spc_keep_flop u_bist_start (
+      .clk (clk),
+      .d   (bist_start),
+      .q   (partition_bist_start[p])
+    );
   end
 
   spc_parser u_parser0 (
@@ -157,7 +164,7 @@ module spc_top (
     .csr_wdata     (csr_wdata),
     .csr_ack       (csr_ack[0]),
     .csr_rdata     (csr_rdata[0]),
-    .bist_start    (partition_bist_start),
+    .bist_start    (partition_bist_start[0]),
     .bist_done     (partition_done[0]),
     .bist_fail     (partition_fail[0*LANES +: LANES]),
     .test_mode     (test_mode_any),
@@ -183,7 +190,7 @@ module spc_top (
     .csr_wdata     (csr_wdata),
     .csr_ack       (csr_ack[1]),
     .csr_rdata     (csr_rdata[1]),
-    .bist_start    (partition_bist_start),
+    .bist_start    (partition_bist_start[1]),
     .bist_done     (partition_done[1]),
     .bist_fail     (partition_fail[1*LANES +: LANES]),
     .test_mode     (test_mode_any),
@@ -209,7 +216,7 @@ module spc_top (
     .csr_wdata     (csr_wdata),
     .csr_ack       (csr_ack[2]),
     .csr_rdata     (csr_rdata[2]),
-    .bist_start    (partition_bist_start),
+    .bist_start    (partition_bist_start[2]),
     .bist_done     (partition_done[2]),
     .bist_fail     (partition_fail[2*LANES +: LANES]),
     .test_mode     (test_mode_any),
@@ -235,7 +242,7 @@ module spc_top (
     .csr_wdata     (csr_wdata),
     .csr_ack       (csr_ack[3]),
     .csr_rdata     (csr_rdata[3]),
-    .bist_start    (partition_bist_start),
+    .bist_start    (partition_bist_start[3]),
     .bist_done     (partition_done[3]),
     .bist_fail     (partition_fail[3*LANES +: LANES]),
     .test_mode     (test_mode_any),
