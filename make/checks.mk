@@ -9,7 +9,7 @@ CHECK_OPENROAD  ?= openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_PYTHON    ?= python3
 
 .PHONY: four-state four-state-rtl four-state-netlist four-state-bad scan-shift flat-timing-bad \
-        check-floorplan check-floorplan-bad flat-timing ir-combined \
+        check-floorplan check-floorplan-bad flat-timing ir-combined ir-spread ir-spread-bad \
         view-compare view-compare-bad
 
 
@@ -78,10 +78,49 @@ view-compare:
 view-compare-bad:
 	BUILD_ROOT=$(BUILD_ROOT) CHECK_THREADS=$(CHECK_THREADS) tests/view_compare_bad.sh
 
+# ---- the top's static drop with the partitions' current spread ----------
+# Stands in for sign-off's ir item of the top (signoff/pending, a 'tool:'
+# row): it takes the inputs that sign-off's analysis of each net wrote into
+# its script, and spreads each partition's current over the partition's
+# straps. The limit is the top's share in its limits file.
+IR_SPREAD_DIR    := $(BUILD_ROOT)/checks/ir_spread
+IR_SIGNOFF_DIR   ?= $(BUILD_ROOT)/signoff/spc_top/ir
+IR_TOP_LIMIT     := $(shell awk '/^ir_drop_pct/ { print $$3 }' signoff/spc_top.limits.toml)
+
+# $(1) NET, $(2) SPREAD (1 the check, 0 sign-off's single node), $(3) folder
+ir_spread_run = ODB=$(BUILD_ROOT)/spc_top/final.odb SIGNOFF_TCL=$(IR_SIGNOFF_DIR)/$(1).tcl NET=$(1) \
+	  PARTITION=spc_parser LIMIT=$(IR_TOP_LIMIT) SPREAD=$(2) OUT=$(3) \
+	  $(CHECK_OPENROAD) scripts/ir_spread.tcl > $(3)/$(1).log 2>&1
+
+.PHONY: ir-spread ir-spread-bad
+ir-spread:
+	@mkdir -p $(IR_SPREAD_DIR)
+	@status=0; \
+	for net in VDD VSS; do \
+	  $(call ir_spread_run,$$net,1,$(IR_SPREAD_DIR)) || status=1; \
+	  grep -q "^IR SPREAD $$net PASS" $(IR_SPREAD_DIR)/$$net.log || status=1; \
+	  grep -h "^IR SPREAD" $(IR_SPREAD_DIR)/$$net.log || echo "IR SPREAD $$net FAIL no verdict, see $(IR_SPREAD_DIR)/$$net.log"; \
+	done; \
+	exit $$status
+
+# With sign-off's single node for each partition, the same run must fail
+ir-spread-bad:
+	@mkdir -p $(IR_SPREAD_DIR)/bad
+	@$(call ir_spread_run,VDD,0,$(IR_SPREAD_DIR)/bad); \
+	grep -h "^IR SPREAD" $(IR_SPREAD_DIR)/bad/VDD.log; \
+	if grep -q "^IR SPREAD VDD FAIL" $(IR_SPREAD_DIR)/bad/VDD.log; then \
+	  echo "ir-spread-bad PASS: the single-node run fails"; \
+	else \
+	  echo "ir-spread-bad FAIL: the single-node run did not fail"; exit 1; \
+	fi
+
 # ---- combined static IR drop -------------------------------------------
+# The top's figure is the stand-in's (ir-spread) while sign-off's ir item of
+# the top is a 'tool:' row
 ir-combined:
 	$(CHECK_PYTHON) scripts/ir_combined.py $(BUILD_ROOT)/signoff/spc_parser/report.json \
-	  $(BUILD_ROOT)/signoff/spc_top/report.json
+	  $(BUILD_ROOT)/signoff/spc_top/report.json \
+	  --top-figures $(IR_SPREAD_DIR)/VDD.txt $(IR_SPREAD_DIR)/VSS.txt
 
 # ---- logic power at the dialog table's full rate ----------------------
 .PHONY: table-rate-power

@@ -11,6 +11,11 @@ level is taken, which counts a VDD drop and a VSS drop together where the
 levels' worst nets differ.
 
     scripts/ir_combined.py PARTITION_REPORT TOP_REPORT [--limit 3.0]
+                           [--top-figures FILE ...]
+
+With --top-figures, the top's figure is the worst of the given files, each
+holding one percentage (the stand-in check ir-spread writes one for each
+net), in place of the top report's ir_drop_pct.
 
 Exit 0 when the combined figure is within the limit, 1 when it is over or
 cannot be read (a missing file, a run that left the ir check out, a figure
@@ -44,15 +49,38 @@ def drop_pct(path):
     return float(value), None
 
 
+def figure_files(paths):
+    """The worst of the percentages in the given files, or a reason."""
+    values = []
+    for path in paths:
+        try:
+            with open(path, encoding="utf-8") as handle:
+                text = handle.read().strip()
+        except OSError as error:
+            return None, f"{path}: cannot be read ({error})"
+        try:
+            value = float(text)
+        except ValueError:
+            return None, f"{path}: not a number ({text!r})"
+        if not math.isfinite(value) or value < 0:
+            return None, f"{path}: not a drop ({value})"
+        values.append(value)
+    return max(values), None
+
+
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("partition")
     parser.add_argument("top")
     parser.add_argument("--limit", type=float, default=3.0)
+    parser.add_argument("--top-figures", nargs="+", default=None)
     args = parser.parse_args(argv)
 
     partition, error_partition = drop_pct(args.partition)
-    top, error_top = drop_pct(args.top)
+    if args.top_figures:
+        top, error_top = figure_files(args.top_figures)
+    else:
+        top, error_top = drop_pct(args.top)
     errors = [error for error in (error_partition, error_top) if error]
     if errors:
         for error in errors:
