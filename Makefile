@@ -221,5 +221,5 @@ signoff: gds final-timing final-views
 	$(MAKE) handoff chain-description
 	signoff run signoff/spc_parser.toml --out $(BUILD_ROOT)/signoff/spc_parser
 	signoff run signoff/spc_top.toml --out $(BUILD_ROOT)/signoff/spc_top
-	$(MAKE) four-state scan-shift check-floorplan flat-timing ir-combined bist-netlist \
+	$(MAKE) four-state scan-shift check-floorplan flat-timing ir-spread ir-spread-bad ir-combined bist-netlist \
 	  bist-netlist-bad CHECK_STAGE=final

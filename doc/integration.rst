@@ -314,8 +314,7 @@ Each level connects M1 to M2, M2 to M5 and M5 to M6, and the top also
 connects M6 to M7, M7 to M8 and M8 to M9. The partition's supply pins are its
 M6 straps, which the top's M7 straps reach through M6 to M7 vias. The SRAM
 macros connect from M4 to M5. Every macro, each partition included, has a
-grid halo equal to its placement keep-out, 1 um in the partition and 2 um at
-the top.
+grid halo equal to its placement keep-out, 1 um at both levels.
 
 5.2 Bumps
 ---------
@@ -329,7 +328,7 @@ corner.
 =======  =====  =============================  =============================
 Net      Bumps  x (um)                         y (um)
 =======  =====  =============================  =============================
-``VDD``  60     11.36 + 50 i, i = 0 to 5       14.66 + 50 j, j = 0 to 9
+``VDD``  50     11.36 + 50 i, i = 0 to 4       14.66 + 50 j, j = 0 to 9
 ``VSS``  50     33.16 + 50 i, i = 0 to 4       27.16 + 50 j, j = 0 to 9
 =======  =====  =============================  =============================
 
