@@ -88,11 +88,20 @@ $$($(1)_DIR)/reports/timing_final.txt: $$($(1)_FINAL_TIMING)
 	@cat $$@
 
 # ---- ECO on the routed database --------------------------------------
-# Setup at the slow corner, then hold at the fast corner and routing
-$$($(1)_DIR)/9_eco_setup.odb: $$($(1)_DIR)/8_route.odb flow/eco.tcl
+# Setup at the slow corner, then hold at the fast corner and routing. Both
+# steps rerun when the content of their inputs changes, the level's
+# configuration included (run b1 found them keyed on file dates only).
+$$($(1)_DIR)/stamps/eco_setup: $$($(1)_DIR)/8_route.odb FORCE
+	$$(call stamp,$$< $$($(1)_DIR)/8_route.spef $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl \
+	  flow/eco.tcl,$(1),synthesis floorplan placement ECO)
+
+$$($(1)_DIR)/9_eco_setup.odb: $$($(1)_DIR)/stamps/eco_setup
 	$$(call run,$(1),9_eco_setup,env $$($(1)_ENV) ECO_STEP=setup $(OPENROAD) flow/eco.tcl)
 
-$$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/9_eco_setup.odb
+$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/9_eco_setup.odb FORCE
+	$$(call stamp,$$< $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl flow/eco.tcl,$(1),synthesis floorplan placement ECO)
+
+$$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/stamps/eco
 	$$(call run,$(1),9_eco,env $$($(1)_ENV) ECO_STEP=hold $(OPENROAD) flow/eco.tcl)
 
 # ---- layout picture of the final database ----------------------------
