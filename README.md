@@ -22,35 +22,38 @@ routed partition of run r1 is `runs/spc_parser_routed.png`.
 
 The block is **not signed off**, and release 1.0 is not tagged.
 
-- **Partition: signed off.** Its whole `signoff run --record` ended in
-  SIGNOFF PASS at commit 513dd2f (run r1, built by `make` from an empty
-  build folder at 8 threads) and again at 9123bf0 (run m1, in the project's
-  home, with the lock, the `[[rebuilt]]` views and the `[[fault]]` entry
-  checked), with the same figures (`runs/2026-12-23-spc_parser-closure.rst`).
-- **Top: SIGNOFF FAIL** in its whole `--record` run on the final database of
-  run m1 (r1's top, finished through the ECO and the fix-up in the
-  project's home, `runs/2026-12-23-spc_top-closure.rst`). 24 checks passed,
-  DRC, LVS, routing, equivalence, RTL, bench, coverage, mutants, power and
-  the fault entry among them. Open are setup (-25.8 ps in `func`, -28.3 ps
-  in the test modes), clock-pin slew (77.4 ps on 11 pins), data slew (14
-  pins, worst 0.405 ns) and static IR drop (3.92%). Three checks failed in
-  that run for causes since fixed, each passing again with `signoff run
-  --only`: gatesim (the SRAM models' fault sites), crossings (a stale
-  pending row) and rebuilt (the top's views were committed after the run
-  started).
-- The project's own checks on the final netlists: four-state run, scan
-  shift on all 56 chains (by `test_mode` and by SCAN), BIST through the TAP
-  with its planted fault, the chain description and the top's floorplan
-  check pass. Flat timing fails (setup -54.1 ps, hold -4.2 ps at SS), the
-  combined IR drop fails (5.34%), and the partition's utilization (57.3%)
-  is 0.3 points over its band.
-- **Reproducibility.** The partition was built from an empty folder at
-  513dd2f. The top's stages up to routing ran at 513dd2f in r1; its ECO and
-  fix-up ran at later commits whose changes touch only those stages' inputs
-  (`flow/spc_top.cfg` ECO section, `flow/eco_post.tcl`). The partition's
-  fix-up stage was not run again after `flow/eco_post.tcl` gained options
-  that its configuration does not set. No build of one commit from an empty
-  folder covers both levels yet; that is the release's first step.
+- **Partition: signed off for release.** Run b1 built it from an empty
+  build folder at commit e8dd27c (8 threads), and `signoff run
+  signoff/spc_parser.toml --release` ended in SIGNOFF PASS, 31 checks
+  passed, with the lock, the `[[rebuilt]]` views and the `[[fault]]` entry
+  (`runs/2026-12-23-b1-release.rst`). Its rebuilt views are byte-identical
+  to the committed ones, and its figures equal those of runs r1 and m1.
+- **Top: not yet signed off.** Its last whole sign-off run (m1, before the
+  fixes below) ended in SIGNOFF FAIL with setup, clock-pin slew, data slew
+  and static IR open (`runs/2026-12-23-spc_top-closure.rst`). Commit
+  e8dd27c fixes the causes found there: one kept BIST request flop beside
+  each partition (the merged flop gave -25.8 ps), `reg_rst_n` timed as a
+  `reg_clk` input (its 941 ps bound gave -28.3 ps in the test modes),
+  clock leaves of at most 12 sinks (77.4 ps of clock-pin slew), and a
+  100 um wire limit in the ECO's design repair (14 slew misses). Run b1 of
+  the top, built at that commit beside the partition, reached +20.2 ps of
+  setup through the views after its ECO setup step. Its ECO routing then
+  did not converge (23 violations after 51 iterations, about 10 minutes an
+  iteration, on a global route that reported congestion), so no final top
+  exists at that commit yet.
+- **Static IR at the top is a `tool:` row.** Sign-off gives each hardened
+  partition its whole current at its centre, joined to its straps only
+  along the line through that centre. On b1's placed top the partitions'
+  current alone reads 2.12% that way and 0.48% spread over their straps.
+  `make ir-spread` (`scripts/ir_spread.tcl`) stands in for that item: it
+  takes the inputs of sign-off's own analysis of each net and spreads each
+  partition's current over its straps; it fails with the single node
+  (`make ir-spread-bad`). It has not yet run on a final top.
+- The project's own checks last ran on the final netlists of m1 (four-state
+  run, scan shift on all 56 chains, BIST through the TAP with its planted
+  fault, the chain description and the top's floorplan check passed; flat
+  timing, combined IR drop and the partition's utilization failed). They
+  have not run on b1's top.
 
 Every open item stands in `signoff/pending` with its figure, its cause and
 what was tried. Keys without a colon there are the project's own checks.
@@ -60,13 +63,15 @@ what was tried. Keys without a colon there are the project's own checks.
 Each figure names its run. "r1" is the build of 2026-12-23 at 513dd2f, "m1"
 its finish in the project's home (records
 `runs/2026-12-23-spc_parser-closure.rst` and
-`runs/2026-12-23-spc_top-closure.rst`). Partition figures are from its
-whole sign-off run unless a script is named; top figures are from the top's
-whole sign-off run of m1 unless a script is named. Every timing and power
+`runs/2026-12-23-spc_top-closure.rst`), and "b1" the build of both levels
+from an empty folder at e8dd27c (`runs/2026-12-23-b1-release.rst`), whose
+partition figures equal r1's. Partition figures are from its whole sign-off
+run unless a script is named; top figures are from the top's whole sign-off
+run of m1, before the fixes of e8dd27c, unless a script is named. Every timing and power
 figure rests on the fakeram macros' typical-only views (with a 10% derate)
 and is an estimate.
 
-| Target | Specification | Partition (r1, m1) | Top or block (m1) |
+| Target | Specification | Partition (r1, m1, b1) | Top or block (m1) |
 |---|---|---|---|
 | Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +15.3 ps | -25.8 ps in `func`, -28.3 ps in the test modes; open |
 | Hold, every corner | >= 0 | +5.0 ps at FF | +2.8 ps |
@@ -80,7 +85,7 @@ and is an estimate.
 | SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 14.2% | 8.9% |
 | Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 460 to 461 | 8 of 610 to 611 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions, 8.21 um to the banks |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.92% at the partitions' nodes, 1.81% among cells; open |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.92% at the partitions' nodes, 1.81% among cells (sign-off's single-node model, a `tool:` row); `make ir-spread` not yet run on a final top |
 | Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 5.34%; open |
 | Workload power | (IR input) | 37.6 mW | 193.1 mW |
 | Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | setup -54.1 ps, hold -4.2 ps at SS and -1.5 ps at FF; open |
@@ -183,19 +188,21 @@ flag and a removed port hold buffer.
 
 ## Known weaknesses
 
-- The top is not signed off (Status). Its setup misses come from one
-  flip-flop that synthesis merged from `partition_bist_start` and
-  `u_bist_seq.start_delayed`, which drives the BIST controllers and all four
-  partitions across about 300 um, and from the test-mode reset bypass of
-  `reg_rst_n` into `u_reg_relay.reg_rdata`. The fix-up's setup repair could
-  not buffer the first (RSZ-0074, a global route that reaches 1 of the
-  net's 3 pins), so it sizes only at the top.
+- The top is not signed off (Status). The fixes of commit e8dd27c for its
+  setup, clock-pin slew and data slew misses have not yet been through a
+  final top and its sign-off run.
+- The top's ECO routes every signal net again from guides. In run b1 that
+  route did not converge (23 violations after 51 iterations) after the
+  ECO's setup step reported congestion in its incremental global route.
+  The ECO starts its detailed routing without checking for overflow.
 - The partition's timing view reads the setup arc at `bist_start` 28 ps
   shorter than the flat path (-25.8 ps through the views, -54.1 ps flat).
   `make view-compare` compares the views with the partition alone, with
   its own input transitions, and does not see it.
 - Sign-off reads each partition as one node at its centre that carries the
-  partition's whole current, which gives the top's worst drop (3.92%).
+  partition's whole current, which gave the top's worst drop (3.92%, m1).
+  The stand-in `make ir-spread` spreads it evenly over the partition's
+  straps, which assumes an even load inside the partition.
 - Partition utilization is 57.3%, 0.3 points over the floorplan check's
   band, because the die-area goal was derived from less cell area than the
   routed partition holds (`signoff/pending`).
@@ -223,7 +230,8 @@ flag and a removed port hold buffer.
   not counted, and the fakeram Liberty charges every clock edge.
 - `flow/spc_top.cfg` still carries the comment of the 2 um halo above the
   1 um setting. It is left as built, because every line of that section is
-  part of the stage stamps of run r1.
+  part of the stage stamps of the top's runs.
 - The stuck-fault sites of the SRAM models know the `u_` prefix that the
   sign-off netlist simulation gives flattened instances.
-- No `tool:` row was needed. `signoff` served every check it was asked for.
+- One `tool:` row: the top's static IR drop (Status). `signoff` served
+  every other check it was asked for.
