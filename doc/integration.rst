@@ -363,6 +363,17 @@ whole current, and those four nodes are the top's worst (3.55% to 3.92%).
 Among the top's standard cells the worst drop is 1.81% on VDD and 1.68% on
 VSS, in the middle of the channels between the partitions.
 
+That node is joined to the partition's straps only along the line through
+its centre, so the partition's whole current enters the top's grid at a few
+M6 to M7 vias, where in the layout it is drawn along all 22 straps of each
+net. On the placed top of run b1, with each partition's 37.6 mW as the only
+load, the drop read 2.12% on VDD with the single node and 0.48% with each
+partition's current spread evenly over its straps in tiles of about
+10.8 um. ``make ir-spread`` gives the top's figure so, from the inputs of
+sign-off's own analysis, and ``make ir-combined`` takes the top's share from
+it. Neither has yet run on a final top, so the table above keeps the figures
+of run m1.
+
 6 Partition Abstract
 ====================
 
