@@ -134,14 +134,12 @@ set_input_delay {*}$clk_arrival     0 [get_ports rst_n]
 set_input_delay {*}$reg_clk_arrival 0 [get_ports reg_rst_n]
 set_input_delay {*}$tck_arrival     0 [get_ports trst_n]
 
-# rst_n and trst_n enter a synchronizer or the TAP's own reset, so only a
-# one-period bound applies. reg_rst_n takes no bound of its own: every flop
-# that it reaches is clocked by reg_clk, its synchronizer's first stage and,
-# through the reset bypass in the test modes, the relay's reset, so it is timed
-# as an ordinary reg_clk input. The 941 ps bound read -28.3 ps on that bypass
-# in the test modes of the top's run m1, a bound of the clk period on a
-# reg_clk path.
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
+# Each asynchronous reset pin enters a synchronizer or the TAP's own reset, so only a one-period bound applies
+# The specification bounds every asynchronous input by one main clock
+# period, reg_rst_n too, although all that it reaches is clocked by reg_clk.
+# Without this bound (commit e8dd27c) sign-off's sdc and constrained checks
+# failed on reg_rst_n.
+set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n trst_n}]
 
 # In shift the tester runs all three clocks in phase, so the paths between

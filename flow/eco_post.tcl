@@ -51,6 +51,21 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_
 set repaired_setup [slack_ps max]
 unset_case_analysis [get_ports $case_pins]
 
+# A level's configuration may name a second set of held pins
+# (eco_setup_case_test), so that paths which only the test modes time, and
+# which the functional hold above cuts, get a repair of their own
+if {[info exists eco_setup_case_test] && [llength $eco_setup_case_test] > 0} {
+  set test_pins {}
+  foreach {port value} $eco_setup_case_test {
+    set_case_analysis $value [get_ports $port]
+    lappend test_pins $port
+  }
+  puts "ECO fix-up: setup with $eco_setup_case_test held, from [slack_ps max] ps"
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp {*}$setup_args
+  puts "ECO fix-up: setup with $eco_setup_case_test held, to [slack_ps max] ps"
+  unset_case_analysis [get_ports $test_pins]
+}
+
 # ---- delay buffers ---------------------------------------------------
 set count 0
 for {set pass 0} {$pass < 3} {incr pass} {

@@ -56,9 +56,11 @@ The figures equal those of runs r1 and m1 (``runs/signoff.csv``).
 =====
 
 The top of b1 was built at e8dd27c with the four kept BIST request flops
-(synthesis keeps ``g_bist_start[0..3].u_bist_start``), ``reg_rst_n`` timed as
-a ``reg_clk`` input, clock leaves of at most 12 sinks within 30 um, and a
-100 um wire-length limit in the ECO's design repair. Its stage reports read
+(synthesis keeps ``g_bist_start[0..3].u_bist_start``), ``reg_rst_n`` without
+its 941 ps bound (restored later, since the specification bounds every
+asynchronous input by one main clock period and sign-off's early run failed
+without it), clock leaves of at most 12 sinks within 30 um, and a 100 um
+wire-length limit in the ECO's design repair. Its stage reports read
 as follows (ps, slow corner, the flow's SDC, through the committed partition
 views).
 

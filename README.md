@@ -31,16 +31,20 @@ The block is **not signed off**, and release 1.0 is not tagged.
 - **Top: not yet signed off.** Its last whole sign-off run (m1, before the
   fixes below) ended in SIGNOFF FAIL with setup, clock-pin slew, data slew
   and static IR open (`runs/2026-12-23-spc_top-closure.rst`). Commit
-  e8dd27c fixes the causes found there: one kept BIST request flop beside
-  each partition (the merged flop gave -25.8 ps), `reg_rst_n` timed as a
-  `reg_clk` input (its 941 ps bound gave -28.3 ps in the test modes),
-  clock leaves of at most 12 sinks (77.4 ps of clock-pin slew), and a
-  100 um wire limit in the ECO's design repair (14 slew misses). Run b1 of
-  the top, built at that commit beside the partition, reached +20.2 ps of
-  setup through the views after its ECO setup step. Its ECO routing then
-  did not converge (23 violations after 51 iterations, about 10 minutes an
-  iteration, on a global route that reported congestion), so no final top
-  exists at that commit yet.
+  e8dd27c fixed causes found there: one kept BIST request flop beside each
+  partition (the merged flop gave -25.8 ps), clock leaves of at most 12
+  sinks (77.4 ps of clock-pin slew), and a shorter wire limit in the ECO's
+  design repair (14 slew misses). It also dropped the 941 ps bound on
+  `reg_rst_n` (-28.3 ps in the test modes), which CI's `signoff --early`
+  then failed: the specification bounds every asynchronous input by one
+  main clock period. The bound is back, and the fix-up now repairs setup a
+  second time with the capture mode's pins held, for that path. Run b1 of
+  the top, built at e8dd27c beside the partition, reached +20.2 ps of setup
+  through the views after its ECO setup step; its ECO routing then did not
+  converge (23 violations after 51 iterations on a global route that
+  reported congestion, with the 100 um wire limit). Run b2 continues from
+  b1's routed top with a 125 um limit. No final top exists at one commit
+  yet.
 - **Static IR at the top is a `tool:` row.** Sign-off gives each hardened
   partition its whole current at its centre, joined to its straps only
   along the line through that centre. On b1's placed top the partitions'
