@@ -91,3 +91,49 @@ wires at 100 um, 509 at 125 um (1,086 buffers on 670 nets) and 358 at 150 um
 Commit e25fbd9 sets 125 um, which by the square law of wire delay keeps
 m1's worst segment (0.405 ns at 150 um) near 0.28 ns. Run b2 continues from
 b1's routed top at that commit.
+
+4 Run b2: the Top's ECO at 125 um
+=================================
+
+Run b2 is a copy of b1's build folder in a clone of main. Its top started
+again from b1's routed database (``8_route.odb``), so every stage up to
+routing is b1's, built at e8dd27c. The ECO's setup and hold steps ran at
+e25fbd9 (the 125 um limit), and the fix-up, extraction and final timing at
+1aacdc8 (the 941 ps bound on ``reg_rst_n`` restored, the second setup
+repair with the capture mode's pins held). It is a continuation, not a
+build of one commit. The partition's stamps of its ECO steps, which the
+Makefile gained in 897c918 and whose fix-up stamp names a changed
+``flow/eco_post.tcl``, were written into the copied folder with the old
+dates, so that the partition was not rebuilt; its layout is b1's.
+
+.. code-block:: text
+
+   9_eco_setup   setup -39.4 ps routed, -11.4 ps repaired (flow SDC, extracted);
+                 509 long wires, 1,086 buffers on 670 nets, 1,127 cells changed;
+                 its incremental global route again ended with GRT-0115
+   9_eco         470 hold buffers; detailed routing of every signal net
+                 converged: 18,980, 1,919, 1,031, 39, 11, 10, 10, 0 violations
+                 in 21 minutes; hold at FF -13.7 ps after it
+   9_eco_post    setup with the functional pins held -895.8 ps on the ECO's
+                 extraction, -823.3 ps after repair; the capture-mode pass
+                 left -823.3 ps; 640 delay buffers, hold +2.2 ps; routing
+                 0 violations
+   final timing  setup -452.8 ps at SS in every mode but shift (-295.0 ps),
+                 TNS -11,757 ps; hold +12.5 ps at SS and +2.2 ps at FF
+
+The worst paths all run through wire buffers of the ECO in the strip east
+of the partition column, between x 138 and 148 um and y 150 and 210 um,
+where a congestion probe on b1's ECO found 211 of its overflowing global
+routing cells. ``u_parser1/bist_fail[2]`` reaches
+``u_bist_seq.u_status_sync.meta[19]`` through ``wire6081``, whose stage
+reads 791.7 ps at SS and 719.4 ps at FF for 24.5 fF over about 57 um; its
+extracted net holds 4.72 kOhm in 54 segments, one of them 1.26 kOhm. That
+RC (about 116 ps) does not explain the stage delay, so the route (an open
+or a detour between pieces) or the parasitics' reduction is suspect; it
+was not traced further in this session. ``rst_n`` to
+``u_clk_reset_sync.meta`` reads -276.0 ps through ``wire2974`` in the same
+strip.
+
+The layout of b2 is not a release candidate. What it shows for the next
+build: the 125 um limit lets the ECO's routing converge, and the strip east
+of the partitions must be kept free of the ECO's wire buffers or widened.

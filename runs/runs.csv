@@ -35,3 +35,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-23-spc_top-closure,2026-12-23,spc_top,signoff,-28.3,-156.9,2.8,0,0,4831.9,1bdf320,m1: r1 top finished in the project's home (ECO and fix-up route every signal net); whole signoff run with --record: SIGNOFF FAIL (slack, clocks, electrical, ir open; gatesim, crossings, rebuilt fixed and passed with --only)
 2026-12-23-b1-release,2026-12-23,spc_parser,signoff,15.3,0.0,5.0,0,0,5861.0,e8dd27c,b1: both levels from an empty folder at one commit; partition views byte-identical to views/; signoff --release SIGNOFF PASS
 2026-12-23-b1-release,2026-12-23,spc_top,9_eco_setup,20.2,,2.1,,,,e8dd27c,b1: top at the same commit; kept BIST request flops; ECO routing stopped at 23 violations after 51 iterations (100 um wire limit added 1407 buffers)
+2026-12-23-b1-release,2026-12-23,spc_top,final,-452.8,-11757.4,2.2,,0,,1aacdc8,b2: continuation of b1's routed top; ECO at 125 um (e25fbd9) converged in routing; fix-up and final timing at 1aacdc8; worst paths through ECO wire buffers in the strip east of the partitions

@@ -42,9 +42,12 @@ The block is **not signed off**, and release 1.0 is not tagged.
   the top, built at e8dd27c beside the partition, reached +20.2 ps of setup
   through the views after its ECO setup step; its ECO routing then did not
   converge (23 violations after 51 iterations on a global route that
-  reported congestion, with the 100 um wire limit). Run b2 continues from
-  b1's routed top with a 125 um limit. No final top exists at one commit
-  yet.
+  reported congestion, with the 100 um wire limit). Run b2 continued from
+  b1's routed top with a 125 um limit: its ECO routing converged (0
+  violations in 21 minutes), but its final timing reads -452.8 ps at SS on
+  paths through the ECO's wire buffers in the strip east of the partition
+  column, where the ECO's global route was congested. No final top exists
+  at one commit yet (`runs/2026-12-23-b1-release.rst`).
 - **Static IR at the top is a `tool:` row.** Sign-off gives each hardened
   partition its whole current at its centre, joined to its straps only
   along the line through that centre. On b1's placed top the partitions'
