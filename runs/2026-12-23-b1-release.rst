@@ -127,10 +127,12 @@ where a congestion probe on b1's ECO found 211 of its overflowing global
 routing cells. ``u_parser1/bist_fail[2]`` reaches
 ``u_bist_seq.u_status_sync.meta[19]`` through ``wire6081``, whose stage
 reads 791.7 ps at SS and 719.4 ps at FF for 24.5 fF over about 57 um; its
-extracted net holds 4.72 kOhm in 54 segments, one of them 1.26 kOhm. That
-RC (about 116 ps) does not explain the stage delay, so the route (an open
-or a detour between pieces) or the parasitics' reduction is suspect; it
-was not traced further in this session. ``rst_n`` to
+extracted net holds 4.72 kOhm in 54 segments, one of them 1.26 kOhm. Its
+route in ``final.def`` is a detour: from the driver at x 143 um it runs
+east on M6 to x 180 um, over M2 and M3 to x 192 um, 40 um down on M3, and
+30 um back west on M2 to the sink at x 148 um, about 200 um in all for a
+57 um span, most of it on M2 and M3. The strip between the partitions and
+the spine had no room for the direct path. ``rst_n`` to
 ``u_clk_reset_sync.meta`` reads -276.0 ps through ``wire2974`` in the same
 strip.
 
