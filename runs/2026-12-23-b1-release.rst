@@ -139,3 +139,45 @@ strip.
 The layout of b2 is not a release candidate. What it shows for the next
 build: the 125 um limit lets the ECO's routing converge, and the strip east
 of the partitions must be kept free of the ECO's wire buffers or widened.
+
+5 Sign-off Items on Run b2
+==========================
+
+``signoff run signoff/spc_top.toml --only ir,clocks,electrical,slack,power``
+on b2's final top (``--out build/signoff/spc_top``) gave the following. Its
+first run lacked the partition's sign-off report in the build folder, so
+the partitions drew no power (44.1 mW, and ir passed with nothing to
+judge); ``--only power,ir`` was run again with the partition's report of
+b1 in place (194.4 mW, each partition with the 37.58 mW of its own run).
+
+.. code-block:: text
+
+   clocks       55 of 56 items passed; the one failure is the pending row
+                spc_top:clocks, under which nothing fails any more
+   electrical   1 of 31; slew 95 pins over at SS, worst input48/A 2.199 ns
+   slack        88 of 102; setup -452.8 ps at SS (u_parser1/bist_fail[2] to
+                u_bist_seq.u_status_sync.meta[19]); hold +2.2 ps
+   power        5 of 5, 194.39 mW
+   ir           0 of 2; VDD 3.9159 % at u_parser0 (73.008, 450.717),
+                VSS 3.791 % at u_parser3 (73.008, 61.533), limit 1.6 %
+
+``make ir-spread ir-spread-bad ir-combined`` on the same top:
+
+.. code-block:: text
+
+   IR SPREAD VDD FAIL 1.829 % (at most 1.6): other instances 1.428 % at
+       u_queue.u_macro (236.0810, 165.1680); partitions' straps 1.829 % at
+       ir_tile_u_parser0_14 (36.4680, 502.0170); 1056 tiles for 150.31 mW
+       of 194.39 mW
+   IR SPREAD VSS PASS 1.556 % (at most 1.6): other instances 1.405 % at
+       input348 (6.8850, 63.7200); partitions' straps 1.556 % at
+       ir_tile_u_parser3_228 (15.5880, 15.6330)
+   IR SPREAD VDD FAIL 3.916 % ... 0 tiles (the single node, the bad input)
+   ir-spread-bad PASS: the single-node run fails
+   ir_combined PASS 2.732 % (at most 3.0): 1.25 x (partition 0.356 % +
+       top 1.829 %)
+
+The single-node run of the stand-in gives sign-off's own figure (3.916%),
+so both read the same inputs. With the partitions' current spread, the
+worst VDD node lies on ``u_parser0``'s straps by the die's north edge, which
+is about 37 um above the last row of VDD bumps (y 464.66 um).

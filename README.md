@@ -55,7 +55,15 @@ The block is **not signed off**, and release 1.0 is not tagged.
   `make ir-spread` (`scripts/ir_spread.tcl`) stands in for that item: it
   takes the inputs of sign-off's own analysis of each net and spreads each
   partition's current over its straps; it fails with the single node
-  (`make ir-spread-bad`). It has not yet run on a final top.
+  (`make ir-spread-bad`). On run b2's final top, sign-off reads 3.916% on
+  VDD with the single node and the stand-in 1.829% on VDD (over the top's
+  1.6% share) and 1.556% on VSS, worst by the north edge of `u_parser0`,
+  above the last VDD bump row; `make ir-combined` reads 2.732% at 1.25
+  times workload power (limit 3%). b2 is a continuation, not a build of
+  one commit (`runs/2026-12-23-b1-release.rst`).
+- On b2's final top, sign-off's `clocks` check passed every item but the
+  pending row's: the smaller clock leaves cleared the 77.4 ps clock-pin
+  slew of m1, and the row is removed.
 - The project's own checks last ran on the final netlists of m1 (four-state
   run, scan shift on all 56 chains, BIST through the TAP with its planted
   fault, the chain description and the top's floorplan check passed; flat
