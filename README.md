@@ -90,9 +90,9 @@ and is an estimate.
 |---|---|---|---|
 | Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +15.3 ps | -25.8 ps in `func`, -28.3 ps in the test modes; open |
 | Hold, every corner | >= 0 | +5.0 ps at FF | +2.8 ps |
-| Clock-pin slew at TT | <= 60 ps | 49.7 ps | 77.4 ps on 11 of 4,889 pins; open |
+| Clock-pin slew at TT | <= 60 ps | 49.7 ps | 77.4 ps on 11 of 4,889 pins (m1); passes on b2's top (sign-off `clocks`) |
 | Port register skew at SS | <= 47.05 ps | 37.3 ps | passes (export group 13.9 ps, `reports/final_clocks.txt`) |
-| Data slew at SS | <= 320 ps | passes | 14 pins over, worst 405 ps; open |
+| Data slew at SS | <= 320 ps | passes | 14 pins over, worst 405 ps (m1); 95 over, worst 2,199 ps, on b2's detours; open |
 | Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,215 | 28,914 |
 | Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | 25,134 synthesized (sign-off `size` passes) |
 | Die area | <= 15,700 and 135,500 um² | 15,676 | 134,139 (260.928 x 514.080 um) |
@@ -101,7 +101,7 @@ and is an estimate.
 | Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 460 to 461 | 8 of 610 to 611 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions, 8.21 um to the banks |
 | Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.92% at the partitions' nodes, 1.81% among cells (sign-off's single-node model, a `tool:` row); `make ir-spread` not yet run on a final top |
-| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 5.34%; open |
+| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 5.34% with sign-off's single node (m1); 2.732% with `make ir-spread` (b2) |
 | Workload power | (IR input) | 37.6 mW | 193.1 mW |
 | Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | setup -54.1 ps, hold -4.2 ps at SS and -1.5 ps at FF; open |
 | Coverage, lines and branches | 90% | 97.0% and 97.3% | passes (`coverage` 3 of 3) |
