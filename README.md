@@ -64,11 +64,11 @@ The block is **not signed off**, and release 1.0 is not tagged.
 - On b2's final top, sign-off's `clocks` check passed every item but the
   pending row's: the smaller clock leaves cleared the 77.4 ps clock-pin
   slew of m1, and the row is removed.
-- The project's own checks last ran on the final netlists of m1 (four-state
+- The project's own checks on final netlists last ran on m1 (four-state
   run, scan shift on all 56 chains, BIST through the TAP with its planted
   fault, the chain description and the top's floorplan check passed; flat
-  timing, combined IR drop and the partition's utilization failed). They
-  have not run on b1's top.
+  timing and the partition's utilization failed). On b2's top only the IR
+  checks ran (`ir-spread` VDD over its share, `ir-combined` 2.732%).
 
 Every open item stands in `signoff/pending` with its figure, its cause and
 what was tried. Keys without a colon there are the project's own checks.
