@@ -4,9 +4,17 @@
 # ======================================================================
 # The top's grid is fed from flip-chip bumps, each rail's bumps 50 um
 # apart. A bump is a 16 um pad over an M9 strap of its net, so the feed
-# points are taken on that strap, every 2 um under the pad. VDD bumps
-# stand on every second VDD strap, VSS bumps on every second VSS strap,
-# offset by half a pitch in both directions.
+# points are taken on that strap, every 2 um under the pad and only where
+# the strap runs. VDD bumps stand on every second VDD strap, VSS bumps on
+# every second VSS strap, offset by half a pitch in both directions.
+#
+# The VDD rows are centred on the core, as many as have their centre in
+# it (11 rows on a 509.76 um core, the outer two within 5 um of the core's
+# edges, their pads partly beyond the block); the VSS rows lie half a pitch
+# above each VDD row while their centre is in the core. With the rows
+# 12.5 um (VDD) and 25 um (VSS) above the core's south edge, run b2's top
+# left the last VDD row 47 um below the north edge, where the drop on
+# u_parser0's straps was highest.
 #
 # The points are written between the markers of the [power] table in
 # the sign-off configuration, which is a generated part of that file.
@@ -30,48 +38,61 @@ set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
-# Centres of a net's M9 straps that run the core's height, west to east
+# M9 straps of a net that run the core's height, west to east, each as
+# {centre yMin yMax} in um
 proc m9_straps {net_name} {
   global block dbu core_y0 core_y1
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     error "no net $net_name"
   }
-  set centres {}
+  set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
       set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
       if {$height < 0.5 * ($core_y1 - $core_y0)} continue
-      lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
   }
-  return [lsort -real -unique $centres]
+  return [lsort -real -index 0 -unique $straps]
 }
+
+set core_h [expr {$core_y1 - $core_y0}]
+set vdd_rows [expr {int(floor($core_h / $bump_pitch + 1e-9)) + 1}]
+set vdd_first [expr {$core_y0 + ($core_h - ($vdd_rows - 1) * $bump_pitch) / 2.0}]
 
 set lines {}
 set total 0
-foreach net {VDD VSS} first_row [list 0.5 1.0] first_strap {0 1} {
+foreach net {VDD VSS} first_y [list $vdd_first [expr {$vdd_first + $bump_pitch / 2.0}]] \
+    first_strap {0 1} {
   set straps [m9_straps $net]
   if {[llength $straps] < 2} {
     error "$net has [llength $straps] M9 straps"
   }
   set points {}
   set bumps 0
+  set rows {}
+  for {set y $first_y} {$y <= $core_y1} {set y [expr {$y + $bump_pitch}]} {
+    lappend rows $y
+  }
   for {set index $first_strap} {$index < [llength $straps]} {incr index 2} {
-    set x [lindex $straps $index]
-    for {set y [expr {$core_y0 + $first_row * $bump_pitch / 2.0}]} \
-        {$y + $pad_size / 2.0 <= $core_y1} {set y [expr {$y + $bump_pitch}]} {
+    lassign [lindex $straps $index] x strap_y0 strap_y1
+    foreach y $rows {
       incr bumps
       for {set dy [expr {-$pad_size / 2.0}]} {$dy <= $pad_size / 2.0} {set dy [expr {$dy + $point_step}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $dy}]]
+        set point_y [expr {$y + $dy}]
+        if {$point_y < $strap_y0 || $point_y > $strap_y1} continue
+        lappend points [format {["M9", %.3f, %.3f]} $x $point_y]
       }
     }
   }
   if {$bumps == 0} {
     error "no $net bump fits the core"
   }
-  puts [format "%s: %d straps, %d bumps, %d feed points" $net [llength $straps] $bumps [llength $points]]
+  puts [format "%s: %d straps, %d rows from y %.2f um, %d bumps, %d feed points" \
+    $net [llength $straps] [llength $rows] [lindex $rows 0] $bumps [llength $points]]
   incr total $bumps
   lappend lines "sources.$net = \[[join $points {, }]\]"
 }
