@@ -328,12 +328,19 @@ corner.
 =======  =====  =============================  =============================
 Net      Bumps  x (um)                         y (um)
 =======  =====  =============================  =============================
-``VDD``  50     11.36 + 50 i, i = 0 to 4       14.66 + 50 j, j = 0 to 9
-``VSS``  50     33.16 + 50 i, i = 0 to 4       27.16 + 50 j, j = 0 to 9
+``VDD``  55     11.36 + 50 i, i = 0 to 4       7.04 + 50 j, j = 0 to 10
+``VSS``  50     33.16 + 50 i, i = 0 to 4       32.04 + 50 j, j = 0 to 9
 =======  =====  =============================  =============================
 
+The ``VDD`` rows are centred on the core, so that the outer two lie 4.9 um
+inside its south and north edges and their pads reach beyond the block; the
+chip's bump array must be aligned to them. The ``VSS`` rows lie half a pitch
+above the ``VDD`` rows, 29.9 um from both edges of the core.
+
 Sign-off feeds each bump at nine points, 2 um apart along its strap under the
-pad. The positions are written from the top's grid by ``make bump-sources``.
+pad, and at fewer where the pad reaches beyond the strap (seven on the outer
+``VDD`` rows). The positions are written from the top's grid by
+``make bump-sources``.
 Drop in the package and in the bumps is not part of the figures of
 section 5.3.
 
@@ -609,6 +616,3 @@ The block has the following limits.
   early arcs can be optimistic for hold at the partition's outputs. The top
   applies a 10% early derate to them, and the partition's netlist and SPEF
   give the reference for hold across the boundary.
-- The ``VDD`` bump column at x = 261.36 um in the top's sign-off
-  configuration lies beyond the 260.928 um outline, so the bump positions
-  must be written again from the final grid.

@@ -503,9 +503,12 @@ top        M1 rails, M2 followpins, M5 and M6 straps in    bumps at 50 um pitch
 =========  ==============================================  ==============================
 
 Each rail has its own bump array at 50 um pitch, offset from the other
-rail's by half a pitch in both directions. Over the 250 x 500 um die this gives
-60 ``VDD`` and 50 ``VSS`` bumps, each a 16 um pad on the M9 straps. M8 and M9
-carry power only.
+rail's by half a pitch in both directions. The first estimate gave 60 ``VDD``
+and 50 ``VSS`` bumps over a 250 x 500 um die. The as-built top of
+260.928 x 514.08 um has 55 ``VDD`` bumps (five columns of eleven rows, the
+rows centred on the core) and 50 ``VSS`` bumps (five columns of ten rows),
+each a 16 um pad on the M9 straps; the Merrickhill-SPC Integration Notes,
+section 5.2, give their positions. M8 and M9 carry power only.
 
 8.2 IR Drop
 -----------

@@ -9,6 +9,18 @@ source flow/$level.cfg
 source flow/libs.tcl
 source flow/checks.tcl
 source $platform_dir/liberty_suppressions.tcl
+
+# A level may widen the detailed placer's search (um, x and y). The top's
+# placement blockage over the channel along half A is 178 um long, so a
+# buffer that a repair puts in its middle lies 89 um from the nearest free
+# row, beyond the placer's default of 100 rows (27 um): run c1's placement
+# stopped there on DPL-0036 with 79 cells unplaced.
+if {[info exists dpl_max_displacement]} {
+  rename detailed_placement dpl_detailed_placement
+  proc detailed_placement {args} {
+    dpl_detailed_placement -max_displacement $::dpl_max_displacement {*}$args
+  }
+}
 set_thread_count $::env(THREADS)
 file mkdir $out/reports
 
