@@ -37,3 +37,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-23-b1-release,2026-12-23,spc_top,9_eco_setup,20.2,,2.1,,,,e8dd27c,b1: top at the same commit; kept BIST request flops; ECO routing stopped at 23 violations after 51 iterations (100 um wire limit added 1407 buffers)
 2026-12-23-b1-release,2026-12-23,spc_top,final,-452.8,-11757.4,2.2,,0,,1aacdc8,b2: continuation of b1's routed top; ECO at 125 um (e25fbd9) converged in routing; fix-up and final timing at 1aacdc8; worst paths through ECO wire buffers in the strip east of the partitions
 2026-12-24-c1-channel-blockage,2026-12-24,spc_top,8_route,-1153.0,-114155.4,-1219.1,0,,,1df780e,c1: hard placement blockage and cut rows in the channel along half A; placement +1.4 ps; stopped in the route stage's repair (clock leaves of u_intake's port registers across the channel; 1059.7 ps on one leaf net); blockage removed in 1dfe1cd
+2026-12-24-v2-port-fence,2026-12-24,spc_top,final,-464.0,-5923.7,-0.8,0,0,5039.0,c694c1c,v2: channel along half A blocked and 436 port registers fenced east of half A; route clean; final -464.0 ps at SS (csr broadcast to u_parser0 and u_parser1 detours); hold -0.8 ps in shift at FF
+2026-12-24-v2-port-fence,2026-12-24,spc_parser,final,-126.3,-2753.8,5.0,0,0,5955.2,c694c1c,p2: partition from an empty folder at the same commit; views byte-identical to views/ (flow-mode figures)
