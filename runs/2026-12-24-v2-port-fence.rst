@@ -107,3 +107,49 @@ on the way, and the routes detour.
 the port registers of ``u_intake`` (orange) stand east of half A, the channel
 along half A is empty, and cells of ``u_top_regs`` and ``u_reg_relay`` fill
 the gap between ``u_parser1`` and ``u_parser2``.
+
+3.4 Sign-off
+------------
+
+``signoff run signoff/spc_top.toml --record`` on v2's final top, with the
+partition's release run of p2 in place, gave the following (signoff 1.6d).
+
+.. code-block:: text
+
+   PASS  lock, rebuilt (6 of 6), size, placement, structure, design, equiv,
+         grid, bench (16 of 16), coverage, crossings (19 of 19), parasitics,
+         corners, power, lvs, macros, clocks (55 of 55), constrained, exceptions,
+         sdc, gatesim (22 of 22), rtl, routing, mutants (3 of 3)
+   OPEN  electrical  1 of 31: slew/func/SS 131 pins over, worst wire8039/A
+                     3.76 ns; capacitance 12 pins over, worst output731/Y
+                     120.9 fF (limit 92.16 fF)
+   OPEN  slack       89 of 102: setup/func/SS -464.01 ps, 74 of 11,506
+                     endpoints, u_reg_relay.csr_wdata[10] to
+                     u_parser0/csr_wdata[10]; hold/shift/FF -0.79 ps on 5
+   OPEN  ir          drop/VDD 3.6881 % at u_parser2, drop/VSS 3.776 % at
+                     u_parser3 (the partitions' single nodes; 'tool:' row)
+   N/A   frozen, antenna
+   power_mw = 194.45
+
+3.5 The project's own checks
+----------------------------
+
+Run on v2's final netlists (``CHECK_STAGE=final``):
+
+======================  =========================================================
+Check                   Result
+======================  =========================================================
+four-state              PASS at RTL and on the netlists
+scan-shift              PASS, 12 chains of the partition and 8 of the top, the
+                        top's through the four partitions' netlists
+check-floorplan         top PASS (channels 8.64 um, SLVT 10.2%, 8 chains of 611
+                        to 612 flops); partition FAIL, utilization 57.3% (band
+                        55% to 57%)
+chain-description       PASS
+flat-timing             FAIL in every mode: setup -540.5 ps at SS and -251.8 ps
+                        at FF, hold -4.2 ps at FF (-0.8 ps in shift)
+bist-netlist            PASS: every controller done, no fail, IDCODE read
+ir-spread               VDD 1.475 % PASS, VSS 1.566 % PASS (limit 1.6 %)
+ir-spread-bad           PASS: the single-node run reads 3.688 % and fails
+ir-combined             PASS, 2.403 % (1.25 x (0.356 % + 1.566 %), limit 3 %)
+======================  =========================================================

@@ -13,62 +13,65 @@ at the slow corner.
 
 ![top plan](runs/spc_top_plan.png)
 
-The picture is the final top of run m1 (`make plan-picture-spc_top`): the
-four partitions, the five SRAM macros with their instance names, the
-channel straps on M6 and M7, and the standard cells coloured by unit. The
-routed partition of run r1 is `runs/spc_parser_routed.png`.
+The picture is the final top of run v2 at commit c694c1c
+(`make plan-picture-spc_top`): the four partitions, the five SRAM macros
+with their instance names, the channel straps on M6 and M7, and the
+standard cells coloured by unit. The routed partition of run r1 is
+`runs/spc_parser_routed.png`.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not tagged.
+The block is **not signed off**, and release 1.0 is not tagged: the top
+misses setup and the slew limit (below).
 
-- **Partition: signed off for release.** Run b1 built it from an empty
-  build folder at commit e8dd27c (8 threads), and `signoff run
-  signoff/spc_parser.toml --release` ended in SIGNOFF PASS, 31 checks
-  passed, with the lock, the `[[rebuilt]]` views and the `[[fault]]` entry
-  (`runs/2026-12-23-b1-release.rst`). Its rebuilt views are byte-identical
-  to the committed ones, and its figures equal those of runs r1 and m1.
-- **Top: not yet signed off.** Its last whole sign-off run (m1, before the
-  fixes below) ended in SIGNOFF FAIL with setup, clock-pin slew, data slew
-  and static IR open (`runs/2026-12-23-spc_top-closure.rst`). Commit
-  e8dd27c fixed causes found there: one kept BIST request flop beside each
-  partition (the merged flop gave -25.8 ps), clock leaves of at most 12
-  sinks (77.4 ps of clock-pin slew), and a shorter wire limit in the ECO's
-  design repair (14 slew misses). It also dropped the 941 ps bound on
-  `reg_rst_n` (-28.3 ps in the test modes), which CI's `signoff --early`
-  then failed: the specification bounds every asynchronous input by one
-  main clock period. The bound is back, and the fix-up now repairs setup a
-  second time with the capture mode's pins held, for that path. Run b1 of
-  the top, built at e8dd27c beside the partition, reached +20.2 ps of setup
-  through the views after its ECO setup step; its ECO routing then did not
-  converge (23 violations after 51 iterations on a global route that
-  reported congestion, with the 100 um wire limit). Run b2 continued from
-  b1's routed top with a 125 um limit: its ECO routing converged (0
-  violations in 21 minutes), but its final timing reads -452.8 ps at SS on
-  paths through the ECO's wire buffers in the strip east of the partition
-  column, where the ECO's global route was congested. No final top exists
-  at one commit yet (`runs/2026-12-23-b1-release.rst`).
-- **Static IR at the top is a `tool:` row.** Sign-off gives each hardened
-  partition its whole current at its centre, joined to its straps only
-  along the line through that centre. On b1's placed top the partitions'
-  current alone reads 2.12% that way and 0.48% spread over their straps.
+- **Partition: signed off for release.** Run p2 built it from an empty
+  build folder at commit c694c1c (8 threads, 55 minutes of stages), and
+  `signoff run signoff/spc_parser.toml --release` ended in SIGNOFF PASS, 31
+  checks passed, with the lock, the `[[rebuilt]]` views and the `[[fault]]`
+  entry (`runs/2026-12-24-v2-port-fence.rst`). Its rebuilt views are
+  byte-identical to the committed ones. Runs b1 (e8dd27c) and v1 (1dfe1cd)
+  passed the same way with the same figures.
+- **Top: not signed off.** Run v2 built it from an empty folder at c694c1c
+  (7 threads, about 105 minutes to the final database), and its whole
+  sign-off run (`--record`) left slack, electrical and ir open. Setup reads
+  -464.0 ps at SS on 74 endpoints in every mode but shift, all of them the
+  register broadcast (`csr_wdata`, `csr_addr`) to `u_parser0` and
+  `u_parser1`; hold -0.8 ps in shift at FF on 5 endpoints; 131 pins over
+  the slew limit at SS (worst 3.76 ns) and 12 over capacitance. Clocks,
+  crossings, LVS, gate-level simulation and the rest pass. v2 blocks the
+  channel between the partitions and half A for cells and holds the port
+  registers of `u_parser1` and `u_parser2` east of half A; the broadcast
+  and the nets of the cells in the gap between `u_parser1` and `u_parser2`
+  then have no room for a buffer along the channel and detour.
+- How v2 came about: run b2 (2026-12-23) filled that channel with 2,223
+  logic cells and about 1,500 repair buffers and read -452.8 ps; run c1
+  (2026-12-24) blocked the channel alone, which spread the port registers
+  and their clock leaves to both of its mouths (1,059.7 ps on one leaf
+  net at global route; stopped); run v1 (the floorplan of m1, ECO wire
+  limit 150 um) was stopped in its route stage for cores. Run v3 at
+  14d30ca keeps the fence and opens the channel to buffers again; it read
+  +9.6 ps after its ECO setup step and had not finished when this status
+  was written (`runs/2026-12-24-c1-channel-blockage.rst`,
+  `runs/2026-12-24-v2-port-fence.rst`).
+- **Static IR at the top is a `tool:` row**, tried again with signoff 1.6d:
+  sign-off still gives each hardened partition its whole current at its
+  centre, joined to its straps only along the line through that centre.
   `make ir-spread` (`scripts/ir_spread.tcl`) stands in for that item: it
   takes the inputs of sign-off's own analysis of each net and spreads each
   partition's current over its straps; it fails with the single node
-  (`make ir-spread-bad`). On run b2's final top, sign-off reads 3.916% on
-  VDD with the single node and the stand-in 1.829% on VDD (over the top's
-  1.6% share) and 1.556% on VSS, worst by the north edge of `u_parser0`,
-  above the last VDD bump row; `make ir-combined` reads 2.732% at 1.25
-  times workload power (limit 3%). b2 is a continuation, not a build of
-  one commit (`runs/2026-12-23-b1-release.rst`).
-- On b2's final top, sign-off's `clocks` check passed every item but the
-  pending row's: the smaller clock leaves cleared the 77.4 ps clock-pin
-  slew of m1, and the row is removed.
-- The project's own checks on final netlists last ran on m1 (four-state
-  run, scan shift on all 56 chains, BIST through the TAP with its planted
-  fault, the chain description and the top's floorplan check passed; flat
-  timing and the partition's utilization failed). On b2's top only the IR
-  checks ran (`ir-spread` VDD over its share, `ir-combined` 2.732%).
+  (`make ir-spread-bad`). The bump rows are now centred on the core
+  (d15d8b1, Integration Notes, section 5.2): on b2's final top the stand-in
+  then reads 1.452% on VDD and 1.565% on VSS (share 1.6%), against 1.829%
+  and 1.556% with the old rows, and sign-off's single node 3.692% and
+  3.776%.
+- The project's own checks on v2's final netlists: the four-state run (RTL
+  and netlist), the scan shift of all 56 chains, the top's floorplan check,
+  the chain description, the BIST run through the TAP (`make
+  bist-netlist`), `make ir-spread` (1.475% VDD, 1.566% VSS), its bad-input
+  run (3.688% with the single node) and `make ir-combined` (2.403%) pass;
+  flat timing fails in every mode (setup -540.5 ps at SS, hold -4.2 ps at
+  FF) and the partition's utilization is 57.3% against a band of 55% to
+  57%.
 
 Every open item stands in `signoff/pending` with its figure, its cause and
 what was tried. Keys without a colon there are the project's own checks.
@@ -78,35 +81,36 @@ what was tried. Keys without a colon there are the project's own checks.
 Each figure names its run. "r1" is the build of 2026-12-23 at 513dd2f, "m1"
 its finish in the project's home (records
 `runs/2026-12-23-spc_parser-closure.rst` and
-`runs/2026-12-23-spc_top-closure.rst`), and "b1" the build of both levels
-from an empty folder at e8dd27c (`runs/2026-12-23-b1-release.rst`), whose
-partition figures equal r1's. Partition figures are from its whole sign-off
-run unless a script is named; top figures are from the top's whole sign-off
-run of m1, before the fixes of e8dd27c, unless a script is named. Every timing and power
-figure rests on the fakeram macros' typical-only views (with a 10% derate)
-and is an estimate.
+`runs/2026-12-23-spc_top-closure.rst`), "b1" and "b2" the builds of
+2026-12-23 (`runs/2026-12-23-b1-release.rst`), and "p2" and "v2" the
+partition and the top built from empty folders at c694c1c
+(`runs/2026-12-24-v2-port-fence.rst`). The partition's figures are from
+its whole sign-off run and equal in r1, m1, b1 and p2. The top's figures
+are from v2's whole sign-off run (`--record`) unless a script is named.
+Every timing and power figure rests on the fakeram macros' typical-only
+views (with a 10% derate) and is an estimate.
 
-| Target | Specification | Partition (r1, m1, b1) | Top or block (m1) |
+| Target | Specification | Partition (r1, m1, b1, p2) | Top or block (v2) |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +15.3 ps | -25.8 ps in `func`, -28.3 ps in the test modes; open |
-| Hold, every corner | >= 0 | +5.0 ps at FF | +2.8 ps |
-| Clock-pin slew at TT | <= 60 ps | 49.7 ps | 77.4 ps on 11 of 4,889 pins (m1); passes on b2's top (sign-off `clocks`) |
-| Port register skew at SS | <= 47.05 ps | 37.3 ps | passes (export group 13.9 ps, `reports/final_clocks.txt`) |
-| Data slew at SS | <= 320 ps | passes | 14 pins over, worst 405 ps (m1); 95 over, worst 2,199 ps, on b2's detours; open |
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +15.3 ps | -464.0 ps on 74 endpoints in every mode but shift (m1: -25.8 ps); open |
+| Hold, every corner | >= 0 | +5.0 ps at FF | -0.8 ps in shift at FF on 5 endpoints; open |
+| Clock-pin slew at TT | <= 60 ps | 49.7 ps | passes (sign-off `clocks`, 55 of 55; m1: 77.4 ps) |
+| Port register skew at SS | <= 47.05 ps | 37.3 ps | passes (sign-off `clocks`; intake groups 7.2 to 18.3 ps, export 15.1 ps, `reports/final_clocks.txt`) |
+| Data slew at SS | <= 320 ps | passes | 131 pins over, worst 3.76 ns, and 12 over capacitance (m1: 14 over, worst 405 ps); open |
 | Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,215 | 28,914 |
 | Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | 25,134 synthesized (sign-off `size` passes) |
 | Die area | <= 15,700 and 135,500 um² | 15,676 | 134,139 (260.928 x 514.080 um) |
 | Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 57.3%, open | no target |
-| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 14.2% | 8.9% |
-| Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 460 to 461 | 8 of 610 to 611 |
+| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 14.2% | 10.2% |
+| Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 460 to 461 | 8 of 611 to 612 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions, 8.21 um to the banks |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.92% at the partitions' nodes, 1.81% among cells (sign-off's single-node model, a `tool:` row); `make ir-spread` not yet run on a final top |
-| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 5.34% with sign-off's single node (m1); 2.732% with `make ir-spread` (b2) |
-| Workload power | (IR input) | 37.6 mW | 193.1 mW |
-| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | setup -54.1 ps, hold -4.2 ps at SS and -1.5 ps at FF; open |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.688% VDD and 3.776% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.475% VDD and 1.566% VSS, within the top's share |
+| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.403% on VSS with `make ir-spread` (v2); 5.34% with sign-off's single node (m1) |
+| Workload power | (IR input) | 37.6 mW | 194.45 mW |
+| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | setup -540.5 ps at SS, hold -4.2 ps at FF; open |
 | Coverage, lines and branches | 90% | 97.0% and 97.3% | passes (`coverage` 3 of 3) |
 | Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS; planted fault caught |
+| BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS (v2); planted fault: see Status |
 
 `LANES` is 6, set after the first synthesis so that four partitions and the
 top come nearest the requirements' 125,000 cells. The block therefore has 29
