@@ -119,7 +119,8 @@ partition's release run of p2 in place, gave the following (signoff 1.6d).
    PASS  lock, rebuilt (6 of 6), size, placement, structure, design, equiv,
          grid, bench (16 of 16), coverage, crossings (19 of 19), parasitics,
          corners, power, lvs, macros, clocks (55 of 55), constrained, exceptions,
-         sdc, gatesim (22 of 22), rtl, routing, mutants (3 of 3)
+         sdc, gatesim (22 of 22), rtl, routing, mutants (3 of 3), drc (3 of 3),
+         levels, goals, faults
    OPEN  electrical  1 of 31: slew/func/SS 131 pins over, worst wire8039/A
                      3.76 ns; capacitance 12 pins over, worst output731/Y
                      120.9 fF (limit 92.16 fF)
@@ -128,8 +129,11 @@ partition's release run of p2 in place, gave the following (signoff 1.6d).
                      u_parser0/csr_wdata[10]; hold/shift/FF -0.79 ps on 5
    OPEN  ir          drop/VDD 3.6881 % at u_parser2, drop/VSS 3.776 % at
                      u_parser3 (the partitions' single nodes; 'tool:' row)
-   N/A   frozen, antenna
+   N/A   frozen, antenna, record (15 figures written to runs/signoff.csv)
    power_mw = 194.45
+   SIGNOFF OPEN spc_top (not signed off): 28 passed; open: ir, slack, electrical
+
+The run took 36 minutes, drc 2,136 s of it.
 
 3.5 The project's own checks
 ----------------------------
