@@ -56,65 +56,6 @@ foreach inst [lrange $banks 0 1] {
   place_block $inst [expr {$core_x0 + $bank_a_x}] $y MY
   set y [snap_near [expr {$y - $macro_channel - $bank_h}] $grid_x]
 }
-# The channel between the partition column and half A is walled by the
-# partitions' east pin edges and the banks' backs, and every signal of the
-# partitions' pins that face the banks leaves through it. In run b2, 2,223
-# logic cells, 840 ECO wire buffers and 659 hold buffers stood in it
-# (x 137 to 146 um, y 165 to 350 um); its final routes detoured by up to
-# 200 um and set the top's worst setup paths (-452.8 ps). A placement
-# blockage over the channel along half A keeps it for routing.
-set dbu_fp [[ord::get_db_block] getDbUnitsPerMicron]
-set bank_a_y0 [expr {[[[lindex $banks 1] getBBox] yMin] / double($dbu_fp)}]
-set bank_a_y1 [expr {[[[lindex $banks 0] getBBox] yMax] / double($dbu_fp)}]
-set channel_x0 [expr {$core_x0 + $part_x + $part_w}]
-set channel_x1 [expr {$core_x0 + $bank_a_x}]
-set channel_y0 [expr {$bank_a_y0 - $macro_halo}]
-set channel_y1 [expr {$bank_a_y1 + $macro_halo}]
-odb::dbBlockage_create [ord::get_db_block] \
-  [expr {round($channel_x0 * $dbu_fp)}] [expr {round($channel_y0 * $dbu_fp)}] \
-  [expr {round($channel_x1 * $dbu_fp)}] [expr {round($channel_y1 * $dbu_fp)}]
-puts [format "channel blockage x %.2f to %.2f, y %.2f to %.2f um" \
-  $channel_x0 $channel_x1 $channel_y0 $channel_y1]
-
-# The rows are cut out of the blocked channel too, so that the tap step
-# puts no end caps in it; in run c1 the detailed placer's check failed on
-# the 1,277 end caps left inside the blockage.
-proc cut_rows_across {x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set bx0 [expr {round($x0 * $dbu)}]
-  set bx1 [expr {round($x1 * $dbu)}]
-  set by0 [expr {round($y0 * $dbu)}]
-  set by1 [expr {round($y1 * $dbu)}]
-  set cut 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $by0 || [$box yMin] >= $by1} continue
-    if {[$box xMax] <= $bx0 || [$box xMin] >= $bx1} continue
-    set site [$row getSite]
-    set site_w [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set row_x0 [$box xMin]
-    set row_x1 [$box xMax]
-    set row_y [$box yMin]
-    odb::dbRow_destroy $row
-    set left_sites [expr {($bx0 - $row_x0) / $site_w}]
-    if {$left_sites > 0} {
-      odb::dbRow_create $block ${name}_w $site $row_x0 $row_y $orient HORIZONTAL $left_sites $site_w
-    }
-    set right_x [expr {$row_x0 + int(ceil(double($bx1 - $row_x0) / $site_w)) * $site_w}]
-    set right_sites [expr {($row_x1 - $right_x) / $site_w}]
-    if {$right_sites > 0} {
-      odb::dbRow_create $block ${name}_e $site $right_x $row_y $orient HORIZONTAL $right_sites $site_w
-    }
-    incr cut
-  }
-  return $cut
-}
-puts "rows cut across the channel: [cut_rows_across $channel_x0 $channel_y0 $channel_x1 $channel_y1]"
-
-
 set column_h [expr {2 * $bank_h + $queue_h + 2 * $macro_channel}]
 set y [snap_near [expr {$mid + $column_h / 2 - $bank_h}] $grid_x]
 foreach inst [lrange $banks 2 3] {

@@ -9,8 +9,12 @@
 # each group stay together. In run c1, with the channel along half A
 # blocked and no fence, those registers went to both mouths of the channel
 # and one leaf net of the intake2 group had 1,059.7 ps of wire delay at
-# global route. The region is made here, after the scan swap, which makes
-# new instances of the registers.
+# global route. Run v2 blocked the channel and fenced the registers: its
+# csr broadcast and the nets of the cells in the gap between u_parser1 and
+# u_parser2 then had no room for buffers along the channel and detoured
+# (-464.0 ps, slews up to 3.76 ns). The fence now stands alone, and the
+# channel takes buffers again. The registers are placed here, after the
+# scan swap, which makes new instances of them.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
