@@ -392,16 +392,18 @@ the keep-out (a grid halo of 1 um), so no row of cells lies beyond the
 straps.
 
 The channel between the partition column and half A is walled by the
-partitions' east pin edges and the banks' backs. Along half A (y 167.91 to
-345.93 um) it carries no cells: a placement blockage covers it and its rows
-are cut out. The port registers of ``u_intake`` that face ``u_parser1`` and
-``u_parser2`` (436 flip-flops) stand in an 8 um band east of half A, so that
-the partitions' nets cross the banks on M5 to M7, which the banks leave free.
-Run b2 of 2026-12-23 had 2,223 logic cells and about 1,500 repair buffers in
-that channel, whose routes detoured by up to 200 um; run c1 of 2026-12-24
-blocked the channel without the band, and the registers and their clock
-leaves were spread to both of its mouths (one leaf net with 1,059.7 ps of
-wire delay at global route).
+partitions' east pin edges and the banks' backs. The port registers of
+``u_intake`` that face ``u_parser1`` and ``u_parser2`` (436 flip-flops) stand
+in an 8 um band east of half A, set out in the order of their bits over the
+half of the band that faces their partition, so that the partitions' nets
+cross the banks on M5 to M7, which the banks leave free; the channel itself
+is left to the wires and their buffers. Run b2 of 2026-12-23, without the
+band, had 2,223 logic cells and about 1,500 repair buffers in that channel,
+whose routes detoured by up to 200 um (-452.8 ps). Runs c1 and v2 of
+2026-12-24 also blocked the channel for cells: without the band the
+registers and their clock leaves spread to both of its mouths, and with it
+the register broadcast had no room for a buffer along the channel
+(-464.0 ps). Run v3, with the band alone, met setup and hold in every mode.
 
 The pins on each edge of the top are counted in the following table.
 

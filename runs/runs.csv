@@ -39,3 +39,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-24-c1-channel-blockage,2026-12-24,spc_top,8_route,-1153.0,-114155.4,-1219.1,0,,,1df780e,c1: hard placement blockage and cut rows in the channel along half A; placement +1.4 ps; stopped in the route stage's repair (clock leaves of u_intake's port registers across the channel; 1059.7 ps on one leaf net); blockage removed in 1dfe1cd
 2026-12-24-v2-port-fence,2026-12-24,spc_top,final,-464.0,-5923.7,-0.8,0,0,5039.0,c694c1c,v2: channel along half A blocked and 436 port registers fenced east of half A; route clean; final -464.0 ps at SS (csr broadcast to u_parser0 and u_parser1 detours); hold -0.8 ps in shift at FF
 2026-12-24-v2-port-fence,2026-12-24,spc_parser,final,-126.3,-2753.8,5.0,0,0,5955.2,c694c1c,p2: partition from an empty folder at the same commit; views byte-identical to views/ (flow-mode figures)
+2026-12-24-v3-port-fence-alone,2026-12-24,spc_top,final,8.7,0.0,3.8,0,0,,14d30ca,v3: port fence alone (channel open to buffers); ECO routed with 0 violations; final timing meets setup and hold in every mode (make final-timing-spc_top)
