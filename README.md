@@ -48,10 +48,14 @@ misses setup and the slew limit (below).
   (2026-12-24) blocked the channel alone, which spread the port registers
   and their clock leaves to both of its mouths (1,059.7 ps on one leaf
   net at global route; stopped); run v1 (the floorplan of m1, ECO wire
-  limit 150 um) was stopped in its route stage for cores. Run v3 at
-  14d30ca keeps the fence and opens the channel to buffers again; it read
-  +9.6 ps after its ECO setup step and had not finished when this status
-  was written (`runs/2026-12-24-c1-channel-blockage.rst`,
+  limit 150 um) was stopped in its route stage for cores.
+- **Run v3 at 14d30ca, main's flow, meets timing.** It keeps the fence and
+  opens the channel to buffers again. Its final timing reads setup +8.7 ps
+  at SS and hold +3.8 ps at FF in every sign-off mode, with 0 router
+  violations (`make final-timing-spc_top`,
+  `runs/2026-12-24-v3-port-fence-alone.rst`). Its GDS, hand-off views,
+  whole sign-off run and own checks are not yet run, so the figures of the
+  table below are still v2's (`runs/2026-12-24-c1-channel-blockage.rst`,
   `runs/2026-12-24-v2-port-fence.rst`).
 - **Static IR at the top is a `tool:` row**, tried again with signoff 1.6d:
   sign-off still gives each hardened partition its whole current at its
