@@ -103,8 +103,8 @@ on the way, and the routes detour.
 3.3 Picture
 -----------
 
-``runs/spc_top_plan.png`` is v2's final top (``make plan-picture-spc_top``):
-the port registers of ``u_intake`` (orange) stand east of half A, the channel
+v2's final top (``make plan-picture-spc_top``; the committed picture
+``runs/spc_top_plan.png`` is now run v3's) showed the port registers of ``u_intake`` (orange) stand east of half A, the channel
 along half A is empty, and cells of ``u_top_regs`` and ``u_reg_relay`` fill
 the gap between ``u_parser1`` and ``u_parser2``.
 

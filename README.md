@@ -13,7 +13,7 @@ at the slow corner.
 
 ![top plan](runs/spc_top_plan.png)
 
-The picture is the final top of run v2 at commit c694c1c
+The picture is the final top of run v3 at commit 14d30ca
 (`make plan-picture-spc_top`): the four partitions, the five SRAM macros
 with their instance names, the channel straps on M6 and M7, and the
 standard cells coloured by unit. The routed partition of run r1 is
