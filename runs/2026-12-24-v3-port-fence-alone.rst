@@ -69,3 +69,36 @@ sign-off utilization 61.3%.
 At the time of this record the top's GDS, hand-off views, whole sign-off
 run and the project's own checks on v3's final netlists had not been run;
 the partition was being rebuilt at 14d30ca (run p3).
+
+5 Sign-off
+==========
+
+5.1 Whole run
+-------------
+
+``signoff run signoff/spc_top.toml --record`` on v3's final top, after
+``make gds-spc_top handoff chain-description views-commit``, with the
+partition's sign-off run of p2 (c694c1c) copied in place, since p3's
+release run at 14d30ca was still going:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, structure, design, placement, equiv, grid,
+         parasitics, corners, crossings (19 of 19), coverage, bench (16 of 16),
+         lvs, power, clocks (55 of 55), exceptions, constrained, sdc, macros,
+         gatesim (22 of 22), ir, routing, rtl, mutants (3 of 3), drc, goals,
+         faults
+   OPEN  electrical  26 of 31: slew at SS in every mode, 1 pin over,
+                     u_reg_relay.csr_req[2]$_SDFF_PN0_/D 0.3277 ns (limit 0.32)
+   FAIL  slack       102 of 103: every timing item passes; the one failure is
+                     the stale pending row ("nothing fails under the pending
+                     row spc_top:slack: remove the row")
+   FAIL  levels      spc_parser: no run of its own has judged this GDS
+   SIGNOFF FAIL spc_top (not signed off): 28 passed; failed: slack, levels
+
+The partition's run had judged p2's GDS, not p3's (the two differ in their
+header dates), so sign-off counted each partition at 0 mW ("the power of
+spc_parser is only what Liberty states"): the power (43.8 mW) and IR
+figures of this run leave the partitions out and are not valid. Its
+figures were not recorded in ``runs/signoff.csv``. The slack row is removed
+from ``signoff/pending``.

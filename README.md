@@ -22,7 +22,7 @@ standard cells coloured by unit. The routed partition of run r1 is
 ## Status
 
 The block is **not signed off**, and release 1.0 is not tagged: the top
-misses setup and the slew limit (below).
+has one pin over the slew limit and its IR item is open (below).
 
 - **Partition: signed off for release.** Run p2 built it from an empty
   build folder at commit c694c1c (8 threads, 55 minutes of stages), and
@@ -31,32 +31,30 @@ misses setup and the slew limit (below).
   entry (`runs/2026-12-24-v2-port-fence.rst`). Its rebuilt views are
   byte-identical to the committed ones. Runs b1 (e8dd27c) and v1 (1dfe1cd)
   passed the same way with the same figures.
-- **Top: not signed off.** Run v2 built it from an empty folder at c694c1c
-  (7 threads, about 105 minutes to the final database), and its whole
-  sign-off run (`--record`) left slack, electrical and ir open. Setup reads
-  -464.0 ps at SS on 74 endpoints in every mode but shift, all of them the
-  register broadcast (`csr_wdata`, `csr_addr`) to `u_parser0` and
-  `u_parser1`; hold -0.8 ps in shift at FF on 5 endpoints; 131 pins over
-  the slew limit at SS (worst 3.76 ns) and 12 over capacitance. Clocks,
-  crossings, LVS, gate-level simulation and the rest pass. v2 blocks the
-  channel between the partitions and half A for cells and holds the port
-  registers of `u_parser1` and `u_parser2` east of half A; the broadcast
-  and the nets of the cells in the gap between `u_parser1` and `u_parser2`
-  then have no room for a buffer along the channel and detour.
-- How v2 came about: run b2 (2026-12-23) filled that channel with 2,223
-  logic cells and about 1,500 repair buffers and read -452.8 ps; run c1
-  (2026-12-24) blocked the channel alone, which spread the port registers
-  and their clock leaves to both of its mouths (1,059.7 ps on one leaf
-  net at global route; stopped); run v1 (the floorplan of m1, ECO wire
-  limit 150 um) was stopped in its route stage for cores.
-- **Run v3 at 14d30ca, main's flow, meets timing.** It keeps the fence and
-  opens the channel to buffers again. Its final timing reads setup +8.7 ps
-  at SS and hold +3.8 ps at FF in every sign-off mode, with 0 router
-  violations (`make final-timing-spc_top`,
-  `runs/2026-12-24-v3-port-fence-alone.rst`). Its GDS, hand-off views,
-  whole sign-off run and own checks are not yet run, so the figures of the
-  table below are still v2's (`runs/2026-12-24-c1-channel-blockage.rst`,
-  `runs/2026-12-24-v2-port-fence.rst`).
+- **Top: timing met, not yet signed off.** Run v3 built it from an empty
+  folder at 14d30ca (7 threads, about 103 minutes to the final database),
+  main's flow. Its whole sign-off run (`--record`) passed every timing item
+  (setup +8.7 ps at SS, hold +3.8 ps at FF, every mode), clocks,
+  crossings, DRC, LVS, gate-level simulation and mutants; one pin is over
+  the slew limit at SS (`u_reg_relay.csr_req[2]` D, 0.3277 ns against
+  0.32 ns). That run had the partition's sign-off run of p2 in place, not
+  p3's of the same commit, so `levels` failed and the partitions were
+  counted at 0 mW: its power and IR figures are not valid, and the
+  partition's run and the top's power, IR and level checks are taken
+  again in `runs/2026-12-24-v3-port-fence-alone.rst`.
+- Run v2 at c694c1c (the channel beside half A also blocked for cells)
+  routed clean but read -464.0 ps on the register broadcast, which had no
+  room for a buffer along the blocked channel; its whole sign-off run
+  ended SIGNOFF OPEN (slack, electrical, ir). How the runs came about: run
+  b2 (2026-12-23) filled that channel with 2,223 logic cells and about
+  1,500 repair buffers and read -452.8 ps; run c1 (2026-12-24) blocked the
+  channel alone, which spread the port registers and their clock leaves to
+  both of its mouths (stopped at route); run v1 (m1's floorplan, ECO wire
+  limit 150 um) was stopped in its route stage for cores; v2 added the
+  fence of the port registers east of half A; v3 kept the fence alone
+  (`runs/2026-12-24-c1-channel-blockage.rst`,
+  `runs/2026-12-24-v2-port-fence.rst`,
+  `runs/2026-12-24-v3-port-fence-alone.rst`).
 - **Static IR at the top is a `tool:` row**, tried again with signoff 1.6d:
   sign-off still gives each hardened partition its whole current at its
   centre, joined to its straps only along the line through that centre.
@@ -88,33 +86,34 @@ its finish in the project's home (records
 `runs/2026-12-23-spc_top-closure.rst`), "b1" and "b2" the builds of
 2026-12-23 (`runs/2026-12-23-b1-release.rst`), and "p2" and "v2" the
 partition and the top built from empty folders at c694c1c
-(`runs/2026-12-24-v2-port-fence.rst`). The partition's figures are from
-its whole sign-off run and equal in r1, m1, b1 and p2. The top's figures
-are from v2's whole sign-off run (`--record`) unless a script is named.
-Every timing and power figure rests on the fakeram macros' typical-only
+(`runs/2026-12-24-v2-port-fence.rst`), and "v3" the top built from an
+empty folder at 14d30ca (`runs/2026-12-24-v3-port-fence-alone.rst`). The
+partition's figures are from its whole sign-off run and equal in r1, m1,
+b1 and p2. The top's figures are from v3's whole sign-off run
+(`--record`) unless a script or v2 is named. Every timing and power figure rests on the fakeram macros' typical-only
 views (with a 10% derate) and is an estimate.
 
-| Target | Specification | Partition (r1, m1, b1, p2) | Top or block (v2) |
+| Target | Specification | Partition (r1, m1, b1, p2) | Top or block (v3 unless named) |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +15.3 ps | -464.0 ps on 74 endpoints in every mode but shift (m1: -25.8 ps); open |
-| Hold, every corner | >= 0 | +5.0 ps at FF | -0.8 ps in shift at FF on 5 endpoints; open |
-| Clock-pin slew at TT | <= 60 ps | 49.7 ps | passes (sign-off `clocks`, 55 of 55; m1: 77.4 ps) |
-| Port register skew at SS | <= 47.05 ps | 37.3 ps | passes (sign-off `clocks`; intake groups 7.2 to 18.3 ps, export 15.1 ps, `reports/final_clocks.txt`) |
-| Data slew at SS | <= 320 ps | passes | 131 pins over, worst 3.76 ns, and 12 over capacitance (m1: 14 over, worst 405 ps); open |
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +15.3 ps | +8.7 ps in every mode (v2: -464.0 ps) |
+| Hold, every corner | >= 0 | +5.0 ps at FF | +3.8 ps at FF (v2: -0.8 ps) |
+| Clock-pin slew at TT | <= 60 ps | 49.7 ps | 47.5 ps (sign-off `clocks`, 55 of 55; m1: 77.4 ps) |
+| Port register skew at SS | <= 47.05 ps | 37.3 ps | 30.0 ps (sign-off `clocks`) |
+| Data slew at SS | <= 320 ps | passes | 1 pin over, `u_reg_relay.csr_req[2]` D at 327.7 ps (v2: 131 over, worst 3.76 ns); open |
 | Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,215 | 28,914 |
-| Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | 25,134 synthesized (sign-off `size` passes) |
+| Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | 24,489 synthesized (sign-off `size` passes) |
 | Die area | <= 15,700 and 135,500 um² | 15,676 | 134,139 (260.928 x 514.080 um) |
 | Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 57.3%, open | no target |
-| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 14.2% | 10.2% |
+| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 14.2% | 10.8% |
 | Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 460 to 461 | 8 of 611 to 612 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions, 8.21 um to the banks |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.688% VDD and 3.776% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.475% VDD and 1.566% VSS, within the top's share |
-| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.403% on VSS with `make ir-spread` (v2); 5.34% with sign-off's single node (m1) |
-| Workload power | (IR input) | 37.6 mW | 194.45 mW |
-| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | setup -540.5 ps at SS, hold -4.2 ps at FF; open |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | v2: 3.688% VDD and 3.776% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.475% VDD and 1.566% VSS, within the top's share |
+| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | v2: 2.403% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
+| Workload power | (IR input) | 37.6 mW | v2: 194.45 mW |
+| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | v2: setup -540.5 ps at SS, hold -4.2 ps at FF; open, not yet run on v3 |
 | Coverage, lines and branches | 90% | 97.0% and 97.3% | passes (`coverage` 3 of 3) |
-| Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS (v2); planted fault: see Status |
+| Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 96.7% and 100% (29 of 30) |
+| BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS (v2); planted fault: `make bist-netlist-bad` |
 
 `LANES` is 6, set after the first synthesis so that four partitions and the
 top come nearest the requirements' 125,000 cells. The block therefore has 29
