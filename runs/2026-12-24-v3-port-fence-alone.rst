@@ -102,3 +102,53 @@ spc_parser is only what Liberty states"): the power (43.8 mW) and IR
 figures of this run leave the partitions out and are not valid. Its
 figures were not recorded in ``runs/signoff.csv``. The slack row is removed
 from ``signoff/pending``.
+
+5.2 Partition at the same commit
+--------------------------------
+
+Run p3 built the partition from an empty folder at 14d30ca (8 threads,
+beside v3), and its rebuilt LEF and Liberty (SS, TT, FF) are byte-identical
+to ``views/``. ``signoff run signoff/spc_parser.toml --release`` on it ended
+in SIGNOFF PASS (31 passed; frozen, antenna and levels not applicable), with
+the same figures as p2. Its build was copied into v3's folder before the
+top's GDS, and ``make`` rebuilt nothing of it.
+
+5.3 Power, IR, levels and slack with p3's run in place
+------------------------------------------------------
+
+With p3's release run copied into v3's folder, ``signoff run
+signoff/spc_top.toml --only power,ir,levels,slack,electrical --record``
+(own ``--out``) gave:
+
+.. code-block:: text
+
+   PASS  slack       102 of 102 (setup +8.717 ps, hold +3.758 ps)
+   PASS  power       194.11 mW, each spc_parser with its own run's power
+   PASS  levels
+   OPEN  electrical  26 of 31, the one pin of section 5.1
+   OPEN  ir          drop/VDD 3.6889 % at u_parser2, drop/VSS 3.775 % at
+                     u_parser3 (the partitions' single nodes; 'tool:' row)
+   SIGNOFF PARTIAL spc_top: 3 passed; open: ir, electrical
+
+Its four figures (power, period, setup and hold slack) and the whole run's
+others are in ``runs/signoff.csv``; the whole run's power figure of
+43.8 mW was replaced by this run's.
+
+6 The project's own checks on v3
+================================
+
+======================  =========================================================
+Check                   Result
+======================  =========================================================
+four-state              PASS at RTL and on the netlists
+scan-shift              PASS, both levels
+check-floorplan         top PASS (channels 8.64 um, SLVT 10.8%, 8 chains of 611
+                        to 612 flops); the partition's is p2's (57.3%, FAIL)
+chain-description       PASS
+flat-timing             FAIL: setup -36.8 ps at SS (func, capture, bist, tap),
+                        +266.4 ps at FF; hold -16.7 ps at SS and -5.7 ps at FF;
+                        the paths were not yet read
+======================  =========================================================
+
+The BIST run through the TAP, the IR stand-in and the combined IR drop were
+not run on v3 when this record was written; their last figures are v2's.

@@ -39,9 +39,13 @@ has one pin over the slew limit and its IR item is open (below).
   the slew limit at SS (`u_reg_relay.csr_req[2]` D, 0.3277 ns against
   0.32 ns). That run had the partition's sign-off run of p2 in place, not
   p3's of the same commit, so `levels` failed and the partitions were
-  counted at 0 mW: its power and IR figures are not valid, and the
-  partition's run and the top's power, IR and level checks are taken
-  again in `runs/2026-12-24-v3-port-fence-alone.rst`.
+  counted at 0 mW. With p3's release run (SIGNOFF PASS at 14d30ca) in
+  place, `--only power,ir,levels,slack,electrical --record` passed slack
+  (102 of 102), levels and power (194.11 mW) and left electrical (the one
+  pin) and ir (the `tool:` row, 3.689% VDD and 3.775% VSS at the
+  partitions' single nodes) open. Flat timing of both final netlists fails
+  on v3: setup -36.8 ps at SS, hold -16.7 ps at SS and -5.7 ps at FF
+  (`runs/2026-12-24-v3-port-fence-alone.rst`).
 - Run v2 at c694c1c (the channel beside half A also blocked for cells)
   routed clean but read -464.0 ps on the register broadcast, which had no
   room for a buffer along the blocked channel; its whole sign-off run
@@ -107,10 +111,10 @@ views (with a 10% derate) and is an estimate.
 | SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 14.2% | 10.8% |
 | Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 460 to 461 | 8 of 611 to 612 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions, 8.21 um to the banks |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | v2: 3.688% VDD and 3.776% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.475% VDD and 1.566% VSS, within the top's share |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.689% VDD and 3.775% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` on v2: 1.475% VDD and 1.566% VSS, within the top's share |
 | Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | v2: 2.403% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
-| Workload power | (IR input) | 37.6 mW | v2: 194.45 mW |
-| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | v2: setup -540.5 ps at SS, hold -4.2 ps at FF; open, not yet run on v3 |
+| Workload power | (IR input) | 37.6 mW | 194.11 mW |
+| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | setup -36.8 ps at SS, hold -16.7 ps at SS and -5.7 ps at FF; open |
 | Coverage, lines and branches | 90% | 97.0% and 97.3% | passes (`coverage` 3 of 3) |
 | Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 96.7% and 100% (29 of 30) |
 | BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS (v2); planted fault: `make bist-netlist-bad` |
