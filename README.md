@@ -24,8 +24,10 @@ standard cells coloured by unit. The routed partition of run r1 is
 The block is **not signed off**, and release 1.0 is not tagged: the top
 has one pin over the slew limit and its IR item is open (below).
 
-- **Partition: signed off for release.** Run p2 built it from an empty
-  build folder at commit c694c1c (8 threads, 55 minutes of stages), and
+- **Partition: signed off for release.** Run p3 built it from an empty
+  build folder at commit 14d30ca, main's flow, and its release run ended in
+  SIGNOFF PASS (`runs/2026-12-24-v3-port-fence-alone.rst`). Before it, run
+  p2 built it at commit c694c1c (8 threads, 55 minutes of stages), and
   `signoff run signoff/spc_parser.toml --release` ended in SIGNOFF PASS, 31
   checks passed, with the lock, the `[[rebuilt]]` views and the `[[fault]]`
   entry (`runs/2026-12-24-v2-port-fence.rst`). Its rebuilt views are
