@@ -150,5 +150,9 @@ flat-timing             FAIL: setup -36.8 ps at SS (func, capture, bist, tap),
                         the paths were not yet read
 ======================  =========================================================
 
-The BIST run through the TAP, the IR stand-in and the combined IR drop were
-not run on v3 when this record was written; their last figures are v2's.
+``make ir-spread`` with the IR scripts of the run of section 5.3 reads VDD
+1.470 % (worst at ``u_queue.u_macro``) and VSS 1.565 % (``u_parser3``'s tiles
+by the south-west corner), both within the top's 1.6 %, and ``make
+ir-combined`` reads 2.402 % (1.25 x (0.356 % + 1.565 %), limit 3 %). The
+BIST run through the TAP and the single-node bad input of the stand-in were
+not run on v3 when this record was written; their last results are v2's.

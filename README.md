@@ -113,8 +113,8 @@ views (with a 10% derate) and is an estimate.
 | SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 14.2% | 10.8% |
 | Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 460 to 461 | 8 of 611 to 612 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions, 8.21 um to the banks |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.689% VDD and 3.775% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` on v2: 1.475% VDD and 1.566% VSS, within the top's share |
-| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | v2: 2.403% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.689% VDD and 3.775% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.470% VDD and 1.565% VSS, within the top's share |
+| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.402% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
 | Workload power | (IR input) | 37.6 mW | 194.11 mW |
 | Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | setup -36.8 ps at SS, hold -16.7 ps at SS and -5.7 ps at FF; open |
 | Coverage, lines and branches | 90% | 97.0% and 97.3% | passes (`coverage` 3 of 3) |
