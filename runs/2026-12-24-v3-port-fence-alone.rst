@@ -153,6 +153,8 @@ flat-timing             FAIL: setup -36.8 ps at SS (func, capture, bist, tap),
 ``make ir-spread`` with the IR scripts of the run of section 5.3 reads VDD
 1.470 % (worst at ``u_queue.u_macro``) and VSS 1.565 % (``u_parser3``'s tiles
 by the south-west corner), both within the top's 1.6 %, and ``make
-ir-combined`` reads 2.402 % (1.25 x (0.356 % + 1.565 %), limit 3 %). The
-BIST run through the TAP and the single-node bad input of the stand-in were
-not run on v3 when this record was written; their last results are v2's.
+ir-combined`` reads 2.402 % (1.25 x (0.356 % + 1.565 %), limit 3 %); its
+single-node bad input (``make ir-spread-bad``) reads 3.689 % and fails, as
+it should. ``make bist-netlist`` on v3's final netlists passes: every
+controller done, no fail, IDCODE read (352 s of simulation). Its planted
+fault (``make bist-netlist-bad``) was not run on v3; it was caught on v2.

@@ -119,7 +119,7 @@ views (with a 10% derate) and is an estimate.
 | Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | setup -36.8 ps at SS, hold -16.7 ps at SS and -5.7 ps at FF; open |
 | Coverage, lines and branches | 90% | 97.0% and 97.3% | passes (`coverage` 3 of 3) |
 | Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 96.7% and 100% (29 of 30) |
-| BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS (v2); planted fault: `make bist-netlist-bad` |
+| BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS (v3); planted fault caught on v2 (`make bist-netlist-bad`) |
 
 `LANES` is 6, set after the first synthesis so that four partitions and the
 top come nearest the requirements' 125,000 cells. The block therefore has 29
