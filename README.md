@@ -216,9 +216,10 @@ flag and a removed port hold buffer.
 
 ## Known weaknesses
 
-- The top is not signed off (Status). The fixes of commit e8dd27c for its
-  setup, clock-pin slew and data slew misses have not yet been through a
-  final top and its sign-off run.
+- The top is not signed off (Status): one pin over the slew limit, the
+  IR `tool:` row, and flat timing failing by -36.8 ps of setup and
+  -16.7 ps of hold on v3, while its run through the partition's views
+  meets both.
 - The top's ECO routes every signal net again from guides. In run b1 that
   route did not converge (23 violations after 51 iterations) after the
   ECO's setup step reported congestion in its incremental global route.
@@ -244,7 +245,7 @@ flag and a removed port hold buffer.
   view-compare`, r1), which the top covers with a 0.90 early derate on the
   views.
 - The partition's hold margin is 5 ps. A 10 ps margin cost 1.7 points of
-  utilization (run c1).
+  utilization (run c1 of 2026-12-23).
 - The scan shift simulation runs every clock in phase with no cell delay, so
   it passes a chain whose lockup latch is gone. The chain description counts
   the latches and catches that case (`[[fault]]` lockup_removed, run only on
