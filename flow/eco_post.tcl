@@ -66,6 +66,136 @@ if {[info exists eco_setup_case_test] && [llength $eco_setup_case_test] > 0} {
   unset_case_analysis [get_ports $test_pins]
 }
 
+# ---- slew mend -------------------------------------------------------
+# The ECO's design repair buffers long wires on estimated parasitics, and
+# the fix-up routes every net again, so a net can reach the sign-off slew
+# limit once it is extracted (run v3: u_reg_relay.csr_req[2]$_SDFF_PN0_/D at
+# 0.3277 ns, limit 0.32 ns). This pass reads the slews of the loaded
+# extraction, and for each net with loads over the target it puts one buffer
+# between the driver and those loads, half way along, so that each part of
+# the wire carries about half the length. Design repair is not called here:
+# with buffering on a routed database whose wires were all removed, the
+# fix-up's repair once stopped on RSZ-0074.
+
+# Returns {pin_name ...} of every pin over target_ps, read from the checker's
+# own report. A line that is neither a header nor a violation stops the run.
+proc slew_violators {target_ps report_file} {
+  set_max_transition $target_ps [current_design]
+  report_check_types -max_slew -violators -max_count 1000000 > $report_file
+  set handle [open $report_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set pins {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] \
+          || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line] || [regexp {^Scene:?\s} $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+      continue
+    }
+    utl::error FLW 910 "slew report line not understood: $line"
+  }
+  return [lsort -unique $pins]
+}
+
+# The timer's pin of a database pin; names in the database may carry the
+# escapes of the netlist
+proc iterm_pin {iterm} {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set pin [sta::find_pin $candidate]
+    if {$pin ne "NULL" && $pin ne ""} {
+      return $pin
+    }
+  }
+  utl::error FLW 911 "no timing pin for $name"
+}
+
+# Buffers nets with loads over target_ps; returns the number of buffers
+proc slew_mend {target_ps buffer_cell report_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set names [slew_violators $target_ps $report_file]
+  # Loads over the target, grouped by net; a driver pin over the target
+  # counts all of its net's loads
+  set loads [dict create]
+  set skipped 0
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      utl::error FLW 912 "no timing pin for $name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      # A top-level port: the level's boundary, which the slew limit of the
+      # port budget covers; it is counted and left as it is
+      puts "slew mend: port $name over $target_ps ps left as it is"
+      incr skipped
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      incr skipped
+      continue
+    }
+    set net_name [$net getName]
+    if {[$iterm isOutputSignal]} {
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          dict lappend loads $net_name [iterm_pin $other]
+        }
+      }
+    } else {
+      dict lappend loads $net_name $pin
+    }
+  }
+  set count 0
+  dict for {net_name pin_names} $loads {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      # Driven by a port: the buffer goes half way from the port to the loads
+      set bterm [lindex [$net getBTerms] 0]
+      lassign [$bterm getFirstPinLocation] found dx dy
+    } else {
+      lassign [$driver getAvgXY] found dx dy
+    }
+    set pins {}
+    set sx 0.0
+    set sy 0.0
+    foreach pin [lsort -unique $pin_names] {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins $pin
+    }
+    set n [llength $pins]
+    set bx [expr {($dx + $sx / $n) / 2.0 / $dbu}]
+    set by [expr {($dy + $sy / $n) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $bx $by] \
+      -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+    puts [format "slew mend: %s, %d loads, buffer at %.2f %.2f" $net_name $n $bx $by]
+    incr count
+  }
+  puts "slew mend: [llength $names] pins over $target_ps ps, $count buffers, $skipped pins left"
+  return $count
+}
+
+# A level's configuration may ask for the mend (eco_post_slew_target, ps)
+set slew_buffers 0
+if {[info exists eco_post_slew_target]} {
+  set slew_buffers [slew_mend $eco_post_slew_target BUFx4_ASAP7_75t_R $out/reports/eco_post_slew.txt]
+}
+
 # ---- delay buffers ---------------------------------------------------
 set count 0
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -181,6 +311,7 @@ set report [open $out/reports/eco_post.txt w]
 puts $report [format "%-30s %10s %10s %10s" "" "eco" "repaired" "fix-up"]
 puts $report [format "%-30s %10s %10s %10s" "setup WNS, test pins held (ps)" $start_setup $repaired_setup ""]
 puts $report [format "%-30s %10s %10s %10s" "hold WNS (ps)" $start_hold "" [slack_ps min]]
+puts $report [format "%-30s %10d" "slew buffers" $slew_buffers]
 puts $report [format "%-30s %10d" "delay buffers" $count]
 puts $report [format "%-30s %10d" "new or resized cells" [llength $added]]
 puts $report [format "%-30s %10d" "nets routed again" [dict size $touched]]
