@@ -142,7 +142,7 @@ PARTITION_FINAL := $(BUILD_ROOT)/spc_parser/final.odb $(BUILD_ROOT)/spc_parser/f
 
 $(BUILD_ROOT)/spc_parser/stamps/final_views: $(BUILD_ROOT)/spc_parser/final.odb FORCE
 	$(call stamp,$< $(BUILD_ROOT)/spc_parser/final.spef flow/views_final.tcl flow/setup.tcl \
-	  flow/libs.tcl $(spc_parser_SDC_FILES),spc_parser,synthesis)
+	  flow/libs.tcl $(spc_parser_SDC_FILES),spc_parser,synthesis views)
 
 $(PARTITION_VIEWS)/spc_parser.lef $(PARTITION_VIEWS)/spc_parser_ss.lib &: $(BUILD_ROOT)/spc_parser/stamps/final_views
 	$(call run,spc_parser,final_views_slow,env $(spc_parser_ENV) CORNER=slow $(OPENROAD) flow/views_final.tcl)
