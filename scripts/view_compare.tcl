@@ -359,7 +359,17 @@ foreach name $inputs {
   }
   set_input_delay -clock $clock 0 $port
 }
-foreach name $inputs {
+# Each check is a table over the input transition (flow/views_final.tcl).
+# The partition is timed again with the same transition on every data input
+# at 0 ps, at the view's input transition (view_input_slew) and half way, so
+# that a view of one value, or a table that bends between its points, fails.
+if {![info exists view_input_slew]} {
+  fail "flow/spc_parser.cfg sets no view_input_slew"
+}
+set check_slews [list 0 [expr {$view_input_slew / 2.0}] $view_input_slew]
+foreach slew $check_slews {
+ set_input_transition $slew [get_ports $inputs]
+ foreach name $inputs {
   set port [get_ports $name]
   foreach arc [dict get $view_data pins $name arcs] {
     set type [dict get $arc timing_type]
@@ -371,7 +381,7 @@ foreach name $inputs {
       if {![dict exists $arc tables ${rf}_constraint]} {
         continue
       }
-      set view_margin [table_value [dict get $arc tables ${rf}_constraint] 0]
+      set view_margin [table_value [dict get $arc tables ${rf}_constraint] $slew]
       set margin ""
       foreach path_end [find_timing_paths -${rf}_from $port -path_delay $min_max \
                           -group_path_count 1000 -endpoint_path_count 1] {
@@ -391,12 +401,13 @@ foreach name $inputs {
       }
       incr check_count
       set difference [expr {$view_margin - $margin}]
-      lappend check_rows [list $name [string map {_rising ""} $type] $rf $view_margin $margin $difference]
+      lappend check_rows [list $name [string map {_rising ""} $type] $rf $slew $view_margin $margin $difference]
       if {abs($difference) > abs($worst_check)} {
         set worst_check $difference
       }
     }
   }
+ }
 }
 
 # ---- clock insertion ------------------------------------------------------
@@ -466,9 +477,9 @@ foreach {label pattern} {descriptor desc_* stream s_axis_* register csr_* bist b
 }
 puts ""
 puts "Input checks, worst by difference"
-puts [format "%-20s %-5s %-4s %9s %9s %9s" port check edge view_ps part_ps diff]
-foreach pair [lrange [by_size $check_rows 5] 0 9] {
-  puts [format "%-20s %-5s %-4s %9.2f %9.2f %9.2f" {*}[lindex $pair 1]]
+puts [format "%-20s %-5s %-4s %8s %9s %9s %9s" port check edge slew_ps view_ps part_ps diff]
+foreach pair [lrange [by_size $check_rows 6] 0 9] {
+  puts [format "%-20s %-5s %-4s %8.1f %9.2f %9.2f %9.2f" {*}[lindex $pair 1]]
 }
 puts ""
 puts "Clock insertion"

@@ -78,4 +78,22 @@ if run_compare "$work/ideal_clock.log" fast "$ideal_view"; then
 fi
 expect_fail "$work/ideal_clock.log" "clock to output over" "ideal-clock view"
 
+# ---- view with one value for each check --------------------------------
+# Written as above with the tree propagated, at 0 ps on every input: its
+# checks hold at 0 ps only
+scalar_view=$work/spc_parser_ff_scalar.lib
+sed -e 's/^read_sdc .*/&\nset_propagated_clock [all_clocks]/' \
+    -e "s|$ideal_view|$scalar_view|" "$work/write_ideal_view.tcl" > "$work/write_scalar_view.tcl"
+rm -f "$scalar_view"
+if ! BUILD_ROOT=$root openroad -no_init -no_splash -exit -threads "$threads" \
+       "$work/write_scalar_view.tcl" > "$work/write_scalar_view.log" 2>&1 || [ ! -s "$scalar_view" ]; then
+  echo "FAIL  one-value view could not be written (see $work/write_scalar_view.log)"
+  exit 1
+fi
+if run_compare "$work/scalar_checks.log" fast "$scalar_view"; then
+  echo "FAIL  check exits 0 on the one-value view"
+  status=1
+fi
+expect_fail "$work/scalar_checks.log" "input checks over" "one-value view"
+
 exit $status
