@@ -76,8 +76,36 @@ foreach index {0 1 2 3} {
   read_spef -path u_parser$index $part_spef
 }
 
+# The port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival of the sign-off installation's SDC helper). At the top
+# that mean is taken over the top's own registers, since the partitions are
+# blocks there. Flat, the partitions' registers would count too and move the
+# reference: run w1's flat timing read scan_in[0] to
+# u_export.m_axis_tdata[107] at -12.9 ps of hold at SS against +11.3 ps in
+# the top's own run. While the SDC is read, the helper's register list
+# therefore leaves the partitions' registers out; every other caller gets
+# the whole list.
+rename ::sta::all_registers ::sta::flat_all_registers
+proc ::sta::all_registers {args} {
+  set found [::sta::flat_all_registers {*}$args]
+  if {[uplevel 1 {namespace current}] ne "::clock_arrival"} {
+    return $found
+  }
+  set kept {}
+  foreach object $found {
+    if {![string match {u_parser[0-3]/*} [get_full_name $object]]} {
+      lappend kept $object
+    }
+  }
+  if {[llength $kept] == 0 || [llength $kept] == [llength $found]} {
+    fail "the port reference's register list is [llength $kept] of [llength $found]"
+  }
+  return $kept
+}
 set ::clock_tree_built 1
 read_sdc $sdc
+rename ::sta::all_registers {}
+rename ::sta::flat_all_registers ::sta::all_registers
 set_propagated_clock [all_clocks]
 
 # ---- reports ----------------------------------------------------------
