@@ -451,6 +451,18 @@ analysis and the port budgets of section 2, with the port delays referred to
 the register clock pin nearest the clock's mean arrival. Each is read again
 alone and must time the netlist as its source does.
 
+Each of the partition's Liberty views gives its input setup and hold checks
+as tables over the constrained pin's transition, with points at 0 ps and
+80 ps, and gives every data input a ``max_transition`` of 80 ps. The checks
+are written from the routed partition twice in one session of the corner,
+at each of the two input transitions (``flow/views_final.tcl``). A
+partition input must therefore be driven within 80 ps at the top. A view
+with one value per check, taken at 0 ps, read 96 ps short of the flat path
+at 368.6 ps of slew on run w1 (record "Runs w1 and w2: Slew Mend and the
+Views' Input Transition", section 3). ``make
+view-compare`` times the routed partition at 0, 40 and 80 ps and compares
+every check within 3 ps (worst 2.5 ps on the views of commit cb779c2).
+
 The SRAM macros are the kit's fakeram views and are not part of the hand-off.
 Their LEF and Liberty are taken from the kit.
 

@@ -40,3 +40,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-24-v2-port-fence,2026-12-24,spc_top,final,-464.0,-5923.7,-0.8,0,0,5039.0,c694c1c,v2: channel along half A blocked and 436 port registers fenced east of half A; route clean; final -464.0 ps at SS (csr broadcast to u_parser0 and u_parser1 detours); hold -0.8 ps in shift at FF
 2026-12-24-v2-port-fence,2026-12-24,spc_parser,final,-126.3,-2753.8,5.0,0,0,5955.2,c694c1c,p2: partition from an empty folder at the same commit; views byte-identical to views/ (flow-mode figures)
 2026-12-24-v3-port-fence-alone,2026-12-24,spc_top,final,8.7,0.0,3.8,0,0,,14d30ca,v3: port fence alone (channel open to buffers); ECO routed with 0 violations; final timing meets setup and hold in every mode (make final-timing-spc_top)
+2026-12-24-w1-w2-view-transition,2026-12-24,spc_parser,final,15.3,0.0,5.0,0,0,5955.2,250a294,w1: partition from an empty folder on a new machine; views byte-identical to p3's; sign-off --record SIGNOFF PASS (30 passed)
+2026-12-24-w1-w2-view-transition,2026-12-24,spc_top,final,19.9,0.0,4.0,0,0,4785.6,250a294,w1: top from an empty folder; fix-up slew mend (30 buffers); final timing through the one-value views; flat timing setup -25.3 ps (reset_held_n to u_parser0/rst_n)
