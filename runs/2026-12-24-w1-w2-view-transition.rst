@@ -118,7 +118,7 @@ The port budgets count from the register nearest the mean clock arrival
 the partitions are blocks and their registers are not counted; in the flat
 run they were, which moved the reference of every port. The flat run now
 leaves the partitions' registers out of that list while the SDC is read.
-On w1's final netlists (commit of this record's flat script, run by hand on
+On w1's final netlists (the flat script of commit 6f1e5c2, run by hand on
 w1's build):
 
 .. code-block:: text
@@ -138,3 +138,124 @@ The top of w2 read, at the ECO's setup step, one endpoint below zero:
 169.7 ps), the path that flat timing found on w1; every other endpoint was at
 +1.8 ps or better. The ECO's hold step ended at -7.4 ps at FF with no router
 violation.
+
+``make final-timing-spc_top`` on w2 (top through the new views): setup
+-14.5 ps at SS in func, capture, bist and tap, on ``u_parser0/rst_n`` alone
+(TNS -14.5 ps), shift +56.8 ps; hold +17.6 ps at SS and +4.2 ps at FF in
+every mode. The fix-up's setup repair, which may only size cells (its
+buffering once stopped on RSZ-0074), left it at -17.4 ps with the test pins
+held; its slew mend found 26 pins over 290 ps and buffered one net (25
+ports left). The fix-up routed with 0 violations.
+
+7 Flat timing of w2, and the views' missing derates
+===================================================
+
+``make flat-timing`` on w2's final netlists (both levels, flat script of
+section 5):
+
+.. code-block:: text
+
+   func, capture, bist, tap at SS:  setup -40.4 ps (TNS -95.9 ps), hold +7.3 ps
+   func, capture, bist, tap at FF:  setup +226.1 ps, hold +1.3 ps
+   shift at SS and FF:              setup +56.8 and +383.5 ps, hold +17.6 and +1.3 ps
+
+Hold now passes flat at both corners. The setup misses are the path of
+section 6 and its neighbours: ``reset_held_n$_DFF_P_`` through
+``u_parser0/rst_n`` to ``u_mbist.fail[5]`` (-40.4 ps), ``fail[1]`` and
+``fail[2]`` (-26.0 and -25.7 ps), ``s3_axis_tvalid`` to
+``u_parser3/u_writer.lane_held`` (-2.2 ps) and ``u_parser3``'s ``fail[5]``
+(-1.7 ps).
+
+The remaining difference between the top's run through the views (-14.5 ps)
+and flat (-40.4 ps) is the partition's on-chip variation derate
+(``set_timing_derate -early 0.95 -late 1.05`` of the partition's
+constraints), which ``write_timing_model`` sets aside. The same flat run
+with the derates of the partitions' 173,684 leaf cells set to 1.0 (a one-off
+copy of the flat script, func at SS) read setup -14.7 ps and hold +17.6 ps,
+equal to the top's run through the views within 0.2 ps. The views therefore
+agree with the partition's netlist at every input transition, and miss only
+the derate inside the partition: about 5% of the partition's internal data
+path plus 5% of its internal clock latency, 26 ps on this path.
+``make view-compare`` does not see it, since it removes the derates as the
+writer does.
+
+8 Sign-off
+==========
+
+8.1 Partition
+-------------
+
+``signoff run signoff/spc_parser.toml --record`` on w1 (at 250a294) and on
+w2's partition folder (the same layout, with the views of cb779c2) both
+ended in SIGNOFF PASS, 30 passed (frozen, antenna, levels and record not
+applicable), with the figures of p3: setup +15.3 ps, hold +5.0 ps, 37.58 mW,
+die 15,676 um². The first try of the w2 run was stopped, since a compile of
+its ``mutants`` check had been killed by hand among other jobs (section 9);
+the run above is the second.
+
+8.2 Top, run w2
+---------------
+
+``signoff run signoff/spc_top.toml --record`` on w2's final top, with the
+partition's w2 run in ``build/signoff/spc_parser``, after ``make handoff
+chain-description views-commit``:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, placement, size, structure, design, equiv, grid,
+         parasitics, corners, bench, crossings, coverage, power (194.19 mW),
+         lvs, macros, gatesim, clocks (55 of 55), constrained, exceptions,
+         sdc, routing, mutants, rtl, drc, levels, goals, faults
+   FAIL  slack        98 of 102: setup -14.506 ps at SS in func, capture,
+                      bist and tap, reset_held_n$_DFF_P_/QN to u_parser0/rst_n,
+                      1 of 11,506 endpoints; hold +4.233 ps
+   FAIL  electrical   31 of 32: every pin within its limit; the one failure is
+                      the stale pending row of v3 ("nothing fails under the
+                      pending row spc_top:electrical: remove the row")
+   OPEN  ir           drop/VDD 3.6889 % at u_parser2, drop/VSS 3.7753 % at
+                      u_parser3 (the partitions' single nodes; 'tool:' row,
+                      tried again with signoff 1.6d)
+   SIGNOFF FAIL spc_top (not signed off): 28 passed; failed: slack, electrical; open: ir
+
+The slack row was written into the pending file while this run was going,
+and the run judged slack as failed, not open. The electrical row was removed, and ``--only
+slack,electrical`` (own ``--out``) then gave electrical PASS (31 of 31) and
+slack OPEN (-14.506 ps under ``spc_top:slack``). Port register skew at SS
+is 35.9 ps (limit 47.05 ps) and clock-pin slew at TT 42.9 ps in func (limit
+60 ps). The figures are in ``runs/signoff.csv``.
+
+8.3 The project's own checks on w2
+----------------------------------
+
+======================  =========================================================
+Check                   Result
+======================  =========================================================
+four-state              PASS at RTL and on the netlists, all four partitions
+scan-shift              PASS, both levels
+check-floorplan         top PASS (channels 8.64 um, SLVT 10.6%, 8 chains of 611
+                        to 612 flops, 48 of 48 segments through the
+                        partitions); partition FAIL at 57.3% (band 55% to 57%)
+chain-description       PASS (``views/spc_top_chains.txt`` committed)
+view-compare            PASS at SS, TT and FF (section 4); its bad inputs fail
+flat-timing             FAIL: setup -40.4 ps at SS (section 7); hold passes
+ir-spread               VDD 1.469 % (``u_queue.u_macro``), VSS 1.568 %
+                        (``u_parser3``'s tiles by the south-west corner), both
+                        within the top's 1.6 %; its single-node bad input
+                        reads 3.689 % and fails, as it should
+ir-combined             PASS 2.405 % (1.25 x (0.356 % + 1.568 %), limit 3 %)
+bist-netlist            PASS: every controller done, no fail, IDCODE read
+                        (337 s of simulation); its planted fault
+                        (``make bist-netlist-bad``) reads lane 3 of every
+                        partition failed, and the verdict FAIL, as it should
+======================  =========================================================
+
+9 Incidents
+===========
+
+A detailed route of the top takes about 14 GB. The first fix-up of w2 was
+stopped by the kernel for memory, with two sign-off runs and four flat
+timing sessions running beside it; it was run again from its stage and
+routed with 0 violations. Stopping the project's own simulations then also
+killed Verilator compiles belonging to the w1 top's and the first w2
+partition's sign-off runs. Both runs were stopped, their results were not
+used, and only the w2 runs above were recorded.

@@ -13,113 +13,82 @@ at the slow corner.
 
 ![top plan](runs/spc_top_plan.png)
 
-The picture is the final top of run v3 at commit 14d30ca
-(`make plan-picture-spc_top`): the four partitions, the five SRAM macros
-with their instance names, the channel straps on M6 and M7, and the
-standard cells coloured by unit. The routed partition of run r1 is
-`runs/spc_parser_routed.png`.
+The picture is the final top of run w2 (`make plan-picture-spc_top`): the
+four partitions, the five SRAM macros with their instance names, the
+channel straps on M6 and M7, and the standard cells coloured by unit. The
+routed partition of run r1 is `runs/spc_parser_routed.png`.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not tagged: the top
-has one pin over the slew limit and its IR item is open (below).
+The block is **not signed off** at the top. Release 1.0 goes out with the
+top's open items listed in `signoff/pending` and below.
 
-- **Partition: signed off for release.** Run p3 built it from an empty
-  build folder at commit 14d30ca, main's flow, and its release run ended in
-  SIGNOFF PASS (`runs/2026-12-24-v3-port-fence-alone.rst`). Before it, run
-  p2 built it at commit c694c1c (8 threads, 55 minutes of stages), and
-  `signoff run signoff/spc_parser.toml --release` ended in SIGNOFF PASS, 31
-  checks passed, with the lock, the `[[rebuilt]]` views and the `[[fault]]`
-  entry (`runs/2026-12-24-v2-port-fence.rst`). Its rebuilt views are
-  byte-identical to the committed ones. Runs b1 (e8dd27c) and v1 (1dfe1cd)
-  passed the same way with the same figures.
-- **Top: timing met, not yet signed off.** Run v3 built it from an empty
-  folder at 14d30ca (7 threads, about 103 minutes to the final database),
-  main's flow. Its whole sign-off run (`--record`) passed every timing item
-  (setup +8.7 ps at SS, hold +3.8 ps at FF, every mode), clocks,
-  crossings, DRC, LVS, gate-level simulation and mutants; one pin is over
-  the slew limit at SS (`u_reg_relay.csr_req[2]` D, 0.3277 ns against
-  0.32 ns). That run had the partition's sign-off run of p2 in place, not
-  p3's of the same commit, so `levels` failed and the partitions were
-  counted at 0 mW. With p3's release run (SIGNOFF PASS at 14d30ca) in
-  place, `--only power,ir,levels,slack,electrical --record` passed slack
-  (102 of 102), levels and power (194.11 mW) and left electrical (the one
-  pin) and ir (the `tool:` row, 3.689% VDD and 3.775% VSS at the
-  partitions' single nodes) open. Flat timing of both final netlists fails
-  on v3: setup -36.8 ps at SS, hold -16.7 ps at SS and -5.7 ps at FF
-  (`runs/2026-12-24-v3-port-fence-alone.rst`).
-- Run v2 at c694c1c (the channel beside half A also blocked for cells)
-  routed clean but read -464.0 ps on the register broadcast, which had no
-  room for a buffer along the blocked channel; its whole sign-off run
-  ended SIGNOFF OPEN (slack, electrical, ir). How the runs came about: run
-  b2 (2026-12-23) filled that channel with 2,223 logic cells and about
-  1,500 repair buffers and read -452.8 ps; run c1 (2026-12-24) blocked the
-  channel alone, which spread the port registers and their clock leaves to
-  both of its mouths (stopped at route); run v1 (m1's floorplan, ECO wire
-  limit 150 um) was stopped in its route stage for cores; v2 added the
-  fence of the port registers east of half A; v3 kept the fence alone
-  (`runs/2026-12-24-c1-channel-blockage.rst`,
-  `runs/2026-12-24-v2-port-fence.rst`,
-  `runs/2026-12-24-v3-port-fence-alone.rst`).
-- **Static IR at the top is a `tool:` row**, tried again with signoff 1.6d:
-  sign-off still gives each hardened partition its whole current at its
-  centre, joined to its straps only along the line through that centre.
-  `make ir-spread` (`scripts/ir_spread.tcl`) stands in for that item: it
-  takes the inputs of sign-off's own analysis of each net and spreads each
-  partition's current over its straps; it fails with the single node
-  (`make ir-spread-bad`). The bump rows are now centred on the core
-  (d15d8b1, Integration Notes, section 5.2): on b2's final top the stand-in
-  then reads 1.452% on VDD and 1.565% on VSS (share 1.6%), against 1.829%
-  and 1.556% with the old rows, and sign-off's single node 3.692% and
-  3.776%.
-- The project's own checks on v2's final netlists: the four-state run (RTL
-  and netlist), the scan shift of all 56 chains, the top's floorplan check,
-  the chain description, the BIST run through the TAP (`make
-  bist-netlist`), `make ir-spread` (1.475% VDD, 1.566% VSS), its bad-input
-  run (3.688% with the single node) and `make ir-combined` (2.403%) pass;
-  flat timing fails in every mode (setup -540.5 ps at SS, hold -4.2 ps at
-  FF) and the partition's utilization is 57.3% against a band of 55% to
-  57%.
+- **Partition: signed off.** Run w1 built it from an empty folder on a new
+  machine at commit 250a294 (8 threads, about 58 minutes of stages); its
+  LEF and Liberty came out byte-identical to run p3's (14d30ca), and its
+  whole sign-off run (`--record`) ended in SIGNOFF PASS (30 passed). The
+  views were then written again from the same routed partition with each
+  input check as a table over the input transition (commit cb779c2, run w2),
+  and the whole run at that commit also ended in SIGNOFF PASS. Its release
+  run is in `runs/2026-12-24-w1-w2-view-transition.rst`.
+- **Top: one timing miss, not signed off.** Run w2 built it from an empty
+  folder at cb779c2 (7 threads, about 85 minutes to the final database)
+  against those views. Through the views it reads setup -14.5 ps at SS on
+  one endpoint, `u_parser0/rst_n` from `reset_held_n`, and hold +4.2 ps at
+  FF. Flat timing of both final netlists reads setup -40.4 ps on the same
+  path and passes hold (+7.3 ps at SS, +1.3 ps at FF). The 26 ps between
+  the two is the partition's on-chip variation derate, which the views
+  leave out (a flat run with the partitions' derates at 1.0 reads -14.7
+  ps). Run w1, built with views of one value per check, read +19.9 ps
+  through its views and -25.3 ps flat, on the same path.
+- **Static IR at the top is a `tool:` row**: sign-off gives each hardened
+  partition its whole current at one node at its centre. `make ir-spread`
+  stands in for it (below).
+- Record of both runs: `runs/2026-12-24-w1-w2-view-transition.rst`. Earlier
+  runs: v3 (14d30ca), v2 and p2 (c694c1c), c1, b1 and b2, r1 and m1, each
+  with its record in `runs/`.
 
 Every open item stands in `signoff/pending` with its figure, its cause and
 what was tried. Keys without a colon there are the project's own checks.
 
 ## Targets and results
 
-Each figure names its run. "r1" is the build of 2026-12-23 at 513dd2f, "m1"
-its finish in the project's home (records
-`runs/2026-12-23-spc_parser-closure.rst` and
-`runs/2026-12-23-spc_top-closure.rst`), "b1" and "b2" the builds of
-2026-12-23 (`runs/2026-12-23-b1-release.rst`), and "p2" and "v2" the
-partition and the top built from empty folders at c694c1c
-(`runs/2026-12-24-v2-port-fence.rst`), and "v3" the top built from an
-empty folder at 14d30ca (`runs/2026-12-24-v3-port-fence-alone.rst`). The
-partition's figures are from its whole sign-off run and equal in r1, m1,
-b1 and p2. The top's figures are from v3's whole sign-off run
-(`--record`) unless a script or v2 is named. Every timing and power figure rests on the fakeram macros' typical-only
-views (with a 10% derate) and is an estimate.
+Each figure names its run. "w1" is the build of both levels from empty
+folders at 250a294 on 2026-12-24, and "w2" the top built from an empty
+folder at cb779c2 against the views of that commit, with w1's partition
+(record `runs/2026-12-24-w1-w2-view-transition.rst`). Earlier runs: r1
+and m1 (`runs/2026-12-23-spc_parser-closure.rst`,
+`runs/2026-12-23-spc_top-closure.rst`), b1 and b2
+(`runs/2026-12-23-b1-release.rst`), p2 and v2
+(`runs/2026-12-24-v2-port-fence.rst`), and v3
+(`runs/2026-12-24-v3-port-fence-alone.rst`). The partition's figures are
+from its whole sign-off runs of w1 and w2, which equal those of r1, m1, b1,
+p2 and p3. The top's figures are from w2's whole sign-off run
+(`--record`) unless a script or another run is named. Every timing and
+power figure rests on the fakeram macros' typical-only views (with a 10%
+derate) and is an estimate.
 
-| Target | Specification | Partition (r1, m1, b1, p2) | Top or block (v3 unless named) |
+| Target | Specification | Partition (w1, w2) | Top or block (w2 unless named) |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +15.3 ps | +8.7 ps in every mode (v2: -464.0 ps) |
-| Hold, every corner | >= 0 | +5.0 ps at FF | +3.8 ps at FF (v2: -0.8 ps) |
-| Clock-pin slew at TT | <= 60 ps | 49.7 ps | 47.5 ps (sign-off `clocks`, 55 of 55; m1: 77.4 ps) |
-| Port register skew at SS | <= 47.05 ps | 37.3 ps | 30.0 ps (sign-off `clocks`) |
-| Data slew at SS | <= 320 ps | passes | 1 pin over, `u_reg_relay.csr_req[2]` D at 327.7 ps (v2: 131 over, worst 3.76 ns); open |
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +15.3 ps | -14.5 ps at SS on one endpoint, `u_parser0/rst_n`; open (w1 +19.9 ps through views of one value per check) |
+| Hold, every corner | >= 0 | +5.0 ps at FF | +4.2 ps at FF |
+| Clock-pin slew at TT | <= 60 ps | 49.7 ps | 42.9 ps in func (sign-off `clocks`, 55 of 55) |
+| Port register skew at SS | <= 47.05 ps | 37.3 ps | 35.9 ps (sign-off `clocks`) |
+| Data slew at SS | <= 320 ps | passes | passes (`electrical` 31 of 31; v3 had one pin at 327.7 ps) |
 | Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,215 | 28,914 |
 | Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | 24,489 synthesized (sign-off `size` passes) |
 | Die area | <= 15,700 and 135,500 um² | 15,676 | 134,139 (260.928 x 514.080 um) |
 | Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 57.3%, open | no target |
-| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 14.2% | 10.8% |
+| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 14.2% | 10.6% |
 | Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 460 to 461 | 8 of 611 to 612 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions, 8.21 um to the banks |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.689% VDD and 3.775% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.470% VDD and 1.565% VSS, within the top's share |
-| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.402% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
-| Workload power | (IR input) | 37.6 mW | 194.11 mW |
-| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | setup -36.8 ps at SS, hold -16.7 ps at SS and -5.7 ps at FF; open |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.689% VDD and 3.775% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.568% VSS, within the top's share |
+| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.405% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
+| Workload power | (IR input) | 37.6 mW | 194.19 mW |
+| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | setup -40.4 ps at SS (the path above, and the partition's derate that the views leave out); hold +7.3 ps at SS and +1.3 ps at FF; open |
 | Coverage, lines and branches | 90% | 97.0% and 97.3% | passes (`coverage` 3 of 3) |
 | Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 96.7% and 100% (29 of 30) |
-| BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS (v3); planted fault caught on v2 (`make bist-netlist-bad`) |
+| BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS (w2); planted fault caught on w2 (`make bist-netlist-bad`) |
 
 `LANES` is 6, set after the first synthesis so that four partitions and the
 top come nearest the requirements' 125,000 cells. The block therefore has 29
@@ -168,12 +137,13 @@ command and the project's own checks. Stages rerun when the content of
 their inputs changes. `build/` holds every result and is not committed.
 
 The thread counts are pinned in the Makefile, 8 for the partition and 7 for
-the top, so that a rebuild repeats a run exactly. A partition build takes
-about 110 minutes on this machine. The top takes about two hours to routing,
-then about 80 minutes of ECO and 55 minutes of fix-up, since both route
-every signal net again (runs r1 and m1). The partition's whole sign-off run
-took about 90 minutes, most of it in its `rtl` check, and the top's about 55
-minutes, most of it in `drc`. Run one `make` at a time in a build folder:
+the top, so that a rebuild repeats a run exactly. On this machine (run w1,
+both levels side by side from empty folders) the partition took about 58
+minutes of stages and the top about 82, of which 27 in routing, 22 in the
+ECO and 20 in its fix-up; the partition's whole sign-off run took about 42
+minutes. A detailed route of the top takes about 14 GB: with two sign-off
+runs and four flat-timing sessions beside it, one fix-up of w2 was stopped
+by the kernel for memory and was run again. Run one `make` at a time in a build folder:
 every call rewrites the stage stamps, and two calls side by side race on
 them (the project's checks that have no file prerequisites are safe to run
 beside one).
@@ -216,18 +186,23 @@ flag and a removed port hold buffer.
 
 ## Known weaknesses
 
-- The top is not signed off (Status): one pin over the slew limit, the
-  IR `tool:` row, and flat timing failing by -36.8 ps of setup and
-  -16.7 ps of hold on v3, while its run through the partition's views
-  meets both.
+- The top is not signed off (Status): one endpoint misses setup by
+  14.5 ps through the views and 40.4 ps flat (`u_parser0/rst_n`), and
+  the IR item is a `tool:` row.
+- The partition's Liberty views leave out the partition's on-chip
+  variation derate, since `write_timing_model` sets derates aside. On run
+  w2 that made the top's setup through the views 26 ps better than flat on
+  the reset path into `u_parser0`. `make view-compare` removes the derates
+  as the writer does, so it does not see this either.
 - The top's ECO routes every signal net again from guides. In run b1 that
   route did not converge (23 violations after 51 iterations) after the
   ECO's setup step reported congestion in its incremental global route.
   The ECO starts its detailed routing without checking for overflow.
-- The partition's timing view reads the setup arc at `bist_start` 28 ps
-  shorter than the flat path (-25.8 ps through the views, -54.1 ps flat).
-  `make view-compare` compares the views with the partition alone, with
-  its own input transitions, and does not see it.
+- The views' input checks are straight lines between 0 ps and 80 ps of
+  input transition; at 40 ps they differ from the routed partition by up
+  to 2.5 ps (`make view-compare`, tolerance 3 ps), and a partition input
+  driven slower than 80 ps is outside the table (each input's
+  `max_transition` asks the top's repair to prevent it).
 - Sign-off reads each partition as one node at its centre that carries the
   partition's whole current, which gave the top's worst drop (3.92%, m1).
   The stand-in `make ir-spread` spreads it evenly over the partition's
@@ -255,6 +230,11 @@ flag and a removed port hold buffer.
 - The BIST status fail bits are not cleared before a run, so a status read
   before the first run shows the synchronizers' reset value.
 - Flat timing has no `[[fault]]` entry; the final top already fails it.
+  Its port reference leaves the partitions' registers out by instance
+  name (`u_parser0` to `u_parser3`); it stops if that removes none or all,
+  and that stop has not been seen to fire.
+- The slew mend of the ECO fix-up leaves top-level ports over its 290 ps
+  target as they are (25 on run w2), and buffers a net only once a run.
 - The table-rate power run uses zero-delay simulation, so glitch power is
   not counted, and the fakeram Liberty charges every clock edge.
 - `flow/spc_top.cfg` still carries the comment of the 2 um halo above the
