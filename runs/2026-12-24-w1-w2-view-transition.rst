@@ -193,6 +193,11 @@ die 15,676 um². The first try of the w2 run was stopped, since a compile of
 its ``mutants`` check had been killed by hand among other jobs (section 9);
 the run above is the second.
 
+``signoff run signoff/spc_parser.toml --release`` (own ``--out``) on the same
+folder, started at commit 1760271, ended in SIGNOFF PASS: 31 passed (frozen,
+antenna and levels not applicable), the record's 16 figures within their
+bounds. The partition is released at the views of cb779c2.
+
 8.2 Top, run w2
 ---------------
 

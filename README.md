@@ -29,8 +29,10 @@ top's open items listed in `signoff/pending` and below.
   whole sign-off run (`--record`) ended in SIGNOFF PASS (30 passed). The
   views were then written again from the same routed partition with each
   input check as a table over the input transition (commit cb779c2, run w2),
-  and the whole run at that commit also ended in SIGNOFF PASS. Its release
-  run is in `runs/2026-12-24-w1-w2-view-transition.rst`.
+  and the whole run at that commit also ended in SIGNOFF PASS, as did its
+  release run (`signoff run signoff/spc_parser.toml --release`, 31
+  passed, started at commit 1760271;
+  `runs/2026-12-24-w1-w2-view-transition.rst`).
 - **Top: one timing miss, not signed off.** Run w2 built it from an empty
   folder at cb779c2 (7 threads, about 85 minutes to the final database)
   against those views. Through the views it reads setup -14.5 ps at SS on
