@@ -264,3 +264,15 @@ routed with 0 violations. Stopping the project's own simulations then also
 killed Verilator compiles belonging to the w1 top's and the first w2
 partition's sign-off runs. Both runs were stopped, their results were not
 used, and only the w2 runs above were recorded.
+
+10 Release runs and tag
+=======================
+
+``signoff run signoff/spc_top.toml --release`` (own ``--out``) on w2's final
+top at commit 336abd3 ended in SIGNOFF FAIL: 30 passed, failed ir and slack,
+the two items of ``signoff/pending`` (a release run takes no pending row),
+frozen and antenna not applicable. The partition's release run passed
+(section 8.1). Release 1.0 is tagged at the commit of this record with the
+top's open items listed in ``signoff/pending`` and the README: the setup
+miss of -14.5 ps on ``u_parser0/rst_n`` (-40.4 ps flat) and the IR
+``tool:`` row. The top is not signed off.

@@ -20,8 +20,10 @@ routed partition of run r1 is `runs/spc_parser_routed.png`.
 
 ## Status
 
-The block is **not signed off** at the top. Release 1.0 goes out with the
-top's open items listed in `signoff/pending` and below.
+The block is **not signed off** at the top. Release 1.0 (tag `v1.0`) goes
+out with the top's open items listed in `signoff/pending` and below: the
+top's release run on w2 ended in SIGNOFF FAIL on slack and ir, its two
+pending items, with 30 checks passed.
 
 - **Partition: signed off.** Run w1 built it from an empty folder on a new
   machine at commit 250a294 (8 threads, about 58 minutes of stages); its
