@@ -243,8 +243,9 @@ The resets are applied in the following order at power-up.
    that the controller stays in Test-Logic-Reset whichever ``tck`` edge comes
    first.
 
-The ``clk`` reset passes one more register in the top and one in each
-partition after its synchronizer. In test mode both synchronizers are
+The ``clk`` reset passes one more register after its synchronizer: one
+for the top's own logic and one beside each partition, all loaded in the same
+cycle, and then one more in each partition. In test mode both synchronizers are
 bypassed and the pins act directly. When ``rst_n`` ends, the streams accept
 beats again and the dialog table clears its valid bits in 256 ``clk``
 cycles. Descriptors and register accesses wait until the sweep has ended.

@@ -803,4 +803,9 @@ Module                     Change                                             Re
                            before, so the run's cycle count is unchanged      merged the partitions' request flop with the
                                                                               controllers' one, which then drove all four
                                                                               partitions across the spine
+``spc_top``                each partition's ``rst_n`` comes from a flop of    top sign-off setup (run w2), -14.5 ps at SS
+                           its own (``spc_keep_flop``) beside it, loaded      from ``reset_held_n`` to ``u_parser0/rst_n``
+                           from the clk reset synchronizer as                 (the partition's setup check there is
+                           ``reset_held_n`` is; same cycle as before          169.7 ps), and -40.4 ps flat: one flop drove
+                                                                              all four partitions' resets across the spine
 =========================  =================================================  ===========================================

@@ -18,8 +18,21 @@ read_spef $out/final.spef
 # so set_driving_cell is ignored while the SDC is read
 rename set_driving_cell ignored_set_driving_cell
 proc set_driving_cell {args} {}
+# The SDC's derates are kept, so that the checks can be timed with them
+# (see below) and with them set aside again
+set ::view_derates {}
+rename set_timing_derate sdc_set_timing_derate
+proc set_timing_derate {args} {
+  lappend ::view_derates $args
+  sdc_set_timing_derate {*}$args
+}
 set ::clock_tree_built 1
 read_sdc_strict $::env(FLOW_SDC)
+rename set_timing_derate {}
+rename sdc_set_timing_derate set_timing_derate
+if {![llength $::view_derates]} {
+  utl::error FLW 925 "the SDC sets no derate"
+}
 set_propagated_clock [all_clocks]
 read_spef $out/final.spef
 
@@ -46,9 +59,71 @@ write_timing_model -library_name ${top}_$code -cell_name $top $zero_model
 set_input_transition $view_input_slew $data_inputs
 write_timing_model -library_name ${top}_$code -cell_name $top $high_model
 
+# ---- derates in the checks --------------------------------------------
+# write_timing_model sets the SDC's derates aside (0.95 early and 1.05 late,
+# 0.90 and 1.10 on the lane buffers). At the top, the view's arcs take the
+# top's own derates as cell delays, but its checks take none, so a check
+# written without them is short by the derate on the partition's data path
+# and clock insertion: run w2 read -14.5 ps at u_parser0/rst_n through the
+# views and -40.4 ps flat, and -14.7 ps flat with the partitions' derate at
+# 1.0. Each check is therefore timed here from its port with the derates in
+# place, as scripts/view_compare.tcl times it, and that value replaces the
+# writer's. Timed the same way without derates, each check must give the
+# writer's value within 0.5 ps, so that the method is checked on each run.
+set clock [get_clocks clk]
+foreach port $data_inputs {
+  set_input_delay -clock $clock 0 $port
+}
+
+# Worst check value (ps) of each input, check and edge at the present input
+# transition and derates, keyed by port, timing type and edge. For setup it
+# is the data arrival less the clock insertion plus the register's setup
+# time; for hold, the clock insertion less the arrival plus the hold time.
+proc timed_checks {ports} {
+  set values [dict create]
+  foreach port $ports {
+    set name [get_full_name $port]
+    foreach {type min_max} {setup_rising max hold_rising min} {
+      foreach rf {rise fall} {
+        set worst ""
+        foreach path_end [find_timing_paths -${rf}_from $port -path_delay $min_max \
+                            -group_path_count 1000 -endpoint_path_count 1] {
+          if {[$path_end is_unconstrained] || [$path_end is_output_delay]} {
+            continue
+          }
+          set arrival [expr {[$path_end data_arrival_time] * 1e12}]
+          set latency [expr {[$path_end target_clk_delay] * 1e12}]
+          set margin  [expr {[$path_end margin] * 1e12}]
+          set value [expr {$min_max eq "max" ? $arrival - $latency + $margin \
+                             : $latency - $arrival + $margin}]
+          if {$worst eq "" || $value > $worst} {
+            set worst $value
+          }
+        }
+        if {$worst ne ""} {
+          dict set values [list $name $type $rf] $worst
+        }
+      }
+    }
+  }
+  return $values
+}
+
+set derated_checks [dict create]
+set plain_checks [dict create]
+foreach slew [list 0 $view_input_slew] {
+  set_input_transition $slew $data_inputs
+  unset_timing_derate
+  dict set plain_checks $slew [timed_checks $data_inputs]
+  foreach derate $::view_derates {
+    set_timing_derate {*}$derate
+  }
+  dict set derated_checks $slew [timed_checks $data_inputs]
+}
+
 # Merges the two models line by line. Every line but a check's value must
 # be equal in both, so that nothing else depends on the input transition.
-proc merge_models {zero_path high_path out_path slew} {
+proc merge_models {zero_path high_path out_path slew plain derated} {
   foreach var {zero high} path [list $zero_path $high_path] {
     set handle [open $path]
     set $var [split [read $handle] \n]
@@ -74,9 +149,25 @@ proc merge_models {zero_path high_path out_path slew} {
           ![regexp {^\s*values\("([-0-9.eE+]+)"\);$} $value_b -> x1]} {
         utl::error FLW 922 "check value not understood at line [expr {$i + 2}]"
       }
+      if {![info exists timing_type] || $timing_type ni {setup_rising hold_rising}} {
+        utl::error FLW 926 "check of no setup or hold type at line [expr {$i + 1}]"
+      }
+      set key [list $pin_name $timing_type [lindex [split $group _] 0]]
+      set values {}
+      foreach written [list $x0 $x1] point [list 0 $slew] {
+        if {![dict exists $plain $point $key] || ![dict exists $derated $point $key]} {
+          utl::error FLW 927 "no timed path for the check $key at $point ps"
+        }
+        set timed [dict get $plain $point $key]
+        if {abs($timed - $written) > 0.5} {
+          utl::error FLW 928 [format "check %s at %s ps timed %.3f ps, written %.3f ps" \
+                                $key $point $timed $written]
+        }
+        lappend values [format %.5f [dict get $derated $point $key]]
+      }
       lappend merged "$indent$group\(check_slew) \{"
       lappend merged "$value_indent$index"
-      lappend merged "${value_indent}values(\"$x0, $x1\");"
+      lappend merged "${value_indent}values(\"[join $values {, }]\");"
       incr i
       incr checks
       continue
@@ -113,6 +204,9 @@ proc merge_models {zero_path high_path out_path slew} {
     if {[regexp {^\s*direction : (\w+);$} $a -> value]} {
       set direction $value
     }
+    if {[regexp {^\s*timing_type : (\w+);$} $a -> value]} {
+      set timing_type $value
+    }
     if {[regexp {^(\s*)capacitance : } $a -> indent] && [info exists direction] \
           && $direction eq "input" && $pin_name ne "clk"} {
       lappend merged [format "%smax_transition : %.5f;" $indent $slew]
@@ -124,9 +218,10 @@ proc merge_models {zero_path high_path out_path slew} {
   set handle [open $out_path w]
   puts -nonewline $handle [join $merged \n]
   close $handle
-  puts "views: $checks checks over 0 and $slew ps into $out_path"
+  puts "views: $checks checks over 0 and $slew ps, timed with the SDC's derates, into $out_path"
 }
-merge_models $zero_model $high_model $views/${top}_$code.lib $view_input_slew
+merge_models $zero_model $high_model $views/${top}_$code.lib $view_input_slew \
+  $plain_checks $derated_checks
 file delete $zero_model $high_model
 
 if {$corner eq "slow"} {

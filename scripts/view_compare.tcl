@@ -237,17 +237,30 @@ read_spef $part/final.spef
 # ---- constraints as the view writer sees them -----------------------------
 # write_timing_model sets port delays, port loads and derates aside, and the
 # flow writes the view with no driving cell, so those commands are skipped
-# while the flow SDC is read. Clocks and exceptions stay.
+# while the flow SDC is read. Clocks and exceptions stay. The derates are
+# kept aside here: the view's checks are timed with them (flow/views_final.tcl),
+# while its arcs and clock insertion are not, since the top derates those as
+# cell delays of the view.
 set skipped {set_driving_cell set_load set_input_delay set_output_delay}
 foreach command $skipped {
   rename $command skipped_$command
   proc $command {args} {}
+}
+set ::sdc_derates {}
+rename set_timing_derate sdc_set_timing_derate
+proc set_timing_derate {args} {
+  lappend ::sdc_derates $args
 }
 set ::clock_tree_built 1
 read_sdc $sdc
 foreach command $skipped {
   rename $command {}
   rename skipped_$command $command
+}
+rename set_timing_derate {}
+rename sdc_set_timing_derate set_timing_derate
+if {![llength $::sdc_derates]} {
+  fail "flow SDC sets no derate"
 }
 unset_timing_derate
 set_propagated_clock [all_clocks]
@@ -339,7 +352,8 @@ if {[llength $uncovered]} {
 # ---- input checks ---------------------------------------------------------
 # The writer times each input from an unclocked arrival at 0 ps. Here each
 # input gets a 0 ps delay against clk, and the check is taken from the path
-# end as the writer does. For hold as for setup it keeps the largest margin.
+# end as the writer does, with the SDC's derates in place as the flow times
+# the view's checks. For hold as for setup it keeps the largest margin.
 set check_rows {}
 set worst_check 0.0
 set check_count 0
@@ -367,6 +381,9 @@ if {![info exists view_input_slew]} {
   fail "flow/spc_parser.cfg sets no view_input_slew"
 }
 set check_slews [list 0 [expr {$view_input_slew / 2.0}] $view_input_slew]
+foreach derate $::sdc_derates {
+  set_timing_derate {*}$derate
+}
 foreach slew $check_slews {
  set_input_transition $slew [get_ports $inputs]
  foreach name $inputs {
@@ -411,6 +428,10 @@ foreach slew $check_slews {
 }
 
 # ---- clock insertion ------------------------------------------------------
+# Without derates again; the arrivals are searched anew before they are read
+unset_timing_derate
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
 set latencies {}
 foreach pin [all_registers -clock_pins] {
   foreach min_max {min max} {
@@ -453,7 +474,8 @@ proc by_size {rows column} {
 
 puts "view     $view"
 puts "corner   $corner"
-puts "load     each output at its own pin capacitance, clk slew 0 ps, no derates"
+puts "load     each output at its own pin capacitance, clk slew 0 ps"
+puts "derates  the SDC's in the input checks, none in the arcs and clock insertion"
 puts ""
 puts "Clock to output, worst by d_late (view less late arrival)"
 puts [format "%-20s %-4s %8s %9s %9s %9s %9s %9s" port edge load_fF view_ps late_ps early_ps d_late d_early]

@@ -96,4 +96,30 @@ if run_compare "$work/scalar_checks.log" fast "$scalar_view"; then
 fi
 expect_fail "$work/scalar_checks.log" "input checks over" "one-value view"
 
+# ---- view whose checks are timed without the derates -------------------
+# Written by flow/views_final.tcl less the step that puts the SDC's derates
+# back before the checks are timed, as the views of cb779c2 were
+underived=$work/underived
+rm -rf "$underived"
+mkdir -p "$underived"
+ln -s "$(realpath "$part/final.odb")" "$underived/final.odb"
+ln -s "$(realpath "$part/final.spef")" "$underived/final.spef"
+sed -e '/^    set_timing_derate {\*}\$derate$/d' flow/views_final.tcl > "$work/views_underived.tcl"
+if cmp -s flow/views_final.tcl "$work/views_underived.tcl"; then
+  echo "FAIL  the derate step of flow/views_final.tcl was not found"
+  exit 1
+fi
+if ! env LEVEL=spc_parser BUILD_DIR="$underived" BUILD_ROOT="$root" THREADS="$threads" \
+       FLOW_SDC=constraints/spc_parser.flow.sdc CORNER=fast \
+       openroad -no_init -no_splash -exit "$work/views_underived.tcl" > "$work/views_underived.log" 2>&1 \
+     || [ ! -s "$underived/views/spc_parser_ff.lib" ]; then
+  echo "FAIL  view without derates could not be written (see $work/views_underived.log)"
+  exit 1
+fi
+if run_compare "$work/underived.log" fast "$underived/views/spc_parser_ff.lib"; then
+  echo "FAIL  check exits 0 on the view without derates"
+  status=1
+fi
+expect_fail "$work/underived.log" "input checks over" "view without derates"
+
 exit $status

@@ -147,9 +147,23 @@ module spc_top (
     );
   end
 
+  // Each partition's reset comes from a flop of its own beside it, in the
+  // same cycle as reset_held_n. From the one reset_held_n flop, the reset
+  // crossed the spine to all four partitions and missed the partition's
+  // 169.7 ps setup check at rst_n (run w2, -14.5 ps at SS).
+  logic [3:0] partition_rst_n;
+
+  for (genvar p = 0; p < 4; p++) begin : g_partition_reset
+    spc_keep_flop u_reset_held (
+      .clk (clk),
+      .d   (rst_sync_n),
+      .q   (partition_rst_n[p])
+    );
+  end
+
   spc_parser u_parser0 (
     .clk           (clk),
-    .rst_n         (reset_held_n),
+    .rst_n         (partition_rst_n[0]),
     .s_axis_tdata  (s0_axis_tdata),
     .s_axis_tkeep  (s0_axis_tkeep),
     .s_axis_tlast  (s0_axis_tlast),
@@ -175,7 +189,7 @@ module spc_top (
 
   spc_parser u_parser1 (
     .clk           (clk),
-    .rst_n         (reset_held_n),
+    .rst_n         (partition_rst_n[1]),
     .s_axis_tdata  (s1_axis_tdata),
     .s_axis_tkeep  (s1_axis_tkeep),
     .s_axis_tlast  (s1_axis_tlast),
@@ -201,7 +215,7 @@ module spc_top (
 
   spc_parser u_parser2 (
     .clk           (clk),
-    .rst_n         (reset_held_n),
+    .rst_n         (partition_rst_n[2]),
     .s_axis_tdata  (s2_axis_tdata),
     .s_axis_tkeep  (s2_axis_tkeep),
     .s_axis_tlast  (s2_axis_tlast),
@@ -227,7 +241,7 @@ module spc_top (
 
   spc_parser u_parser3 (
     .clk           (clk),
-    .rst_n         (reset_held_n),
+    .rst_n         (partition_rst_n[3]),
     .s_axis_tdata  (s3_axis_tdata),
     .s_axis_tkeep  (s3_axis_tkeep),
     .s_axis_tlast  (s3_axis_tlast),
