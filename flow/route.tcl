@@ -74,40 +74,6 @@ detailed_route \
   -output_maze $out/reports/route_maze.log \
   -verbose 1
 
-# ---- nets left with router violations ---------------------------------
-# Run w3's top ended its 64 iterations with one M2 spacing marker between
-# _10762_ and the left edge of u_queue.u_macro, at the macro pin wd_in[127].
-# The wires of every net that the report names are removed and routed again
-# once, with all other nets in place.
-proc nets_in_drc_report {path} {
-  set nets {}
-  if {[file readable $path]} {
-    set handle [open $path]
-    foreach {-> name} [regexp -all -inline -line {net:(\S+)} [read $handle]] {
-      lappend nets $name
-    }
-    close $handle
-  }
-  return [lsort -unique $nets]
-}
-set drc_nets [nets_in_drc_report $out/reports/route_drc.rpt]
-if {[llength $drc_nets]} {
-  set block [ord::get_db_block]
-  foreach name $drc_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 804 "net $name of the router's report is not in the design"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "route: [llength $drc_nets] nets with router violations routed again: [join $drc_nets { }]"
-  detailed_route \
-    -output_drc $out/reports/route_drc.rpt \
-    -verbose 1
-}
-
 set antennas [check_antennas -report_file $out/reports/route_antennas.txt]
 if {$antennas > 0} {
   repair_antennas -iterations 3
@@ -142,15 +108,13 @@ puts $report [format "%-30s %10.1f" "utilization, signoff (%)" $signoff_util]
 close $report
 write_cell_mix $out/reports/route_cells.txt
 
+# A database with router violations goes to the mend (flow/route_mend.tcl),
+# which routes their nets again in a session of its own
+file delete $out/8_route.odb $out/8_route.spef $out/8_route_drc.odb
 if {$drc_count > 0} {
   write_stage 8_route_drc
-  utl::error FLW 803 "$drc_count router violations remain"
+  puts "route: $drc_count router violations left to the mend"
+} else {
+  write_stage 8_route
+  source flow/route_spef.tcl
 }
-write_stage 8_route
-
-# ---- parasitics for the ECO round ------------------------------------
-# Extraction drops the router's patches, so it runs once the database is
-# written. ASAP7 has one set of rules, so one SPEF serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/8_route.spef

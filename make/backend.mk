@@ -34,10 +34,13 @@ $$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/stamps/cts
 
 # ---- 8 routing -------------------------------------------------------
 $$($(1)_DIR)/stamps/route: $$($(1)_DIR)/7_cts.odb FORCE
-	$$(call stamp,$$< $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl flow/route.tcl,$(1),synthesis floorplan placement)
+	$$(call stamp,$$< $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl flow/route.tcl \
+	  flow/route_mend.tcl flow/route_spef.tcl,$(1),synthesis floorplan placement)
 
+# A database left with router violations is mended in a session of its own
 $$($(1)_DIR)/8_route.odb: $$($(1)_DIR)/stamps/route
 	$$(call run,$(1),8_route,env $$($(1)_ENV) $(OPENROAD) flow/route.tcl)
+	$$(call run,$(1),8_route_mend,env $$($(1)_ENV) $(OPENROAD) flow/route_mend.tcl)
 
 # ---- hold fix-up after the ECO's extraction ---------------------------
 $$($(1)_DIR)/stamps/eco_post: $$($(1)_DIR)/9_eco.odb FORCE

@@ -193,11 +193,20 @@ flag and a removed port hold buffer.
 - The top is not signed off (Status): one endpoint misses setup by
   14.5 ps through the views and 40.4 ps flat (`u_parser0/rst_n`), and
   the IR item is a `tool:` row.
-- The partition's Liberty views leave out the partition's on-chip
-  variation derate, since `write_timing_model` sets derates aside. On run
-  w2 that made the top's setup through the views 26 ps better than flat on
-  the reset path into `u_parser0`. `make view-compare` removes the derates
-  as the writer does, so it does not see this either.
+- `write_timing_model` sets the SDC's derates aside. The views' input
+  checks are therefore timed by the project's own code in
+  `flow/views_final.tcl`, from each port with the derates in place (commit
+  224ca25); that code is checked on each run by timing the checks again
+  without derates against the writer's values (within 0.5 ps), and
+  `make view-compare-bad` fails a view written without them (-22.67 ps at
+  FF). The views' output arcs and clock insertion carry no derate, since
+  the top derates them as cell delays of the view.
+- A routed database with router violations goes to a mend stage
+  (`flow/route_mend.tcl`), which routes the named nets again once in a
+  session of its own; it was first needed on run w3's top. Routed again in
+  the route stage's own session, the one net of w3 kept its marker. The
+  ECO round and its fix-up still stop on a router violation, with no such
+  step.
 - The top's ECO routes every signal net again from guides. In run b1 that
   route did not converge (23 violations after 51 iterations) after the
   ECO's setup step reported congestion in its incremental global route.
