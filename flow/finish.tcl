@@ -67,7 +67,11 @@ if {[info exists ::env(MODE)]} {
 # ======================================================================
 # Database, DEF and netlist
 # ======================================================================
-load_stage 9_eco_post {slow fast}
+# The last routed stage of the level (FINISH_INPUT from make)
+if {![info exists ::env(FINISH_INPUT)] || $::env(FINISH_INPUT) eq ""} {
+  utl::error FLW 936 "FINISH_INPUT names no routed stage"
+}
+load_stage $::env(FINISH_INPUT) {slow fast}
 set_propagated_clock [all_clocks]
 if {$pdn_mesh} {
   set_upper_layer_rc

@@ -50,14 +50,25 @@ $$($(1)_DIR)/stamps/eco_post: $$($(1)_DIR)/9_eco.odb FORCE
 $$($(1)_DIR)/9_eco_post.odb: $$($(1)_DIR)/stamps/eco_post
 	$$(call run,$(1),9_eco_post,env $$($(1)_ENV) $(OPENROAD) flow/eco_post.tcl)
 
+# ---- block clock pins delayed on the routed database ------------------
+# Only where the level's finish input is 9_eco_clock (the top)
+$$($(1)_DIR)/stamps/eco_clock: $$($(1)_DIR)/9_eco_post.odb FORCE
+	$$(call stamp,$$< $$($(1)_DIR)/9_eco_post.spef $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl \
+	  flow/eco_clock.tcl,$(1),synthesis floorplan placement block)
+
+$$($(1)_DIR)/9_eco_clock.odb: $$($(1)_DIR)/stamps/eco_clock
+	$$(call run,$(1),9_eco_clock,env $$($(1)_ENV) $(OPENROAD) flow/eco_clock.tcl)
+
 # ---- final database and parasitics -----------------------------------
-# The final database is the routed one after its ECO round and fix-up
-$$($(1)_DIR)/stamps/finish: $$($(1)_DIR)/9_eco_post.odb FORCE
+# The final database is the routed one after its ECO round, its fix-up and,
+# at the top, the block clock ECO
+$(1)_FINISH_INPUT ?= 9_eco_post
+$$($(1)_DIR)/stamps/finish: $$($(1)_DIR)/$$($(1)_FINISH_INPUT).odb FORCE
 	$$(call stamp,$$< $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl flow/clock_report.tcl \
 	  flow/finish.tcl,$(1),synthesis floorplan placement)
 
 $$($(1)_FINAL) &: $$($(1)_DIR)/stamps/finish
-	$$(call run,$(1),finish,env $$($(1)_ENV) $(OPENROAD) flow/finish.tcl)
+	$$(call run,$(1),finish,env $$($(1)_ENV) FINISH_INPUT=$$($(1)_FINISH_INPUT) $(OPENROAD) flow/finish.tcl)
 
 # ---- GDS -------------------------------------------------------------
 # The .lyt names its LEFs relative to the DEF's folder; streamed with
