@@ -13,69 +13,57 @@ at the slow corner.
 
 ![top plan](runs/spc_top_plan.png)
 
-The picture is the final top of run w2 (`make plan-picture-spc_top`): the
+The picture is the final top of run w3 (`make plan-picture-spc_top`): the
 four partitions, the five SRAM macros with their instance names, the
 channel straps on M6 and M7, and the standard cells coloured by unit. The
 routed partition of run r1 is `runs/spc_parser_routed.png`.
 
 ## Status
 
-The block is **not signed off** at the top. Release 1.0 (tag `v1.0`) goes
-out with the top's open items listed in `signoff/pending` and below: the
-top's release run on w2 ended in SIGNOFF FAIL on slack and ir, its two
-pending items, with 30 checks passed.
+Run w3 (commit ce4943e, record `runs/2026-12-24-w3-derated-views.rst`)
+closes the top's timing at the views of commit 224ca25.
 
-- **Partition: signed off.** Run w1 built it from an empty folder on a new
-  machine at commit 250a294 (8 threads, about 58 minutes of stages); its
-  LEF and Liberty came out byte-identical to run p3's (14d30ca), and its
-  whole sign-off run (`--record`) ended in SIGNOFF PASS (30 passed). The
-  views were then written again from the same routed partition with each
-  input check as a table over the input transition (commit cb779c2, run w2),
-  and the whole run at that commit also ended in SIGNOFF PASS, as did its
-  release run (`signoff run signoff/spc_parser.toml --release`, 31
-  passed, started at commit 1760271;
-  `runs/2026-12-24-w1-w2-view-transition.rst`).
-- **Top: one timing miss, not signed off.** Run w2 built it from an empty
-  folder at cb779c2 (7 threads, about 85 minutes to the final database)
-  against those views. Through the views it reads setup -14.5 ps at SS on
-  one endpoint, `u_parser0/rst_n` from `reset_held_n`, and hold +4.2 ps at
-  FF. Flat timing of both final netlists reads setup -40.4 ps on the same
-  path and passes hold (+7.3 ps at SS, +1.3 ps at FF). The 26 ps between
-  the two is the partition's on-chip variation derate, which the views
-  leave out (a flat run with the partitions' derates at 1.0 reads -14.7
-  ps). Run w1, built with views of one value per check, read +19.9 ps
-  through its views and -25.3 ps flat, on the same path.
-- **Static IR at the top is a `tool:` row**: sign-off gives each hardened
-  partition its whole current at one node at its centre. `make ir-spread`
-  stands in for it (below).
-- Record of both runs: `runs/2026-12-24-w1-w2-view-transition.rst`. Earlier
-  runs: v3 (14d30ca), v2 and p2 (c694c1c), c1, b1 and b2, r1 and m1, each
-  with its record in `runs/`.
+- **Partition: signed off.** Its layout is that of run w1 (250a294),
+  rebuilt from routing on in w3 at 8 threads with byte-identical databases,
+  netlist and views. Its views now give each input check timed with the
+  partition's derates. Its whole sign-off run at 224ca25's views
+  (`--record`) ended in SIGNOFF PASS (30 passed).
+- **Top: timing closed.** Run w3 rebuilt the top from synthesis (7
+  threads) with a reset flop beside each partition, a route mend stage and
+  a clock ECO on two partition clock pins. Through the views: setup +15.8
+  ps at SS, hold +4.6 ps at FF in every mode. Flat timing of both final
+  netlists passes in every mode: setup +16.6 ps at SS, hold +8.0 ps at SS
+  and +1.0 ps at FF. Sign-off's static IR check now passes at the top
+  (VDD 1.45%, VSS 0.98%), so its `tool:` row is removed. Whole sign-off
+  run of the top: see the closing lines of the run record.
+- The release tag `v1.0` (bda5756) predates these runs; no release run was
+  made on w3.
 
-Every open item stands in `signoff/pending` with its figure, its cause and
-what was tried. Keys without a colon there are the project's own checks.
+The only item left in `signoff/pending` is the project's floorplan check:
+partition utilization 57.3% against its 55% to 57% band.
 
 ## Targets and results
 
-Each figure names its run. "w1" is the build of both levels from empty
-folders at 250a294 on 2026-12-24, and "w2" the top built from an empty
-folder at cb779c2 against the views of that commit, with w1's partition
-(record `runs/2026-12-24-w1-w2-view-transition.rst`). Earlier runs: r1
-and m1 (`runs/2026-12-23-spc_parser-closure.rst`,
+Each figure names its run. "w3" is run w3 of 2026-12-24 (commit ce4943e):
+the top rebuilt from synthesis, the partition of w1 (250a294) rebuilt
+from routing on with the same result, and the views of 224ca25 (record
+`runs/2026-12-24-w3-derated-views.rst`). Earlier runs: w1 and w2
+(`runs/2026-12-24-w1-w2-view-transition.rst`), r1 and m1
+(`runs/2026-12-23-spc_parser-closure.rst`,
 `runs/2026-12-23-spc_top-closure.rst`), b1 and b2
 (`runs/2026-12-23-b1-release.rst`), p2 and v2
 (`runs/2026-12-24-v2-port-fence.rst`), and v3
 (`runs/2026-12-24-v3-port-fence-alone.rst`). The partition's figures are
-from its whole sign-off runs of w1 and w2, which equal those of r1, m1, b1,
-p2 and p3. The top's figures are from w2's whole sign-off run
+from its whole sign-off run of w3, which equals those of w1, w2, r1, m1,
+b1, p2 and p3. The top's figures are from w3's whole sign-off run
 (`--record`) unless a script or another run is named. Every timing and
 power figure rests on the fakeram macros' typical-only views (with a 10%
 derate) and is an estimate.
 
-| Target | Specification | Partition (w1, w2) | Top or block (w2 unless named) |
+| Target | Specification | Partition (w3) | Top or block (w3 unless named) |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +15.3 ps | -14.5 ps at SS on one endpoint, `u_parser0/rst_n`; open (w1 +19.9 ps through views of one value per check) |
-| Hold, every corner | >= 0 | +5.0 ps at FF | +4.2 ps at FF |
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +15.3 ps | +15.8 ps (w2 -14.5 ps on `u_parser0/rst_n`) |
+| Hold, every corner | >= 0 | +5.0 ps at FF | +4.6 ps at FF |
 | Clock-pin slew at TT | <= 60 ps | 49.7 ps | 42.9 ps in func (sign-off `clocks`, 55 of 55) |
 | Port register skew at SS | <= 47.05 ps | 37.3 ps | 35.9 ps (sign-off `clocks`) |
 | Data slew at SS | <= 320 ps | passes | passes (`electrical` 31 of 31; v3 had one pin at 327.7 ps) |
@@ -83,13 +71,13 @@ derate) and is an estimate.
 | Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | 24,489 synthesized (sign-off `size` passes) |
 | Die area | <= 15,700 and 135,500 um² | 15,676 | 134,139 (260.928 x 514.080 um) |
 | Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 57.3%, open | no target |
-| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 14.2% | 10.6% |
+| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 14.2% | 8.9% |
 | Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 460 to 461 | 8 of 611 to 612 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions, 8.21 um to the banks |
 | Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.689% VDD and 3.775% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.568% VSS, within the top's share |
 | Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.405% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
 | Workload power | (IR input) | 37.6 mW | 194.19 mW |
-| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | setup -40.4 ps at SS (the path above, and the partition's derate that the views leave out); hold +7.3 ps at SS and +1.3 ps at FF; open |
+| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +16.6 ps at SS, hold +8.0 ps at SS and +1.0 ps at FF (w2 -40.4 ps) |
 | Coverage, lines and branches | 90% | 97.0% and 97.3% | passes (`coverage` 3 of 3) |
 | Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 96.7% and 100% (29 of 30) |
 | BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS (w2); planted fault caught on w2 (`make bist-netlist-bad`) |
@@ -190,9 +178,15 @@ flag and a removed port hold buffer.
 
 ## Known weaknesses
 
-- The top is not signed off (Status): one endpoint misses setup by
-  14.5 ps through the views and 40.4 ps flat (`u_parser0/rst_n`), and
-  the IR item is a `tool:` row.
+- The clock stage adds a stage ahead of a partition clock pin only where
+  the partition's registers come 15 ps or more before the top's register
+  mean, so a pin can stay up to one stage early. On w3 that cost the stream
+  inputs of `u_parser0` and `u_parser3` 17.6 ps; the clock ECO
+  (`eco_clock_stages` in `flow/spc_top.cfg`) names those two pins for this
+  layout. A changed top layout needs that list checked again.
+- Flat hold at FF is +1.0 ps on w3 (partition descriptor outputs to
+  `u_intake`), and the top's hold through the views +4.6 ps: thin margins
+  that a rebuild could lose.
 - `write_timing_model` sets the SDC's derates aside. The views' input
   checks are therefore timed by the project's own code in
   `flow/views_final.tcl`, from each port with the derates in place (commit
@@ -216,10 +210,12 @@ flag and a removed port hold buffer.
   to 2.5 ps (`make view-compare`, tolerance 3 ps), and a partition input
   driven slower than 80 ps is outside the table (each input's
   `max_transition` asks the top's repair to prevent it).
-- Sign-off reads each partition as one node at its centre that carries the
-  partition's whole current, which gave the top's worst drop (3.92%, m1).
-  The stand-in `make ir-spread` spreads it evenly over the partition's
-  straps, which assumes an even load inside the partition.
+- Up to run w2, sign-off's static IR check read each partition as one node
+  at its centre carrying its whole current (3.69% VDD on w2, a `tool:`
+  row). On w3 the same check, with the same version string (signoff 1.6d),
+  passes at 1.45% VDD and 0.98% VSS; the run record does not explain the
+  change. `make ir-spread`, the stand-in, spreads the partitions' current
+  evenly over their straps, which assumes an even load inside them.
 - Partition utilization is 57.3%, 0.3 points over the floorplan check's
   band, because the die-area goal was derived from less cell area than the
   routed partition holds (`signoff/pending`).
@@ -242,8 +238,8 @@ flag and a removed port hold buffer.
   models (`+stuck_sram`).
 - The BIST status fail bits are not cleared before a run, so a status read
   before the first run shows the synchronizers' reset value.
-- Flat timing has no `[[fault]]` entry; the final top already fails it.
-  Its port reference leaves the partitions' registers out by instance
+- Flat timing has no `[[fault]]` entry (only its verdict script has a
+  bad-input test, `make flat-timing-bad`). Its port reference leaves the partitions' registers out by instance
   name (`u_parser0` to `u_parser3`); it stops if that removes none or all,
   and that stop has not been seen to fire.
 - The slew mend of the ECO fix-up leaves top-level ports over its 290 ps
@@ -255,5 +251,5 @@ flag and a removed port hold buffer.
   part of the stage stamps of the top's runs.
 - The stuck-fault sites of the SRAM models know the `u_` prefix that the
   sign-off netlist simulation gives flattened instances.
-- One `tool:` row: the top's static IR drop (Status). `signoff` served
-  every other check it was asked for.
+- No `tool:` row is left; `signoff` served every check it was asked for
+  on w3.
