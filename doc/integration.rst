@@ -178,7 +178,11 @@ clock pin has a leaf buffer of its own on that tree. The four partition
 port. The register tree is delayed at its root, and a partition that comes
 early gets buffer stages ahead of its pin, until the partitions' registers
 (pin arrival plus the view's latency) and the top's registers meet within
-15 ps at SS. The export's port registers and the intake registers facing
+15 ps at SS. On the routed top a clock ECO can put a pin behind one more
+BUFx4 (``eco_clock_stages`` in the top's configuration): run w3 did so for
+``u_parser0`` and ``u_parser3``, whose pins came 17.6 ps before those of
+``u_parser1`` and ``u_parser2`` and cost their stream inputs that much
+setup. The export's port registers and the intake registers facing
 each partition are on branches of their own, aligned at SS to the register
 mean and to that partition's registers. The ``reg_clk`` and ``tck`` trees are
 delayed at their roots until their mean arrival is within 15 ps of that of
@@ -460,9 +464,15 @@ at each of the two input transitions (``flow/views_final.tcl``). A
 partition input must therefore be driven within 80 ps at the top. A view
 with one value per check, taken at 0 ps, read 96 ps short of the flat path
 at 368.6 ps of slew on run w1 (record "Runs w1 and w2: Slew Mend and the
-Views' Input Transition", section 3). ``make
-view-compare`` times the routed partition at 0, 40 and 80 ps and compares
-every check within 3 ps (worst 2.5 ps on the views of commit cb779c2).
+Views' Input Transition", section 3). Each
+check is timed from its port with the partition's on-chip variation derates
+in place (0.95 early and 1.05 late, 0.90 and 1.10 on the lane buffers),
+which ``write_timing_model`` sets aside; the view's arcs and clock insertion
+carry no derate, since the top derates them as cell delays. Without the
+derates the checks were short by up to 26 ps (run w2, ``rst_n`` at SS).
+``make view-compare`` times the routed partition at 0, 40 and 80 ps with
+the derates and compares every check within 3 ps (worst 2.64 ps on the views
+of commit 224ca25, run w3).
 
 The SRAM macros are the kit's fakeram views and are not part of the hand-off.
 Their LEF and Liberty are taken from the kit.

@@ -115,12 +115,12 @@ ir-spread-bad:
 	fi
 
 # ---- combined static IR drop -------------------------------------------
-# Both figures are sign-off's. Up to run w2 the top's was the stand-in's
-# (ir-spread, --top-figures), while sign-off's ir item of the top was a
-# 'tool:' row; on w3 sign-off's ir check of the top passes.
+# The top's figure is the stand-in's (ir-spread) while sign-off's ir item of
+# the top is a 'tool:' row
 ir-combined:
 	$(CHECK_PYTHON) scripts/ir_combined.py $(BUILD_ROOT)/signoff/spc_parser/report.json \
-	  $(BUILD_ROOT)/signoff/spc_top/report.json
+	  $(BUILD_ROOT)/signoff/spc_top/report.json \
+	  --top-figures $(IR_SPREAD_DIR)/VDD.txt $(IR_SPREAD_DIR)/VSS.txt
 
 # ---- logic power at the dialog table's full rate ----------------------
 .PHONY: table-rate-power

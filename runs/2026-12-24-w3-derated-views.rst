@@ -153,3 +153,71 @@ The root cause stays in the clock stage: its 15 ps step leaves a partition
 pin up to one stage early. The ECO names the two pins of this layout; a
 rebuild of the tree would need the clock stage to add a stage where it
 brings a pin nearer to the target (not yet done).
+
+7 Flat timing
+=============
+
+``make flat-timing`` on w3's final netlists (both levels with their SPEF):
+
+.. code-block:: text
+
+   func, capture, bist, tap at SS:  setup +16.6 ps, hold +8.0 ps
+   func, capture, bist, tap at FF:  setup +234.0 ps, hold +1.0 ps
+   shift at SS and FF:              setup +65.1 and +374.9 ps, hold +17.2 and +1.0 ps
+   FLAT TIMING PASS: 10 runs, setup met at the slow corner and hold at both
+
+Flat setup (+16.6 ps) and the top's run through the views (+15.8 ps) now
+agree within 1 ps. Flat hold at FF, +1.0 ps, is the thinnest figure of the
+run.
+
+8 Sign-off
+==========
+
+8.1 Partition
+-------------
+
+``signoff run signoff/spc_parser.toml --record`` at the views of 224ca25:
+a first run ended in SIGNOFF FAIL on ``rebuilt`` alone, since the hand-off
+folder still held w2's views; with the partition's hand-off files built
+again (``make`` of its LEF, Liberty and SDC in ``build/handoff``), the second
+ended in SIGNOFF PASS, 30 passed (frozen, antenna, levels and record not
+applicable), with the figures of w1: setup +15.3 ps, hold +5.0 ps,
+37.58 mW, die 15,676 um².
+
+8.2 Top
+-------
+
+``signoff run signoff/spc_top.toml --only slack`` (own ``--out``) after the
+clock ECO: setup +15.8 ps at SS, hold +4.6 ps at FF; its only failing item
+was the pending row ``spc_top:slack``, which no longer had a miss under it.
+The row was removed, with ``flat_timing``'s.
+
+The whole run (``--record``, commit ce4943e's build) passed 30 checks and
+failed ``levels``: the partition's GDS had been streamed again after the
+partition's own run (the finish stage of both levels reran when
+``flow/finish.tcl`` took the clock ECO's input; the partition's database,
+netlist and DEF are byte-identical, its SPEF and GDS differ in their date
+lines), so no partition run had judged that file. In the same run the
+top's workload power read 43.90 mW against 194.19 mW on w2: the four
+partitions' 37.6 mW each were not counted, and the ir check passed at
+1.45% on VDD and 0.98% on VSS on that current. That pass is not taken as a
+result; the ``spc_top:ir`` row stays, and its figure is w2's until a run with
+the partition's run in place reads it. Other figures of the run: clock-pin
+slew 44.3 ps at TT, port register skew 30.9 ps at SS, electrical 31 of 31,
+coverage 93.7% of lines and 93.5% of branches, mutants 96.7% (29 of 30, the
+held-``wdata`` survivor) and 100% in control, synthesized cells 24,527,
+throughput 28,914 bytes per 1,000 cycles.
+
+9 The project's own checks on w3
+================================
+
+.. code-block:: text
+
+   make view-compare              PASS at SS, TT and FF (section 2)
+   make view-compare-bad          four wrong views reported
+   make check-floorplan           partition FAIL: utilization 57.3% (band 55% to 57%);
+                                  top PASS: SLVT 8.9%, chains 611 to 612, channels 8.64 um
+   make scan-shift                PASS at both levels
+   make four-state-netlist        PASS: four partitions traced, no unknown control sample
+   make bist-netlist              PASS: all controllers done, no fail, IDCODE read
+   make flat-timing               PASS (section 7)

@@ -33,14 +33,19 @@ closes the top's timing at the views of commit 224ca25.
   a clock ECO on two partition clock pins. Through the views: setup +15.8
   ps at SS, hold +4.6 ps at FF in every mode. Flat timing of both final
   netlists passes in every mode: setup +16.6 ps at SS, hold +8.0 ps at SS
-  and +1.0 ps at FF. Sign-off's static IR check now passes at the top
-  (VDD 1.45%, VSS 0.98%), so its `tool:` row is removed. Whole sign-off
-  run of the top: see the closing lines of the run record.
+  and +1.0 ps at FF. The top's whole sign-off run (`--record`) passed 30
+  checks and failed `levels` alone: the partition's GDS had been streamed
+  again (same layout, new date) after the partition's own run, so no
+  partition run had judged that file. In the same run the top's power read
+  43.90 mW, without the partitions' 4 x 37.6 mW, and its IR check passed at
+  1.45%; that pass is not taken as a result, and the IR item stays a
+  `tool:` row until a run with the partitions' power in place reads it.
 - The release tag `v1.0` (bda5756) predates these runs; no release run was
   made on w3.
 
-The only item left in `signoff/pending` is the project's floorplan check:
-partition utilization 57.3% against its 55% to 57% band.
+Left in `signoff/pending`: the top's IR drop (`tool:` row) and the
+project's floorplan check (partition utilization 57.3% against its 55% to
+57% band).
 
 ## Targets and results
 
@@ -64,23 +69,23 @@ derate) and is an estimate.
 |---|---|---|---|
 | Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +15.3 ps | +15.8 ps (w2 -14.5 ps on `u_parser0/rst_n`) |
 | Hold, every corner | >= 0 | +5.0 ps at FF | +4.6 ps at FF |
-| Clock-pin slew at TT | <= 60 ps | 49.7 ps | 42.9 ps in func (sign-off `clocks`, 55 of 55) |
-| Port register skew at SS | <= 47.05 ps | 37.3 ps | 35.9 ps (sign-off `clocks`) |
-| Data slew at SS | <= 320 ps | passes | passes (`electrical` 31 of 31; v3 had one pin at 327.7 ps) |
+| Clock-pin slew at TT | <= 60 ps | 49.7 ps | 44.3 ps (sign-off `clocks` passes) |
+| Port register skew at SS | <= 47.05 ps | 37.3 ps | 30.9 ps (sign-off `clocks`) |
+| Data slew at SS | <= 320 ps | passes | passes (`electrical` 31 of 31) |
 | Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,215 | 28,914 |
-| Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | 24,489 synthesized (sign-off `size` passes) |
-| Die area | <= 15,700 and 135,500 um² | 15,676 | 134,139 (260.928 x 514.080 um) |
+| Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | 24,527 synthesized (sign-off `size` passes) |
+| Die area | <= 15,700 and 135,500 um² | 15,676 | 134,138 (260.928 x 514.080 um) |
 | Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 57.3%, open | no target |
 | SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 14.2% | 8.9% |
 | Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 460 to 461 | 8 of 611 to 612 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions, 8.21 um to the banks |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.689% VDD and 3.775% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.568% VSS, within the top's share |
-| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.405% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
-| Workload power | (IR input) | 37.6 mW | 194.19 mW |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | w2: 3.689% VDD and 3.775% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.568% VSS, within the top's share; w3 not yet read with the partitions' power (Status) |
+| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | w2: 2.405% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
+| Workload power | (IR input) | 37.6 mW | w2: 194.19 mW, the partitions' included (w3's run read 43.90 mW without them) |
 | Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +16.6 ps at SS, hold +8.0 ps at SS and +1.0 ps at FF (w2 -40.4 ps) |
-| Coverage, lines and branches | 90% | 97.0% and 97.3% | passes (`coverage` 3 of 3) |
+| Coverage, lines and branches | 90% | 97.0% and 97.3% | 93.7% and 93.5% (`coverage` 3 of 3) |
 | Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 96.7% and 100% (29 of 30) |
-| BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS (w2); planted fault caught on w2 (`make bist-netlist-bad`) |
+| BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS (w3); planted fault caught on w2 (`make bist-netlist-bad`) |
 
 `LANES` is 6, set after the first synthesis so that four partitions and the
 top come nearest the requirements' 125,000 cells. The block therefore has 29
@@ -210,12 +215,10 @@ flag and a removed port hold buffer.
   to 2.5 ps (`make view-compare`, tolerance 3 ps), and a partition input
   driven slower than 80 ps is outside the table (each input's
   `max_transition` asks the top's repair to prevent it).
-- Up to run w2, sign-off's static IR check read each partition as one node
-  at its centre carrying its whole current (3.69% VDD on w2, a `tool:`
-  row). On w3 the same check, with the same version string (signoff 1.6d),
-  passes at 1.45% VDD and 0.98% VSS; the run record does not explain the
-  change. `make ir-spread`, the stand-in, spreads the partitions' current
-  evenly over their straps, which assumes an even load inside them.
+- Sign-off reads each partition as one node at its centre that carries the
+  partition's whole current, which gave the top's worst drop (3.92%, m1;
+  3.69% on w2). The stand-in `make ir-spread` spreads it evenly over the
+  partition's straps, which assumes an even load inside the partition.
 - Partition utilization is 57.3%, 0.3 points over the floorplan check's
   band, because the die-area goal was derived from less cell area than the
   routed partition holds (`signoff/pending`).
@@ -251,5 +254,5 @@ flag and a removed port hold buffer.
   part of the stage stamps of the top's runs.
 - The stuck-fault sites of the SRAM models know the `u_` prefix that the
   sign-off netlist simulation gives flattened instances.
-- No `tool:` row is left; `signoff` served every check it was asked for
-  on w3.
+- One `tool:` row: the top's static IR drop (Status). `signoff` served
+  every other check it was asked for.
