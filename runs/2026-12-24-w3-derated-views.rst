@@ -201,8 +201,7 @@ lines), so no partition run had judged that file. In the same run the
 top's workload power read 43.90 mW against 194.19 mW on w2: the four
 partitions' 37.6 mW each were not counted, and the ir check passed at
 1.45% on VDD and 0.98% on VSS on that current. That pass is not taken as a
-result; the ``spc_top:ir`` row stays, and its figure is w2's until a run with
-the partition's run in place reads it. Other figures of the run: clock-pin
+result; the ``spc_top:ir`` row stays. Other figures of that run: clock-pin
 slew 44.3 ps at TT, port register skew 30.9 ps at SS, electrical 31 of 31,
 coverage 93.7% of lines and 93.5% of branches, mutants 96.7% (29 of 30, the
 held-``wdata`` survivor) and 100% in control, synthesized cells 24,527,
@@ -220,4 +219,19 @@ throughput 28,914 bytes per 1,000 cycles.
    make scan-shift                PASS at both levels
    make four-state-netlist        PASS: four partitions traced, no unknown control sample
    make bist-netlist              PASS: all controllers done, no fail, IDCODE read
+   make bist-netlist-bad          PASS: the planted stuck bit reads lane 3 of every partition failed
    make flat-timing               PASS (section 7)
+   make ir-spread                 PASS: VDD 1.470%, VSS 1.568% (limit 1.6%), on the second run's inputs
+   make ir-combined               PASS: 2.405% = 1.25 x (0.356% + 1.568%)
+
+10 Sign-off again on the current GDS
+====================================
+
+The partition's whole run (``--record``) was made again on its current GDS
+and ended in SIGNOFF PASS, 30 passed, with the same figures. The top's
+second whole run (``--record``) then ended in SIGNOFF OPEN: 30 passed,
+``levels`` among them, and ``ir`` open under its ``tool:`` row, 3.6884% on
+VDD at ``u_parser2`` and 3.7753% on VSS at ``u_parser3`` (the partitions'
+single nodes) at a workload power of 194.21 mW, each partition counted
+with the 37.58 mW of its own run. Setup +15.8 ps, hold +4.6 ps. No release
+run was made on w3.

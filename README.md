@@ -33,13 +33,15 @@ closes the top's timing at the views of commit 224ca25.
   a clock ECO on two partition clock pins. Through the views: setup +15.8
   ps at SS, hold +4.6 ps at FF in every mode. Flat timing of both final
   netlists passes in every mode: setup +16.6 ps at SS, hold +8.0 ps at SS
-  and +1.0 ps at FF. The top's whole sign-off run (`--record`) passed 30
-  checks and failed `levels` alone: the partition's GDS had been streamed
-  again (same layout, new date) after the partition's own run, so no
-  partition run had judged that file. In the same run the top's power read
-  43.90 mW, without the partitions' 4 x 37.6 mW, and its IR check passed at
-  1.45%; that pass is not taken as a result, and the IR item stays a
-  `tool:` row until a run with the partitions' power in place reads it.
+  and +1.0 ps at FF. The top's whole sign-off run (`--record`, after the
+  partition's run on its current GDS) ended in SIGNOFF OPEN: 30 checks
+  passed and the one open item is the IR `tool:` row (3.688% VDD and
+  3.775% VSS at the partitions' single nodes, 194.21 mW); the stand-in
+  `make ir-spread` reads 1.470% VDD and 1.568% VSS on w3, within the top's
+  1.6%, and `make ir-combined` 2.405%. An earlier whole run of w3 failed
+  `levels` (the partition's GDS had been streamed again after its own run)
+  and, without the partitions' power, passed ir at 1.45%; that run is not
+  taken.
 - The release tag `v1.0` (bda5756) predates these runs; no release run was
   made on w3.
 
@@ -79,9 +81,9 @@ derate) and is an estimate.
 | SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 14.2% | 8.9% |
 | Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 460 to 461 | 8 of 611 to 612 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions, 8.21 um to the banks |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | w2: 3.689% VDD and 3.775% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.568% VSS, within the top's share; w3 not yet read with the partitions' power (Status) |
-| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | w2: 2.405% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
-| Workload power | (IR input) | 37.6 mW | w2: 194.19 mW, the partitions' included (w3's run read 43.90 mW without them) |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.688% VDD and 3.775% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.470% VDD and 1.568% VSS, within the top's share |
+| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.405% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
+| Workload power | (IR input) | 37.6 mW | 194.21 mW |
 | Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +16.6 ps at SS, hold +8.0 ps at SS and +1.0 ps at FF (w2 -40.4 ps) |
 | Coverage, lines and branches | 90% | 97.0% and 97.3% | 93.7% and 93.5% (`coverage` 3 of 3) |
 | Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 96.7% and 100% (29 of 30) |
