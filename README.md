@@ -28,7 +28,7 @@ closes the top's timing at the views of commit 224ca25.
   netlist and views. Its views now give each input check timed with the
   partition's derates. Its whole sign-off run at 224ca25's views
   (`--record`) ended in SIGNOFF PASS (30 passed).
-- **Top: timing closed.** Run w3 rebuilt the top from synthesis (7
+- **Top: timing closed, not signed off.** Run w3 rebuilt the top from synthesis (7
   threads) with a reset flop beside each partition, a route mend stage and
   a clock ECO on two partition clock pins. Through the views: setup +15.8
   ps at SS, hold +4.6 ps at FF in every mode. Flat timing of both final
