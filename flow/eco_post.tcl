@@ -197,12 +197,30 @@ if {[info exists eco_post_slew_target]} {
 }
 
 # ---- delay buffers ---------------------------------------------------
+# A level's configuration may name the setup slack (ps) below which an
+# endpoint gets no delay buffer (eco_post_setup_guard), since no setup
+# repair follows this step
+set setup_guard ""
+if {[info exists eco_post_setup_guard]} {
+  set setup_guard $eco_post_setup_guard
+}
 set count 0
+set guarded [dict create]
 for {set pass 0} {$pass < 3} {incr pass} {
-  set pins {}
+  set found {}
   foreach end [find_timing_paths -path_delay min -slack_max $eco_post_margin \
                  -group_path_count 10000 -endpoint_path_count 1] {
-    lappend pins [$end pin]
+    lappend found [$end pin]
+  }
+  # Setup slack is read once the path ends are no longer used, since a new
+  # search frees them
+  set pins {}
+  foreach pin $found {
+    if {$setup_guard ne "" && [get_property $pin slack_max] < $setup_guard} {
+      dict set guarded [get_full_name $pin] 1
+      continue
+    }
+    lappend pins $pin
   }
   if {[llength $pins] == 0} break
   foreach pin $pins {
@@ -232,7 +250,10 @@ foreach inst [$block getInsts] {
     dict set added_names $name 1
   }
 }
-puts "ECO fix-up: $count delay buffers, [llength $added] new or resized cells"
+puts "ECO fix-up: $count delay buffers, [llength $added] new or resized cells, [dict size $guarded] endpoints kept by the setup guard"
+dict for {name -} $guarded {
+  puts "setup guard: $name"
+}
 
 # ---- legalise the new cells only -------------------------------------
 set locked {}
