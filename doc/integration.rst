@@ -179,10 +179,10 @@ port. The register tree is delayed at its root, and a partition that comes
 early gets buffer stages ahead of its pin, until the partitions' registers
 (pin arrival plus the view's latency) and the top's registers meet within
 15 ps at SS. On the routed top a clock ECO can put a pin behind one more
-BUFx4 (``eco_clock_stages`` in the top's configuration): run w3 did so for
-``u_parser0`` and ``u_parser3``, whose pins came 17.6 ps before those of
-``u_parser1`` and ``u_parser2`` and cost their stream inputs that much
-setup. The export's port registers and the intake registers facing
+BUFx4 (``eco_clock_stages`` in the top's configuration): runs w3 and c11
+did so for ``u_parser0`` and ``u_parser3``, whose pins came 17.6 ps before
+those of ``u_parser1`` and ``u_parser2`` on w3 and cost their stream inputs
+that much setup. The export's port registers and the intake registers facing
 each partition are on branches of their own, aligned at SS to the register
 mean and to that partition's registers. The ``reg_clk`` and ``tck`` trees are
 delayed at their roots until their mean arrival is within 15 ps of that of
@@ -193,23 +193,28 @@ the ``clk`` registers at SS, to keep hold between the domains in shift.
 
 Insertion delay is the mean arrival of the rising edge at the sinks, measured
 from the clock port of the level on the routed and extracted layout. Skew is
-the difference between the latest and the earliest sink. The figures are given in the following table (ps), for the partition from
-the final database of run r1 of 2026-12-23 and for the top from the final
-database of run m1 of the same day (r1's top, finished through its ECO and
-fix-up, ``reports/final_clocks.txt``). The top's row for macros holds the
-five SRAM macros and the four partitions' ``clk`` pins together.
+the difference between the latest and the earliest sink. The figures are
+given in the following table (ps), for the partition from the final database
+of run c11 of 2026-12-25 (equal to those of runs r1, w1 and w3) and for the
+top from the final database of run c11 (``reports/final_clocks.txt``, after
+the block clock ECO). The top's row for macros holds the five SRAM macros
+and the four partitions' ``clk`` pins together. The intake port registers
+are the four groups of ``u_intake`` that capture one partition's
+descriptor each; their row gives the range of the four groups' delays and
+the largest skew within a group.
 
-=========  ===========  ==========================  ========  =======  ========  =======
-Level      Clock        Sinks                       SS delay  SS skew  FF delay  FF skew
-=========  ===========  ==========================  ========  =======  ========  =======
-partition  ``clk``      registers                   293.1     110.7    172.4     66.5
-partition  ``clk``      lane buffers                302.1     52.0     185.8     30.3
-top        ``clk``      registers                   509.1     153.0    306.1     103.1
-top        ``clk``      export port registers       523.0     13.9     311.6     14.0
-top        ``clk``      SRAM macros and partitions  362.5     476.7    220.9     287.2
-top        ``reg_clk``  registers                   532.3     64.0     329.7     44.8
-top        ``tck``      registers                   481.2     60.8     291.2     43.4
-=========  ===========  ==========================  ========  =======  ========  =======
+=========  ===========  ==========================  ===========  =======  ===========  =======
+Level      Clock        Sinks                       SS delay     SS skew  FF delay     FF skew
+=========  ===========  ==========================  ===========  =======  ===========  =======
+partition  ``clk``      registers                   293.1        110.7    172.4        66.5
+partition  ``clk``      lane buffers                302.1        52.0     185.8        30.3
+top        ``clk``      registers                   481.5        76.2     291.7        59.3
+top        ``clk``      export port registers       477.6        14.5     292.5        9.9
+top        ``clk``      intake port registers       485.2-498.5  11.3     295.0-299.1  11.0
+top        ``clk``      SRAM macros and partitions  338.4        365.1    205.6        223.1
+top        ``reg_clk``  registers                   497.3        66.1     306.0        45.6
+top        ``tck``      registers                   470.5        23.5     287.5        18.4
+=========  ===========  ==========================  ===========  =======  ===========  =======
 
 The arrival at a partition's registers through the top is the arrival at its
 ``clk`` pin plus the partition's own register delay from the first row.
@@ -355,36 +360,36 @@ section 5.3.
 The static drop of the top and that of a partition add at every cell of a
 partition. The limit of 3% per rail at 1.25 times the workload power is
 therefore shared between the levels, as derived in the Merrickhill-SPC
-Specification, section 8.2. The shares and the results of runs r1
-(partition) and m1 (top) of 2026-12-23 are given in the following table.
-Each drop is that of the worse rail, and the last row is 1.25 times the sum
-of the two levels' drops (``make ir-combined``).
+Specification, section 8.2. The shares and the results of run c11 of
+2026-12-25 (both levels from one empty build folder) are given in the
+following table. Each drop is that of the worse rail, and the last row is
+1.25 times the sum of the two levels' drops (``make ir-combined``).
 
-==============================  ===================  =====  ===========
+==============================  ===================  =====  ==========================
 Level                           Workload power (mW)  Limit  Static drop
-==============================  ===================  =====  ===========
-partition, at workload power    37.6                 0.8%   0.36%
-top, at workload power          193.1                1.6%   3.92%
-both, at 1.25 x workload power                       3.0%   5.34%
-==============================  ===================  =====  ===========
+==============================  ===================  =====  ==========================
+partition, at workload power    37.6                 0.8%   0.36% (sign-off)
+top, at workload power          194.2                1.6%   1.57% (``make ir-spread``)
+top, sign-off's single node     194.2                1.6%   3.78%
+both, at 1.25 x workload power                       3.0%   2.41%
+==============================  ===================  =====  ==========================
 
-The top's workload power is that of the whole block. Both of the top's
-figures exceed their limits and stand in the project's open items. Sign-off
-reads each partition as one node at its centre that carries the partition's
-whole current, and those four nodes are the top's worst (3.55% to 3.92%).
-Among the top's standard cells the worst drop is 1.81% on VDD and 1.68% on
-VSS, in the middle of the channels between the partitions.
+The top's workload power is that of the whole block. Sign-off reads each
+partition as one node at its centre that carries the partition's whole
+current, and those nodes are the top's worst: 3.69% on VDD at
+``u_parser2`` and 3.78% on VSS at ``u_parser3``. That node is joined to the
+partition's straps only along the line through its centre, so the
+partition's whole current enters the top's grid at a few M6 to M7 vias,
+where in the layout it is drawn along all 22 straps of each net. The item
+stays open under a ``tool:`` row of the project's open items.
 
-That node is joined to the partition's straps only along the line through
-its centre, so the partition's whole current enters the top's grid at a few
-M6 to M7 vias, where in the layout it is drawn along all 22 straps of each
-net. On the placed top of run b1, with each partition's 37.6 mW as the only
+On the placed top of run b1, with each partition's 37.6 mW as the only
 load, the drop read 2.12% on VDD with the single node and 0.48% with each
 partition's current spread evenly over its straps in tiles of about
 10.8 um. ``make ir-spread`` gives the top's figure so, from the inputs of
-sign-off's own analysis, and ``make ir-combined`` takes the top's share from
-it. Neither has yet run on a final top, so the table above keeps the figures
-of run m1.
+sign-off's own analysis (1.470% on VDD at ``g_bank[3].u_bank.u_macro`` and
+1.568% on VSS at ``u_parser3``'s tiles by the south-west corner, run c11),
+and ``make ir-combined`` takes the top's share from it.
 
 6 Partition Abstract
 ====================
@@ -472,7 +477,7 @@ carry no derate, since the top derates them as cell delays. Without the
 derates the checks were short by up to 26 ps (run w2, ``rst_n`` at SS).
 ``make view-compare`` times the routed partition at 0, 40 and 80 ps with
 the derates and compares every check within 3 ps (worst 2.64 ps on the views
-of commit 224ca25, run w3).
+of commit 224ca25, runs w3 and c11).
 
 The SRAM macros are the kit's fakeram views and are not part of the hand-off.
 Their LEF and Liberty are taken from the kit.
@@ -522,14 +527,14 @@ length within 3 flip-flops.
 ===================  ============  =============  ===================================
 Chains               Level         Length         Notes
 ===================  ============  =============  ===================================
-0 to 7               top           610 to 611     chain 7 starts with the TAP segment
+0 to 7               top           611 to 612     chain 7 starts with the TAP segment
 8 + 12p to 19 + 12p  partition p   460 to 461     ``scan_in[c]`` of partition p is
                                                    chain 8 + 12p + c
 ===================  ============  =============  ===================================
 
 The lengths are those of the chain description of the final netlists of run
-m1 (``make chain-description``, ``views/spc_top_chains.txt``). Under the
-SCAN instruction chain 7 holds 531 flip-flops, because the TAP segment is
+c11 (``make chain-description``, ``views/spc_top_chains.txt``). Under the
+SCAN instruction chain 7 holds 532 flip-flops, because the TAP segment is
 skipped.
 
 Test mode is entered in one of two ways.

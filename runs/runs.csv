@@ -44,3 +44,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-24-w1-w2-view-transition,2026-12-24,spc_top,final,19.9,0.0,4.0,0,0,4785.6,250a294,w1: top from an empty folder; fix-up slew mend (30 buffers); final timing through the one-value views; flat timing setup -25.3 ps (reset_held_n to u_parser0/rst_n)
 2026-12-24-w3-derated-views,2026-12-24,spc_parser,final,15.3,0.0,5.0,0,0,5955.2,ce4943e,w3: w1's partition rebuilt from routing on with byte-identical databases and views; views' checks timed with the partition's derates (224ca25); sign-off --record SIGNOFF PASS (30 passed)
 2026-12-24-w3-derated-views,2026-12-24,spc_top,final,15.8,0.0,4.6,0,0,4790.1,ce4943e,w3: top from synthesis with a reset flop beside each partition; route mend (1 net); clock ECO on u_parser0 and u_parser3; flat timing PASS (setup +16.6 ps; hold +1.0 ps at FF); sign-off 30 passed and levels failed on the re-streamed partition GDS
+2026-12-25-c11-clean-rebuild,2026-12-25,spc_parser,final,15.3,0.0,5.0,0,0,5955.2,a9f84f9,c11: partition from an empty folder at one commit with the top; netlist and views byte-identical to views/; sign-off --record SIGNOFF PASS (30 passed)
+2026-12-25-c11-clean-rebuild,2026-12-25,spc_top,final,18.7,0.0,7.2,0,0,4803.5,a9f84f9,c11: top from an empty folder at one commit; fix-up hold margin 10 ps (341 delay buffers); clock ECO on u_parser0 and u_parser3; flat timing PASS (setup +16.6 ps; hold +4.9 ps at FF); sign-off SIGNOFF OPEN (30 passed; ir tool: row)

@@ -13,37 +13,34 @@ at the slow corner.
 
 ![top plan](runs/spc_top_plan.png)
 
-The picture is the final top of run w3 (`make plan-picture-spc_top`): the
+The picture is the final top of run c11 (`make plan-picture-spc_top`): the
 four partitions, the five SRAM macros with their instance names, the
 channel straps on M6 and M7, and the standard cells coloured by unit. The
 routed partition of run r1 is `runs/spc_parser_routed.png`.
 
 ## Status
 
-Run w3 (commit ce4943e, record `runs/2026-12-24-w3-derated-views.rst`)
-closes the top's timing at the views of commit 224ca25.
+Run c11 (record `runs/2026-12-25-c11-clean-rebuild.rst`) built both levels
+from an empty build folder at one commit (a9f84f9, whose flow equals
+da5ef20's), the partition at 8 threads and the top at 7, as the Makefile
+pins them.
 
-- **Partition: signed off.** Its layout is that of run w1 (250a294),
-  rebuilt from routing on in w3 at 8 threads with byte-identical databases,
-  netlist and views. Its views now give each input check timed with the
-  partition's derates. Its whole sign-off run at 224ca25's views
-  (`--record`) ended in SIGNOFF PASS (30 passed).
-- **Top: timing closed, not signed off.** Run w3 rebuilt the top from synthesis (7
-  threads) with a reset flop beside each partition, a route mend stage and
-  a clock ECO on two partition clock pins. Through the views: setup +15.8
-  ps at SS, hold +4.6 ps at FF in every mode. Flat timing of both final
+- **Partition: signed off.** Its netlist and views are byte-identical to
+  the committed ones and to run w1's. Its whole sign-off run (`--record`)
+  ended in SIGNOFF PASS (30 passed).
+- **Top: timing closed, not signed off.** Through the views: setup +18.7
+  ps at SS, hold +7.2 ps at FF in every mode. Flat timing of both final
   netlists passes in every mode: setup +16.6 ps at SS, hold +8.0 ps at SS
-  and +1.0 ps at FF. The top's whole sign-off run (`--record`, after the
-  partition's run on its current GDS) ended in SIGNOFF OPEN: 30 checks
-  passed and the one open item is the IR `tool:` row (3.688% VDD and
-  3.775% VSS at the partitions' single nodes, 194.21 mW); the stand-in
-  `make ir-spread` reads 1.470% VDD and 1.568% VSS on w3, within the top's
-  1.6%, and `make ir-combined` 2.405%. An earlier whole run of w3 failed
-  `levels` (the partition's GDS had been streamed again after its own run)
-  and, without the partitions' power, passed ir at 1.45%; that run is not
-  taken.
-- The release tag `v1.0` (bda5756) predates these runs; no release run was
-  made on w3.
+  and +4.9 ps at FF (w3 +1.0 ps; the ECO fix-up's hold margin is now
+  10 ps). The top's whole sign-off run (`--record`, after the partition's
+  run on the same GDS) ended in SIGNOFF OPEN: 30 checks passed and the one
+  open item is the IR `tool:` row (3.688% VDD and 3.775% VSS at the
+  partitions' single nodes, 194.21 mW); the stand-in `make ir-spread`
+  reads 1.470% VDD and 1.568% VSS, within the top's 1.6%, and
+  `make ir-combined` 2.405%.
+- The top's detailed placement did not repeat run w3 exactly at the same
+  inputs and thread count (two flops and one buffer placed with the other
+  orientation), so c11's top differs from w3's from that stage on.
 
 Left in `signoff/pending`: the top's IR drop (`tool:` row) and the
 project's floorplan check (partition utilization 57.3% against its 55% to
@@ -51,28 +48,28 @@ project's floorplan check (partition utilization 57.3% against its 55% to
 
 ## Targets and results
 
-Each figure names its run. "w3" is run w3 of 2026-12-24 (commit ce4943e):
-the top rebuilt from synthesis, the partition of w1 (250a294) rebuilt
-from routing on with the same result, and the views of 224ca25 (record
-`runs/2026-12-24-w3-derated-views.rst`). Earlier runs: w1 and w2
+Each figure names its run. "c11" is run c11 of 2026-12-25 (commit
+a9f84f9): both levels from an empty build folder (record
+`runs/2026-12-25-c11-clean-rebuild.rst`). Earlier runs: w3
+(`runs/2026-12-24-w3-derated-views.rst`), w1 and w2
 (`runs/2026-12-24-w1-w2-view-transition.rst`), r1 and m1
 (`runs/2026-12-23-spc_parser-closure.rst`,
 `runs/2026-12-23-spc_top-closure.rst`), b1 and b2
 (`runs/2026-12-23-b1-release.rst`), p2 and v2
 (`runs/2026-12-24-v2-port-fence.rst`), and v3
 (`runs/2026-12-24-v3-port-fence-alone.rst`). The partition's figures are
-from its whole sign-off run of w3, which equals those of w1, w2, r1, m1,
-b1, p2 and p3. The top's figures are from w3's whole sign-off run
+from its whole sign-off run of c11, which equals those of w1, w2, w3, r1,
+m1, b1, p2 and p3. The top's figures are from c11's whole sign-off run
 (`--record`) unless a script or another run is named. Every timing and
 power figure rests on the fakeram macros' typical-only views (with a 10%
 derate) and is an estimate.
 
-| Target | Specification | Partition (w3) | Top or block (w3 unless named) |
+| Target | Specification | Partition (c11) | Top or block (c11 unless named) |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +15.3 ps | +15.8 ps (w2 -14.5 ps on `u_parser0/rst_n`) |
-| Hold, every corner | >= 0 | +5.0 ps at FF | +4.6 ps at FF |
-| Clock-pin slew at TT | <= 60 ps | 49.7 ps | 44.3 ps (sign-off `clocks` passes) |
-| Port register skew at SS | <= 47.05 ps | 37.3 ps | 30.9 ps (sign-off `clocks`) |
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +15.3 ps | +18.7 ps (w3 +15.8 ps) |
+| Hold, every corner | >= 0 | +5.0 ps at FF | +7.2 ps at FF (w3 +4.6 ps) |
+| Clock-pin slew at TT | <= 60 ps | 49.7 ps | 43.6 ps (sign-off `clocks` passes) |
+| Port register skew at SS | <= 47.05 ps | 37.3 ps | 32.3 ps (sign-off `clocks`) |
 | Data slew at SS | <= 320 ps | passes | passes (`electrical` 31 of 31) |
 | Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,215 | 28,914 |
 | Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | 24,527 synthesized (sign-off `size` passes) |
@@ -84,10 +81,10 @@ derate) and is an estimate.
 | Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.688% VDD and 3.775% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.470% VDD and 1.568% VSS, within the top's share |
 | Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.405% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
 | Workload power | (IR input) | 37.6 mW | 194.21 mW |
-| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +16.6 ps at SS, hold +8.0 ps at SS and +1.0 ps at FF (w2 -40.4 ps) |
+| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +16.6 ps at SS, hold +8.0 ps at SS and +4.9 ps at FF (w3 +1.0 ps) |
 | Coverage, lines and branches | 90% | 97.0% and 97.3% | 93.7% and 93.5% (`coverage` 3 of 3) |
 | Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 96.7% and 100% (29 of 30) |
-| BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS (w3); planted fault caught on w2 (`make bist-netlist-bad`) |
+| BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS; planted fault caught (`make bist-netlist-bad`) |
 
 `LANES` is 6, set after the first synthesis so that four partitions and the
 top come nearest the requirements' 125,000 cells. The block therefore has 29
@@ -189,11 +186,19 @@ flag and a removed port hold buffer.
   the partition's registers come 15 ps or more before the top's register
   mean, so a pin can stay up to one stage early. On w3 that cost the stream
   inputs of `u_parser0` and `u_parser3` 17.6 ps; the clock ECO
-  (`eco_clock_stages` in `flow/spc_top.cfg`) names those two pins for this
-  layout. A changed top layout needs that list checked again.
-- Flat hold at FF is +1.0 ps on w3 (partition descriptor outputs to
-  `u_intake`), and the top's hold through the views +4.6 ps: thin margins
-  that a rebuild could lose.
+  (`eco_clock_stages` in `flow/spc_top.cfg`) names those two pins for
+  w3's layout, and c11's layout was given the same two. A changed top
+  layout needs that list checked again.
+- Flat hold at FF is +4.9 ps on c11 (partition descriptor outputs to
+  `u_intake`, w3 +1.0 ps), 2.3 ps below the top's +7.2 ps through the
+  views; the views time those output paths a few ps later than the flat
+  netlist at FF. The ECO fix-up's 10 ps margin covers that difference.
+- The top's detailed placement is not repeatable at a pinned thread count:
+  c11 placed two flops and one buffer with the other orientation than w3
+  from byte-identical inputs, and every later stage then differed. The
+  cause inside the placer is not known. The partition repeated exactly.
+- The ECO fix-up gives no delay buffer to an endpoint under 40 ps of setup
+  slack at SS (two in c11), since no setup repair follows it.
 - `write_timing_model` sets the SDC's derates aside. The views' input
   checks are therefore timed by the project's own code in
   `flow/views_final.tcl`, from each port with the derates in place (commit
@@ -219,7 +224,7 @@ flag and a removed port hold buffer.
   `max_transition` asks the top's repair to prevent it).
 - Sign-off reads each partition as one node at its centre that carries the
   partition's whole current, which gave the top's worst drop (3.92%, m1;
-  3.69% on w2). The stand-in `make ir-spread` spreads it evenly over the
+  3.69% VDD and 3.78% VSS on c11). The stand-in `make ir-spread` spreads it evenly over the
   partition's straps, which assumes an even load inside the partition.
 - Partition utilization is 57.3%, 0.3 points over the floorplan check's
   band, because the die-area goal was derived from less cell area than the
