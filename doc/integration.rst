@@ -547,6 +547,13 @@ Test mode is entered in one of two ways.
   chain 7 passes it by, so chain 7 is shorter by the segment's length (79
   flip-flops in the RTL).
 
+SCAN must be loaded and left only while the block is idle: no beat on an
+input stream or the export, no open message, no register request and no
+BIST run. Test mode switches the reset bypass and the BIST multiplexers, so
+a change during traffic can disturb the resets. The TAP changes test mode
+only on the ``tck`` edge that leaves Update-IR, and clears it with
+``trst_n`` or in Test-Logic-Reset.
+
 In test mode the reset synchronizers are bypassed by the reset pins and the
 BIST multiplexers are deselected. The clock gates pass the clock whenever
 ``scan_en`` is high. Shift runs with ``scan_en`` high, with ``rst_n``,

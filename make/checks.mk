@@ -8,8 +8,8 @@ CHECK_THREADS   ?= 4
 CHECK_OPENROAD  ?= openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CHECK_PYTHON    ?= python3
 
-.PHONY: four-state four-state-rtl four-state-netlist four-state-bad scan-shift flat-timing-bad \
-        check-floorplan check-floorplan-bad flat-timing ir-combined ir-spread ir-spread-bad \
+.PHONY: four-state four-state-rtl four-state-netlist four-state-bad tap-static tap-static-bad scan-shift \
+        flat-timing-bad check-floorplan check-floorplan-bad flat-timing ir-combined ir-spread ir-spread-bad \
         view-compare view-compare-bad
 
 
@@ -25,6 +25,14 @@ four-state-netlist:
 
 four-state-bad:
 	BUILD_ROOT=$(BUILD_ROOT) tests/four_state_bad.sh
+
+# ---- SCAN test mode static on the RTL ----------------------------------
+# Backs the static crossing entry of u_tap.scan_held in signoff/spc_top.toml
+tap-static:
+	BUILD_ROOT=$(BUILD_ROOT) TAP_STATIC_WORK=$(CHECK_WORK)/tap_static scripts/tap_static_sim.sh
+
+tap-static-bad:
+	BUILD_ROOT=$(BUILD_ROOT) TAP_STATIC_BAD_WORK=$(CHECK_WORK)/tap_static_bad tests/tap_static_bad.sh
 
 # ---- scan shift ------------------------------------------------------
 scan-shift:

@@ -118,7 +118,7 @@ reason = "BIST done and fail flags, each into its own two-stage synchronizer; th
 scheme = "static"
 from   = ["u_tap.scan_held"]
 modes  = ["bist", "tap"]
-reason = "test mode from the SCAN instruction changes only at Update-IR while the logic is idle under test; it selects the reset bypass and deselects the BIST multiplexers"
+reason = "test mode from the SCAN instruction changes only on the tck edge that leaves Update-IR, or with trst_n or Test-Logic-Reset, and may change only while the logic is idle (Integration Notes, section 8.2); it selects the reset bypass and deselects the BIST multiplexers. make tap-static asserts both rules on the bench TAP tests of the RTL, and the reset_tap test breaks the idle rule (an open item, tap_static)"
 
 # Chain 7 ends on the TAP side's BIST status synchronizer
 [[crossing]]

@@ -42,9 +42,10 @@ pins them.
   inputs and thread count (two flops and one buffer placed with the other
   orientation), so c11's top differs from w3's from that stage on.
 
-Left in `signoff/pending`: the top's IR drop (`tool:` row) and the
+Left in `signoff/pending`: the top's IR drop (`tool:` row), the
 project's floorplan check (partition utilization 57.3% against its 55% to
-57% band).
+57% band) and the SCAN test-mode check `make tap-static`, which the
+bench's `reset_tap` test fails.
 
 ## Targets and results
 
@@ -155,6 +156,7 @@ The project's own checks are in `make/checks.mk`:
 | `view-compare` | the partition's timing views against the routed partition at each corner |
 | `ir-combined` | both levels' static drops added at 1.25 times workload power |
 | `bist-netlist` | BIST through the TAP on both final netlists, every macro done and passing |
+| `tap-static` | SCAN test mode changes only at Update-IR and while idle, on the RTL bench's TAP tests (Verilator) |
 | `chain-description` | the tester's chain description from the final netlists |
 | `table-rate-power` | the top's logic power at the table's full rate |
 | `drop-picture` | the top's static drop map from its sign-off node voltages (a picture, not a check) |
@@ -233,7 +235,15 @@ flag and a removed port hold buffer.
   legal stimulus tells it apart, because the relay holds its write data
   while the request is high.
 - `func` holds `u_tap.scan_held` by case analysis, which rests on its
-  asynchronous clear from `trst_n`. No bench assertion backs it.
+  asynchronous clear from `trst_n`. In `bist` and `tap` its crossing entry
+  is static, which `make tap-static` asserts on the RTL bench's TAP tests
+  (`tb/spc_tap_static_check.sv`): test mode changes only on the `tck` edge
+  that leaves Update-IR or with `trst_n`, and only while the block is idle.
+  The bench's own `reset_tap` test loads SCAN and clears it during traffic,
+  so the check fails there (`signoff/pending`, `tap_static`). The check
+  runs on the RTL only, since the netlists have no `u_tap` hierarchy, and
+  its idle condition sees the ports, not a lane still parsing after its
+  last beat.
 - The partition's timing views carry late arcs only. Their early arcs are up
   to 27.1 ps longer than the flat path at SS (13.4 ps at FF, `make
   view-compare`, r1), which the top covers with a 0.90 early derate on the
