@@ -180,3 +180,50 @@ intact, and the two targets were run again one after the other.
 ========
 
 ``runs/spc_top_plan.png`` is c11's final top (``make plan-picture-spc_top``).
+
+9 Release runs
+==============
+
+Both release runs (``--release``, own ``--out``) were made on c11's build
+at commit 9ec73c1:
+
+.. code-block:: text
+
+   spc_parser   SIGNOFF PASS, 31 passed (record compared: 16 of 16)
+   spc_top      SIGNOFF FAIL, 31 passed, failed: ir (the release bars fail an open item)
+
+The top's one failure is the IR ``tool:`` row, with the figures of
+section 6.2. Release 1.1 goes out with it listed, as release 1.0 did.
+
+10 SCAN test mode check
+=======================
+
+``make tap-static`` (commit 03abd88) runs the RTL bench's TAP tests in
+Verilator with ``tb/spc_tap_static_check.sv`` bound to the top. It asserts
+that ``u_tap.scan_held`` changes only on the ``tck`` edge that leaves
+Update-IR (or with ``trst_n``) and only while the block is idle, the two
+rules on which the static crossing entry of ``u_tap.scan_held`` rests.
+
+.. code-block:: text
+
+   tap:        PASS, 2 changes of scan_held, 0 violations
+   reset_tap:  FAIL, 4 changes, 2 violations
+               scan_held rose while the logic is not idle: tvalid 1111 open 1111 (clk cycle 858)
+               scan_held fell while the logic is not idle: tvalid 1111 open 1111 reg_req 1 (clk cycle 1140)
+   bist:       PASS, 0 changes
+   registers:  PASS, 0 changes
+   TAP STATIC FAIL: reset_tap
+
+The bench's ``reset_tap`` test loads SCAN and later pulses ``trst_n``
+while all four streams carry messages. Both changes came on legal edges,
+and the bench passes, because no reset edge or BIST run was in flight. The
+idle rule is an integration rule (Integration Notes, section 8.2) that this
+test does not follow, so the check is listed as an open item and the test
+is left as it is. ``make tap-static-bad`` fails each of three bad TAP
+copies (``scan_held`` also set in Capture-DR, decoded on the falling edge,
+and a SCAN code that is never loaded). The crossing entry's reason now
+states both rules; ``signoff run --only crossings`` on it passes (c11's
+build, commit 03abd88). The check does not run on the netlists, and its
+idle condition reads the ports, so a lane still parsing after its last
+beat is not seen. Test-Logic-Reset through ``tms`` with SCAN selected is
+not exercised by the bench.

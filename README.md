@@ -41,6 +41,10 @@ pins them.
 - The top's detailed placement did not repeat run w3 exactly at the same
   inputs and thread count (two flops and one buffer placed with the other
   orientation), so c11's top differs from w3's from that stage on.
+- **Release 1.1 (tag `v1.1`)** is c11's build. Its release runs
+  (`--release`) ended in SIGNOFF PASS for the partition (31 passed) and
+  SIGNOFF FAIL for the top on the IR `tool:` row alone (31 passed). The
+  earlier release `v1.0` (bda5756) had w2's layouts.
 
 Left in `signoff/pending`: the top's IR drop (`tool:` row), the
 project's floorplan check (partition utilization 57.3% against its 55% to
