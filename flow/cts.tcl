@@ -470,6 +470,12 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# ---- scan chains by leaf ---------------------------------------------
+if {[info exists scan_reorder_leaves] && $scan_reorder_leaves} {
+  source flow/scan_reorder.tcl
+  estimate_parasitics -placement
+}
+
 # ---- constraints on the built tree -----------------------------------
 # Port budgets now count from the registers' mean arrival, so the SDC is
 # read again once the tree exists

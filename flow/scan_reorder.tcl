@@ -1,0 +1,282 @@
+# ======================================================================
+# scan_reorder.tcl
+# Scan chains reordered by clock leaf after the tree
+# ======================================================================
+# The chains are stitched by location before the tree exists, so most
+# neighbours in a chain sit on different leaves. On run c11 every one of
+# the partition's 1,438 shift paths that took hold buffers joined two
+# leaves, and no path within a leaf took any. Each chain keeps its flops
+# and its ends, and is walked again leaf by leaf, nearest flop first.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc reorder_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc reorder_is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# The scan input that a net reaches, through buffers, or the scan output port
+proc reorder_next {net} {
+  set queue [list $net]
+  set found {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach bterm [$current getBTerms] {
+      if {[string match scan_out* [plain_name $bterm]]} {
+        lappend found [list port $bterm $current]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [regexp {^SDF} [[$inst getMaster] getName]]} {
+        lappend found [list flop $inst $current]
+      } elseif {[reorder_is_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc reorder_distance {first second} {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+proc reorder_point {inst} {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+
+# ---- synchronizer first stages ---------------------------------------
+set sync_prefixes {}
+set handle [open $out/1_synth.sync.txt]
+foreach line [split [read $handle] \n] {
+  if {$line ne ""} {
+    lappend sync_prefixes $line
+  }
+}
+close $handle
+
+proc reorder_is_sync_first {name} {
+  global sync_prefixes
+  foreach prefix $sync_prefixes {
+    if {$name eq $prefix || [string first "$prefix\$" $name] == 0 || [string first "$prefix\[" $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ---- chains as stitched ----------------------------------------------
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    utl::error FLW 720 "scan_in\[$chain\] is not connected"
+  }
+  set head_net ""
+  set flops {}
+  set net [$port getNet]
+  while {1} {
+    set next [reorder_next $net]
+    if {[llength $next] != 1} {
+      utl::error FLW 721 "chain $chain: [llength $next] scan loads after [plain_name $net]"
+    }
+    lassign [lindex $next 0] kind object load_net
+    if {$kind eq "port"} break
+    if {$head_net eq ""} {
+      set head_net $load_net
+    }
+    if {[llength $flops] > 100000} {
+      utl::error FLW 722 "chain $chain does not end"
+    }
+    lappend flops $object
+    set net [[$object findITerm QN] getNet]
+  }
+  lappend chains [list $head_net $flops]
+}
+
+# ---- scan output drivers ---------------------------------------------
+# The cell whose input the last flop reaches is rewired to the new last flop
+proc reorder_tail_load {chain} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set driver [reorder_driver $port_net]
+  if {$driver eq "NULL"} {
+    utl::error FLW 723 "scan_out\[$chain\] has no driving cell"
+  }
+  while {1} {
+    set inst [$driver getInst]
+    if {![reorder_is_buffer $inst]} {
+      utl::error FLW 724 "scan_out\[$chain\] is driven by [plain_name $inst], not a buffer"
+    }
+    set input [$inst findITerm A]
+    set source [reorder_driver [$input getNet]]
+    if {$source eq "NULL" || ![reorder_is_buffer [$source getInst]] \
+        || [llength [[$input getNet] getITerms]] > 2} {
+      return $input
+    }
+    set driver $source
+  }
+}
+
+# ---- walk by leaf ----------------------------------------------------
+set report [open $out/reports/scan_reorder.txt w]
+puts $report [format "%-6s %6s %6s %12s %12s %12s %12s  %s" chain flops leaves \
+  "joins before" "joins after" "wire before" "wire after" tail]
+set order_file [open $out/reports/scan_order_cts.txt w]
+set total_before 0
+set total_after 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lassign [lindex $chains $chain] head_net flops
+  set head_driver [reorder_driver $head_net]
+  if {$head_driver eq "NULL"} {
+    utl::error FLW 727 "chain $chain: the head net [plain_name $head_net] has no driving cell"
+  }
+  set start [reorder_point [$head_driver getInst]]
+  set leaves [dict create]
+  set points [dict create]
+  foreach flop $flops {
+    set master [[$flop getMaster] getName]
+    if {![string match SDFH* $master]} {
+      utl::error FLW 725 "chain $chain holds [plain_name $flop] ($master), not a rising-edge flop"
+    }
+    dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+    dict set points $flop [reorder_point $flop]
+  }
+
+  set joins_before 0
+  set wire_before 0
+  set previous $start
+  set previous_leaf ""
+  foreach flop $flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+      incr joins_before
+    }
+    incr wire_before [reorder_distance $previous [dict get $points $flop]]
+    set previous [dict get $points $flop]
+    set previous_leaf $leaf
+  }
+
+  set order {}
+  set left [dict create]
+  foreach flop $flops {
+    dict set left $flop 1
+  }
+  set point $start
+  set leaf ""
+  while {[dict size $left] > 0} {
+    set candidates {}
+    if {$leaf ne ""} {
+      foreach flop [dict get $leaves $leaf] {
+        if {[dict exists $left $flop]} {
+          lappend candidates $flop
+        }
+      }
+    }
+    if {[llength $candidates] == 0} {
+      set candidates [dict keys $left]
+    }
+    set best ""
+    set best_distance 0
+    foreach flop $candidates {
+      set distance [reorder_distance $point [dict get $points $flop]]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $flop
+        set best_distance $distance
+      }
+    }
+    lappend order $best
+    dict unset left $best
+    set point [dict get $points $best]
+    set leaf [[$best findITerm CLK] getNet]
+  }
+
+  # A synchronizer's first stage never ends a chain
+  set last [expr {[llength $order] - 1}]
+  if {[reorder_is_sync_first [plain_name [lindex $order $last]]]} {
+    set last_leaf [[[lindex $order $last] findITerm CLK] getNet]
+    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+      set flop [lindex $order $index]
+      if {[[$flop findITerm CLK] getNet] ne $last_leaf} break
+      if {![reorder_is_sync_first [plain_name $flop]]} {
+        lset order $index [lindex $order $last]
+        lset order $last $flop
+        break
+      }
+    }
+    if {[reorder_is_sync_first [plain_name [lindex $order $last]]]} {
+      utl::error FLW 726 "chain $chain can only end on a synchronizer"
+    }
+  }
+
+  # ---- stitch again ----
+  set tail_load [reorder_tail_load $chain]
+  set emptied {}
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    lappend emptied [$si getNet]
+    $si disconnect
+  }
+  lappend emptied [$tail_load getNet]
+  $tail_load disconnect
+  set source $head_net
+  set joins_after 0
+  set wire_after 0
+  set previous $start
+  set previous_leaf ""
+  foreach flop $order {
+    [$flop findITerm SI] connect $source
+    set source [[$flop findITerm QN] getNet]
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+      incr joins_after
+    }
+    incr wire_after [reorder_distance $previous [dict get $points $flop]]
+    set previous [dict get $points $flop]
+    set previous_leaf $leaf
+    puts $order_file "$chain  H  [plain_name $flop]  [plain_name $leaf]"
+  }
+  $tail_load connect $source
+
+  # Buffers left without a load go
+  foreach net [lsort -unique $emptied] {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [reorder_driver $net]
+      if {$driver eq "NULL" || ![reorder_is_buffer [$driver getInst]]} break
+      set inst [$driver getInst]
+      set input_net [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set net $input_net
+    }
+  }
+
+  incr total_before $wire_before
+  incr total_after $wire_after
+  puts $report [format "%-6d %6d %6d %12d %12d %12.1f %12.1f  %s" $chain [llength $order] \
+    [dict size $leaves] $joins_before $joins_after [expr {$wire_before / double($dbu)}] \
+    [expr {$wire_after / double($dbu)}] [plain_name [lindex $order end]]]
+}
+puts $report [format "%-6s %6s %6s %12s %12s %12.1f %12.1f" total "" "" "" "" \
+  [expr {$total_before / double($dbu)}] [expr {$total_after / double($dbu)}]]
+close $report
+close $order_file
+puts "scan chains reordered by leaf: wire [expr {$total_before / double($dbu)}] um before,\
+ [expr {$total_after / double($dbu)}] um after"
