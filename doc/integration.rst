@@ -178,11 +178,12 @@ clock pin has a leaf buffer of its own on that tree. The four partition
 port. The register tree is delayed at its root, and a partition that comes
 early gets buffer stages ahead of its pin, until the partitions' registers
 (pin arrival plus the view's latency) and the top's registers meet within
-15 ps at SS. On the routed top a clock ECO can put a pin behind one more
-BUFx4 (``eco_clock_stages`` in the top's configuration): runs w3 and c11
-did so for ``u_parser0`` and ``u_parser3``, whose pins came 17.6 ps before
-those of ``u_parser1`` and ``u_parser2`` on w3 and cost their stream inputs
-that much setup. The export's port registers and the intake registers facing
+15 ps at SS. That branch is estimated from placement, and on the routed top
+of run c11 every partition pin came 37 to 51 ps earlier than the estimate.
+The clock ECO therefore measures the branch again on the routed database and
+puts each partition pin whose registers come 19 ps or more ahead of the top's
+register mean at SS (half the 37 ps of one stage) behind one more BUFx4. The
+export's port registers and the intake registers facing
 each partition are on branches of their own, aligned at SS to the register
 mean and to that partition's registers. The ``reg_clk`` and ``tck`` trees are
 delayed at their roots until their mean arrival is within 15 ps of that of

@@ -2,17 +2,18 @@
 # eco_clock.tcl
 # Clock pins of hardened blocks delayed by one buffer on the routed database
 # ======================================================================
-# The clock stage puts a stage ahead of a block's clock pin only where the
-# block's registers come 15 ps or more ahead of the top's register mean
-# (flow/cts.tcl). On run w3 that gave u_parser1 and u_parser2 one BUFx4 and
-# left u_parser0 and u_parser3 without: their pins came 17.6 ps earlier at
-# SS, and the stream inputs into them read -2.6 ps of setup through the
-# views, whose checks now carry the partition's derates. Each pin that the
-# level names (eco_clock_stages) gets one BUFx4 stage beside its driver, as
-# the clock stage builds one; the two nets are routed again.
+# The clock stage (flow/cts.tcl) estimates the blocks' branch from placement,
+# and on run c11's routed top every block pin came 37 to 51 ps earlier than
+# that estimate, while the top's register mean moved by 1.4 ps. The branch is
+# therefore measured again here, with the routed parasitics. A block whose
+# registers (pin arrival plus the view's latency) come at least
+# eco_clock_threshold ahead of the top's register mean at the slow corner
+# gets one BUFx4 stage beside its pin's driver, as the clock stage builds
+# one, and the two nets are routed again.
 
 source flow/setup.tcl
 source flow/reports.tcl
+source flow/clock_report.tcl
 set ::clock_tree_built 1
 load_stage 9_eco_post {slow fast}
 set_propagated_clock [all_clocks]
@@ -22,12 +23,49 @@ foreach corner {slow fast} {
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set stages {}
-if {[info exists eco_clock_stages]} {
-  set stages $eco_clock_stages
-}
 set start_setup [slack_ps max]
 set start_hold [slack_ps min]
+
+# ---- blocks against the top's registers -------------------------------
+set register_times {}
+set block_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set arrivals [clock_pin_arrivals $pin]
+  if {![dict exists $arrivals {clk slow}]} continue
+  if {[[$inst getMaster] isBlock]} {
+    lappend block_pins [list [get_full_name $pin] [[$inst getMaster] getName] [dict get $arrivals {clk slow}]]
+  } else {
+    lappend register_times [dict get $arrivals {clk slow}]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+
+set view_latency [dict create]
+foreach name $macros {
+  set handle [open [macro_lib $name slow]]
+  set text [read $handle]
+  close $handle
+  if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> latency]} {
+    dict set view_latency $name $latency
+  }
+}
+
+set choice [open $out/reports/eco_clock_pins.txt w]
+puts $choice [format "%-20s %10s %10s %10s %10s  %s" pin "pin (ps)" "view (ps)" "mean (ps)" "early (ps)" stage]
+set stages {}
+foreach entry [lsort -index 0 $block_pins] {
+  lassign $entry pin_name master arrival
+  if {![dict exists $view_latency $master]} continue
+  set early [expr {$register_mean - $arrival - [dict get $view_latency $master]}]
+  set added [expr {$early >= $eco_clock_threshold}]
+  if {$added} {
+    lappend stages $pin_name
+  }
+  puts $choice [format "%-20s %10.1f %10.1f %10.1f %10.1f  %s" $pin_name $arrival \
+    [dict get $view_latency $master] $register_mean $early [expr {$added ? "BUFx4" : "none"}]]
+}
+close $choice
 
 remove_fillers
 global_route -start_incremental
@@ -36,15 +74,15 @@ set added {}
 set touched [dict create]
 foreach pin_name $stages {
   if {![regexp {^(.+)/([^/]+)$} $pin_name -> inst_name term_name]} {
-    utl::error FLW 930 "eco_clock_stages: '$pin_name' is no instance pin"
+    utl::error FLW 930 "'$pin_name' is no instance pin"
   }
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL"} {
-    utl::error FLW 931 "eco_clock_stages: $pin_name is not in the design"
+    utl::error FLW 931 "$pin_name is not in the design"
   }
   set input [$iterm getNet]
   if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} {
-    utl::error FLW 932 "eco_clock_stages: $pin_name is on no clock net"
+    utl::error FLW 932 "$pin_name is on no clock net"
   }
   set driver {}
   foreach other [$input getITerms] {
@@ -53,7 +91,7 @@ foreach pin_name $stages {
     }
   }
   if {$driver eq ""} {
-    utl::error FLW 933 "eco_clock_stages: the clock net of $pin_name has no driving cell"
+    utl::error FLW 933 "the clock net of $pin_name has no driving cell"
   }
   lassign [[$driver getInst] getLocation] x y
   set name [$input getName]_eco
