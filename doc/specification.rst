@@ -666,7 +666,10 @@ partition p  12      8 + 12p to 19 + 12p  equal within 3 flip-flops
 Scan is inserted by a project script on the database. Flip-flops are mapped to
 ``DFFHQN`` and ``DFFLQN`` cells and swapped for ``SDFH`` and ``SDFL`` after
 the floorplan, and the chains are stitched in placement order after global
-placement. The scan ports are declared in the RTL, where ``scan_out`` is tied
+placement. In the partition each chain is walked again once the clock tree is
+built, leaf by leaf and nearest flip-flop first, keeping its flip-flops and its
+ends, so that a shift path crosses from one leaf to another only where the
+chain moves on to the next leaf. The scan ports are declared in the RTL, where ``scan_out`` is tied
 low.
 
 Falling-edge flip-flops are placed at the head of their segment. A
