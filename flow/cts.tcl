@@ -9,6 +9,11 @@ load_stage 6_place {slow fast}
 set_route_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
+# ---- mirroring -------------------------------------------------------
+if {[info exists mirroring_stage] && $mirroring_stage eq "cts"} {
+  optimize_mirroring
+}
+
 # The platform's clock wire is 51 ohm/um, and the tree runs on M5 at 19
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

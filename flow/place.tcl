@@ -21,7 +21,9 @@ set start_hold [slack_ps min]
 repair_timing -setup -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-optimize_mirroring
+if {![info exists mirroring_stage] || $mirroring_stage eq "place"} {
+  optimize_mirroring
+}
 estimate_parasitics -placement
 
 # ---- checks ----------------------------------------------------------
