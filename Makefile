@@ -127,7 +127,8 @@ $$($(1)_DIR)/4_scan.odb: $$($(1)_DIR)/stamps/scan
 # ---- 5 global placement and stitching --------------------------------
 $$($(1)_DIR)/stamps/gpl: $$($(1)_DIR)/4_scan.odb FORCE
 	$$(call stamp,$$< $$($(1)_DIR)/1_synth.sync.txt $$($(1)_TCL) $$($(1)_SDC_FILES) \
-	  flow/global_place.tcl flow/port_fence.tcl flow/scan_stitch.tcl,$(1),synthesis floorplan scan placement)
+	  flow/global_place.tcl flow/port_fence.tcl flow/scan_stitch.tcl \
+	  flow/scan_common.tcl,$(1),synthesis floorplan scan placement)
 
 $$($(1)_DIR)/5_gpl.odb: $$($(1)_DIR)/stamps/gpl
 	$$(call run,$(1),5_gpl,env $$($(1)_ENV) $(OPENROAD) flow/global_place.tcl)

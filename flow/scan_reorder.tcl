@@ -10,15 +10,7 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc reorder_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+source flow/scan_common.tcl
 
 proc reorder_is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
@@ -62,24 +54,22 @@ proc reorder_point {inst} {
   return [list $x $y]
 }
 
-# ---- synchronizer first stages ---------------------------------------
-set sync_prefixes {}
-set handle [open $out/1_synth.sync.txt]
-foreach line [split [read $handle] \n] {
-  if {$line ne ""} {
-    lappend sync_prefixes $line
-  }
-}
-close $handle
-
-proc reorder_is_sync_first {name} {
-  global sync_prefixes
-  foreach prefix $sync_prefixes {
-    if {$name eq $prefix || [string first "$prefix\$" $name] == 0 || [string first "$prefix\[" $name] == 0} {
-      return 1
+# Leaf changes and wire length (dbu) of a chain in the given order
+proc reorder_measure {start flops points} {
+  set joins 0
+  set wire 0
+  set previous $start
+  set previous_leaf ""
+  foreach flop $flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+      incr joins
     }
+    incr wire [reorder_distance $previous [dict get $points $flop]]
+    set previous [dict get $points $flop]
+    set previous_leaf $leaf
   }
-  return 0
+  return [list $joins $wire]
 }
 
 # ---- chains as stitched ----------------------------------------------
@@ -116,7 +106,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 proc reorder_tail_load {chain} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-  set driver [reorder_driver $port_net]
+  set driver [net_driver $port_net]
   if {$driver eq "NULL"} {
     utl::error FLW 723 "scan_out\[$chain\] has no driving cell"
   }
@@ -126,7 +116,7 @@ proc reorder_tail_load {chain} {
       utl::error FLW 724 "scan_out\[$chain\] is driven by [plain_name $inst], not a buffer"
     }
     set input [$inst findITerm A]
-    set source [reorder_driver [$input getNet]]
+    set source [net_driver [$input getNet]]
     if {$source eq "NULL" || ![reorder_is_buffer [$source getInst]] \
         || [llength [[$input getNet] getITerms]] > 2} {
       return $input
@@ -144,7 +134,7 @@ set total_before 0
 set total_after 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lassign [lindex $chains $chain] head_net flops
-  set head_driver [reorder_driver $head_net]
+  set head_driver [net_driver $head_net]
   if {$head_driver eq "NULL"} {
     utl::error FLW 727 "chain $chain: the head net [plain_name $head_net] has no driving cell"
   }
@@ -160,19 +150,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     dict set points $flop [reorder_point $flop]
   }
 
-  set joins_before 0
-  set wire_before 0
-  set previous $start
-  set previous_leaf ""
-  foreach flop $flops {
-    set leaf [[$flop findITerm CLK] getNet]
-    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
-      incr joins_before
-    }
-    incr wire_before [reorder_distance $previous [dict get $points $flop]]
-    set previous [dict get $points $flop]
-    set previous_leaf $leaf
-  }
+  lassign [reorder_measure $start $flops $points] joins_before wire_before
 
   set order {}
   set left [dict create]
@@ -210,18 +188,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   # A synchronizer's first stage never ends a chain
   set last [expr {[llength $order] - 1}]
-  if {[reorder_is_sync_first [plain_name [lindex $order $last]]]} {
+  if {[is_sync_first [plain_name [lindex $order $last]]]} {
     set last_leaf [[[lindex $order $last] findITerm CLK] getNet]
     for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
       set flop [lindex $order $index]
       if {[[$flop findITerm CLK] getNet] ne $last_leaf} break
-      if {![reorder_is_sync_first [plain_name $flop]]} {
+      if {![is_sync_first [plain_name $flop]]} {
         lset order $index [lindex $order $last]
         lset order $last $flop
         break
       }
     }
-    if {[reorder_is_sync_first [plain_name [lindex $order $last]]]} {
+    if {[is_sync_first [plain_name [lindex $order $last]]]} {
       utl::error FLW 726 "chain $chain can only end on a synchronizer"
     }
   }
@@ -237,28 +215,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend emptied [$tail_load getNet]
   $tail_load disconnect
   set source $head_net
-  set joins_after 0
-  set wire_after 0
-  set previous $start
-  set previous_leaf ""
   foreach flop $order {
     [$flop findITerm SI] connect $source
     set source [[$flop findITerm QN] getNet]
-    set leaf [[$flop findITerm CLK] getNet]
-    if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
-      incr joins_after
-    }
-    incr wire_after [reorder_distance $previous [dict get $points $flop]]
-    set previous [dict get $points $flop]
-    set previous_leaf $leaf
-    puts $order_file "$chain  H  [plain_name $flop]  [plain_name $leaf]"
+    puts $order_file "$chain  H  [plain_name $flop]  [plain_name [[$flop findITerm CLK] getNet]]"
   }
+  lassign [reorder_measure $start $order $points] joins_after wire_after
   $tail_load connect $source
 
   # Buffers left without a load go
   foreach net [lsort -unique $emptied] {
     while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      set driver [reorder_driver $net]
+      set driver [net_driver $net]
       if {$driver eq "NULL" || ![reorder_is_buffer [$driver getInst]]} break
       set inst [$driver getInst]
       set input_net [[$inst findITerm A] getNet]

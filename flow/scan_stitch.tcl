@@ -6,15 +6,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+source flow/scan_common.tcl
 
 # The clock port (or register) at the root of a clock pin's net
 proc clock_root {net} {
@@ -122,26 +114,6 @@ proc port_input_net {port_name} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $output
-}
-
-# ---- synchronizer first stages ---------------------------------------
-set sync_prefixes {}
-set handle [open $out/1_synth.sync.txt]
-foreach line [split [read $handle] \n] {
-  if {$line ne ""} {
-    lappend sync_prefixes $line
-  }
-}
-close $handle
-
-proc is_sync_first {name} {
-  global sync_prefixes
-  foreach prefix $sync_prefixes {
-    if {$name eq $prefix || [string first "$prefix\$" $name] == 0 || [string first "$prefix\[" $name] == 0} {
-      return 1
-    }
-  }
-  return 0
 }
 
 # ---- scan flops by clock root ----------------------------------------

@@ -27,7 +27,7 @@ $(1)_FINAL      := $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.def $$($(1)_DIR)/fi
 # ---- 7 clock tree ----------------------------------------------------
 $$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/6_place.odb FORCE
 	$$(call stamp,$$< $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl flow/cts.tcl \
-	  flow/clock_report.tcl flow/scan_reorder.tcl,$(1),synthesis floorplan placement clock)
+	  flow/clock_report.tcl flow/scan_reorder.tcl flow/scan_common.tcl,$(1),synthesis floorplan placement clock)
 
 $$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/stamps/cts
 	$$(call run,$(1),7_cts,env $$($(1)_ENV) $(OPENROAD) flow/cts.tcl)
