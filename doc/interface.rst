@@ -576,7 +576,9 @@ Code    Instruction      Register    Effect
 ======  ===============  ==========  =============================================
 
 Test mode is the OR of the ``test_mode`` pin and SCAN selected while
-``trst_n`` is high. The BIST request is BIST_RUN selected while ``trst_n`` is
+``trst_n`` is high. SCAN must be loaded and left only while the block is idle,
+as the Integration Notes, section 8.2, define it, because test mode switches
+the reset bypass and the BIST multiplexers. The BIST request is BIST_RUN selected while ``trst_n`` is
 high.
 
 10.2 BIST Status Register
