@@ -182,7 +182,9 @@ early gets buffer stages ahead of its pin, until the partitions' registers
 of run c11 every partition pin came 37 to 51 ps earlier than the estimate.
 The clock ECO therefore measures the branch again on the routed database and
 puts each partition pin whose registers come 19 ps or more ahead of the top's
-register mean at SS (half the 37 ps of one stage) behind one more BUFx4. The
+register mean at SS (half the 37 ps of one stage) behind one more BUFx4. On
+run c13 that gave ``u_parser0`` and ``u_parser3`` a stage (25.6 and 24.5 ps
+early) and left ``u_parser1`` and ``u_parser2`` (10.4 and 8.7 ps). The
 export's port registers and the intake registers facing
 each partition are on branches of their own, aligned at SS to the register
 mean and to that partition's registers. The ``reg_clk`` and ``tck`` trees are
@@ -196,25 +198,24 @@ Insertion delay is the mean arrival of the rising edge at the sinks, measured
 from the clock port of the level on the routed and extracted layout. Skew is
 the difference between the latest and the earliest sink. The figures are
 given in the following table (ps), for the partition from the final database
-of run c11 of 2026-12-25 (equal to those of runs r1, w1 and w3) and for the
-top from the final database of run c11 (``reports/final_clocks.txt``, after
-the block clock ECO). The top's row for macros holds the five SRAM macros
-and the four partitions' ``clk`` pins together. The intake port registers
-are the four groups of ``u_intake`` that capture one partition's
-descriptor each; their row gives the range of the four groups' delays and
-the largest skew within a group.
+of run c12 of 2026-12-25 and for the top from the final database of run c13
+(``reports/final_clocks.txt``, after the block clock ECO). The top's row for
+macros holds the five SRAM macros and the four partitions' ``clk`` pins
+together. The intake port registers are the four groups of ``u_intake`` that
+capture one partition's descriptor each; their row gives the range of the four
+groups' delays and the largest skew within a group.
 
 =========  ===========  ==========================  ===========  =======  ===========  =======
 Level      Clock        Sinks                       SS delay     SS skew  FF delay     FF skew
 =========  ===========  ==========================  ===========  =======  ===========  =======
-partition  ``clk``      registers                   293.1        110.7    172.4        66.5
-partition  ``clk``      lane buffers                302.1        52.0     185.8        30.3
-top        ``clk``      registers                   481.5        76.2     291.7        59.3
-top        ``clk``      export port registers       477.6        14.5     292.5        9.9
-top        ``clk``      intake port registers       485.2-498.5  11.3     295.0-299.1  11.0
-top        ``clk``      SRAM macros and partitions  338.4        365.1    205.6        223.1
-top        ``reg_clk``  registers                   497.3        66.1     306.0        45.6
-top        ``tck``      registers                   470.5        23.5     287.5        18.4
+partition  ``clk``      registers                   290.3        104.0    170.4        62.9
+partition  ``clk``      lane buffers                302.0        52.1     185.4        32.4
+top        ``clk``      registers                   461.3        77.4     280.4        57.4
+top        ``clk``      export port registers       459.7        18.7     282.4        15.8
+top        ``clk``      intake port registers       457.9-480.8  11.9     277.2-292.4  10.8
+top        ``clk``      SRAM macros and partitions  329.4        338.8    201.1        203.8
+top        ``reg_clk``  registers                   473.0        67.3     290.6        46.7
+top        ``tck``      registers                   446.4        22.9     272.7        15.6
 =========  ===========  ==========================  ===========  =======  ===========  =======
 
 The arrival at a partition's registers through the top is the arrival at its
@@ -361,24 +362,24 @@ section 5.3.
 The static drop of the top and that of a partition add at every cell of a
 partition. The limit of 3% per rail at 1.25 times the workload power is
 therefore shared between the levels, as derived in the Merrickhill-SPC
-Specification, section 8.2. The shares and the results of run c11 of
-2026-12-25 (both levels from one empty build folder) are given in the
-following table. Each drop is that of the worse rail, and the last row is
+Specification, section 8.2. The shares and the results of runs c12 (the
+partition) and c13 (the top) of 2026-12-25 are given in the following
+table. Each drop is that of the worse rail, and the last row is
 1.25 times the sum of the two levels' drops (``make ir-combined``).
 
 ==============================  ===================  =====  ==========================
 Level                           Workload power (mW)  Limit  Static drop
 ==============================  ===================  =====  ==========================
-partition, at workload power    37.6                 0.8%   0.36% (sign-off)
-top, at workload power          194.2                1.6%   1.57% (``make ir-spread``)
-top, sign-off's single node     194.2                1.6%   3.78%
-both, at 1.25 x workload power                       3.0%   2.41%
+partition, at workload power    37.6                 0.8%   0.37% (sign-off)
+top, at workload power          194.1                1.6%   1.57% (``make ir-spread``)
+top, sign-off's single node     194.1                1.6%   3.77%
+both, at 1.25 x workload power                       3.0%   2.42%
 ==============================  ===================  =====  ==========================
 
 The top's workload power is that of the whole block. Sign-off reads each
 partition as one node at its centre that carries the partition's whole
 current, and those nodes are the top's worst: 3.69% on VDD at
-``u_parser2`` and 3.78% on VSS at ``u_parser3``. That node is joined to the
+``u_parser2`` and 3.77% on VSS at ``u_parser3``. That node is joined to the
 partition's straps only along the line through its centre, so the
 partition's whole current enters the top's grid at a few M6 to M7 vias,
 where in the layout it is drawn along all 22 straps of each net. The item
@@ -389,7 +390,7 @@ load, the drop read 2.12% on VDD with the single node and 0.48% with each
 partition's current spread evenly over its straps in tiles of about
 10.8 um. ``make ir-spread`` gives the top's figure so, from the inputs of
 sign-off's own analysis (1.470% on VDD at ``g_bank[3].u_bank.u_macro`` and
-1.568% on VSS at ``u_parser3``'s tiles by the south-west corner, run c11),
+1.566% on VSS at ``u_parser3``'s tiles by the south-west corner, run c13),
 and ``make ir-combined`` takes the top's share from it.
 
 6 Partition Abstract
@@ -477,8 +478,8 @@ which ``write_timing_model`` sets aside; the view's arcs and clock insertion
 carry no derate, since the top derates them as cell delays. Without the
 derates the checks were short by up to 26 ps (run w2, ``rst_n`` at SS).
 ``make view-compare`` times the routed partition at 0, 40 and 80 ps with
-the derates and compares every check within 3 ps (worst 2.64 ps on the views
-of commit 224ca25, runs w3 and c11).
+the derates and compares every check within 3 ps (worst 2.57 ps on the views
+of run c12).
 
 The SRAM macros are the kit's fakeram views and are not part of the hand-off.
 Their LEF and Liberty are taken from the kit.
@@ -534,7 +535,7 @@ Chains               Level         Length         Notes
 ===================  ============  =============  ===================================
 
 The lengths are those of the chain description of the final netlists of run
-c11 (``make chain-description``, ``views/spc_top_chains.txt``). Under the
+c13 (``make chain-description``, ``views/spc_top_chains.txt``). Under the
 SCAN instruction chain 7 holds 532 flip-flops, because the TAP segment is
 skipped.
 

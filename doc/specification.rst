@@ -427,7 +427,7 @@ The partition's outline is set by the die-area goal of 15,700 um², which was
 derived from 5,745 um² of standard cells at 56% of the core less the six lane
 buffers. Its height is a whole number of rows for an outline wider than tall,
 and its width is the widest that stays within the goal. The figures as built
-are given in the following table (run r1 of 2026-12-23, partition).
+are given in the following table (run c12 of 2026-12-25, partition).
 
 ==================  ==========================  =======================================
 Item                Value                       Basis
@@ -436,12 +436,14 @@ outline             129.600 x 120.960 um        15,676 um², the next width step
                                                 0.432 um gives 15,729 um²
 core                125.280 x 116.640 um        14,613 um²
 lane buffers        6 x ``fakeram_256x64``      4,213 um²
-standard cells      5,955 um²                   routed and after the ECO, taps included
-utilization         57.3%                       5,955 / (14,613 - 4,213)
+standard cells      5,836 um²                   routed and after the ECO, taps included
+utilization         56.1%                       5,836 / (14,613 - 4,213)
 ==================  ==========================  =======================================
 
-The routed partition holds more cell area than the goal's derivation, so it
-stands 0.3 points above the 55% to 57% band of section 6.3.
+Before the chains were walked by clock leaf (section 10.1), the routed
+partition held 5,955 um² of cells (57.3%, run c11), 0.3 points above the band
+of section 6.3, most of the difference in hold buffers on shift paths that
+joined two leaves.
 
 For another value of ``LANES`` the area is the synthesized cell area divided
 by 0.56, plus 702 um² for each lane buffer. Half of the lane buffers stand flush
@@ -798,7 +800,7 @@ Module                     Change                                             Re
 =========================  =================================================  ===========================================
 ``spc_sdp_parser``         every connection and port register is cleared at   four-state netlist run, 32 bits of
                            the start of a message                             ``c_addr`` unknown in exported records
-``spc_mbist`` at the top    read data compared in 16-bit groups whose results  top sign-off setup, -10.1 ps from SRAM read
+``spc_mbist`` at the top   read data compared in 16-bit groups whose results  top sign-off setup, -10.1 ps from SRAM read
                            are registered, so a run takes one cycle more      data to ``u_bist_seq.u_bank_mbist.fail[2]``
 ``spc_top``                the BIST request reaches each partition from a     top sign-off setup (run m1), -25.8 ps in func
                            flop of its own (``spc_keep_flop``), kept apart    from ``u_bist_seq.start_delayed`` to

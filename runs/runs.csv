@@ -46,3 +46,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-24-w3-derated-views,2026-12-24,spc_top,final,15.8,0.0,4.6,0,0,4790.1,ce4943e,w3: top from synthesis with a reset flop beside each partition; route mend (1 net); clock ECO on u_parser0 and u_parser3; flat timing PASS (setup +16.6 ps; hold +1.0 ps at FF); sign-off 30 passed and levels failed on the re-streamed partition GDS
 2026-12-25-c11-clean-rebuild,2026-12-25,spc_parser,final,15.3,0.0,5.0,0,0,5955.2,a9f84f9,c11: partition from an empty folder at one commit with the top; netlist and views byte-identical to views/; sign-off --record SIGNOFF PASS (30 passed)
 2026-12-25-c11-clean-rebuild,2026-12-25,spc_top,final,18.7,0.0,7.2,0,0,4803.5,a9f84f9,c11: top from an empty folder at one commit; fix-up hold margin 10 ps (341 delay buffers); clock ECO on u_parser0 and u_parser3; flat timing PASS (setup +16.6 ps; hold +4.9 ps at FF); sign-off SIGNOFF OPEN (30 passed; ir tool: row)
+2026-12-25-c12-scan-leaf-order,2026-12-25,spc_parser,final,16.6,0.0,3.8,0,0,5835.9,cdd2d78,c12: partition from an empty folder; chains walked by clock leaf after the tree (hold buffers 2645 to 981); utilization 56.1%; routing did not repeat the first build's; sign-off --record SIGNOFF PASS (30 passed)
+2026-12-25-c12-scan-leaf-order,2026-12-25,spc_top,final,20.6,0.0,4.4,0,0,4774.4,cdd2d78,c12 first top: built against the first partition build's views; flat timing PASS (hold +3.8 ps at FF); sign-off stopped after macros failed on the partition LEF's obstruction edge
+2026-12-25-c12-scan-leaf-order,2026-12-25,spc_top,final,9.9,0.0,1.3,0,0,4767.7,e3dd6fc,c13: top from floorplan against c12's partition views; mirroring in the tree stage; clock ECO measured (u_parser0 and u_parser3); flat timing PASS (setup +9.9 ps; hold +1.3 ps at FF); sign-off SIGNOFF OPEN (30 passed; ir tool: row)

@@ -1,30 +1,30 @@
 name,figure,value
 spc_parser,bench_bytes_per_kcycle,7215
 spc_parser,bench_cycles,28046
-spc_parser,cell_area_um2,5861.04
+spc_parser,cell_area_um2,5741.75
 spc_parser,core_area_um2,14612.7
 spc_parser,die_area_um2,15676.4
 spc_parser,excepted_endpoints,0
 spc_parser,exceptions,8
-spc_parser,hold_slack_ns,0.00499
+spc_parser,hold_slack_ns,0.003786
 spc_parser,period_ns,0.941
-spc_parser,power_mw,37.5769
-spc_parser,setup_slack_ns,0.015308
+spc_parser,power_mw,37.5513
+spc_parser,setup_slack_ns,0.016593
 spc_parser,synth_cells,38607
 spc_parser,timed_endpoints,47248
-spc_parser,wire_length_um,284255
+spc_parser,wire_length_um,279044
 spc_top,bench_bytes_per_kcycle,28914
 spc_top,bench_cycles,17768
-spc_top,cell_area_um2,4414.87
+spc_top,cell_area_um2,4379.1
 spc_top,core_area_um2,130808
 spc_top,die_area_um2,134138
 spc_top,excepted_endpoints,7339
 spc_top,exceptions,26
-spc_top,hold_slack_ns,0.007156
+spc_top,hold_slack_ns,0.001277
 spc_top,max_delays_ns,0.941
 spc_top,period_ns,0.941
-spc_top,power_mw,194.205
-spc_top,setup_slack_ns,0.018674
+spc_top,power_mw,194.065
+spc_top,setup_slack_ns,0.009907
 spc_top,synth_cells,24527
 spc_top,timed_endpoints,59205
-spc_top,wire_length_um,621538
+spc_top,wire_length_um,621636

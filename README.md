@@ -13,49 +13,51 @@ at the slow corner.
 
 ![top plan](runs/spc_top_plan.png)
 
-The picture is the final top of run c11 (`make plan-picture-spc_top`): the
+The picture is the final top of run c13 (`make plan-picture-spc_top`): the
 four partitions, the five SRAM macros with their instance names, the
 channel straps on M6 and M7, and the standard cells coloured by unit. The
 routed partition of run r1 is `runs/spc_parser_routed.png`.
 
 ## Status
 
-Run c11 (record `runs/2026-12-25-c11-clean-rebuild.rst`) built both levels
-from an empty build folder at one commit (a9f84f9, whose flow equals
-da5ef20's), the partition at 8 threads and the top at 7, as the Makefile
-pins them.
+Run c12 (record `runs/2026-12-25-c12-scan-leaf-order.rst`) built both
+levels from an empty build folder at commit cdd2d78, the partition at 8
+threads and the top at 7, as the Makefile pins them. The top was then
+built again from its floorplan in the same folder against c12's partition
+views (run c13, commit e3dd6fc), since c12's first top had been built
+against the views of an earlier partition build.
 
-- **Partition: signed off.** Its netlist and views are byte-identical to
-  the committed ones and to run w1's. Its whole sign-off run (`--record`)
-  ended in SIGNOFF PASS (30 passed).
-- **Top: timing closed, not signed off.** Through the views: setup +18.7
-  ps at SS, hold +7.2 ps at FF in every mode. Flat timing of both final
-  netlists passes in every mode: setup +16.6 ps at SS, hold +8.0 ps at SS
-  and +4.9 ps at FF (w3 +1.0 ps; the ECO fix-up's hold margin is now
-  10 ps). The top's whole sign-off run (`--record`, after the partition's
-  run on the same GDS) ended in SIGNOFF OPEN: 30 checks passed and the one
-  open item is the IR `tool:` row (3.688% VDD and 3.775% VSS at the
-  partitions' single nodes, 194.21 mW); the stand-in `make ir-spread`
-  reads 1.470% VDD and 1.568% VSS, within the top's 1.6%, and
-  `make ir-combined` 2.405%.
-- The top's detailed placement did not repeat run w3 exactly at the same
-  inputs and thread count (two flops and one buffer placed with the other
-  orientation), so c11's top differs from w3's from that stage on.
-- **Release 1.1 (tag `v1.1`)** is c11's build. Its release runs
-  (`--release`) ended in SIGNOFF PASS for the partition (31 passed) and
-  SIGNOFF FAIL for the top on the IR `tool:` row alone (31 passed). The
-  earlier release `v1.0` (bda5756) had w2's layouts.
+- **Partition: signed off.** Its scan chains are now walked again by clock
+  leaf once the tree is built, which cut its hold buffers from 2,645 to 981
+  and its utilization from 57.3% to 56.1%, inside the floorplan check's
+  band. Its whole sign-off run (`--record`) ended in SIGNOFF PASS (30
+  passed).
+- **Top: timing closed, not signed off.** Through the views: setup +9.9
+  ps at SS, hold +1.3 ps at FF in every mode. Flat timing of both final
+  netlists passes in every mode with the same figures (hold +13.2 ps at
+  SS). The top's whole sign-off run (`--record`) ended in SIGNOFF OPEN with 30 checks passed; the
+  one open item is the IR `tool:` row (3.686% VDD and 3.773% VSS at the
+  partitions' single nodes); the stand-in `make ir-spread` reads
+  1.470% VDD and 1.566% VSS, within the top's 1.6%, and
+  `make ir-combined` 2.416%.
+- The top's placement now repeats: its mirroring runs at the start of the
+  clock tree stage. The partition's detailed routing did not repeat an
+  earlier build of the same clock tree database, so a rebuild's partition
+  views can differ from the committed ones by a fraction of a picosecond.
+- **Release 1.1 (tag `v1.1`)** is run c11's build, from before these
+  changes. No release has been made of c12 and c13.
 
-Left in `signoff/pending`: the top's IR drop (`tool:` row), the
-project's floorplan check (partition utilization 57.3% against its 55% to
-57% band) and the SCAN test-mode check `make tap-static`, which the
-bench's `reset_tap` test fails.
+Left in `signoff/pending`: the top's IR drop (`tool:` row) and the SCAN
+test-mode check `make tap-static`, which the bench's `reset_tap` test
+fails.
 
 ## Targets and results
 
-Each figure names its run. "c11" is run c11 of 2026-12-25 (commit
-a9f84f9): both levels from an empty build folder (record
-`runs/2026-12-25-c11-clean-rebuild.rst`). Earlier runs: w3
+Each figure names its run. "c12" is run c12 of 2026-12-25 (commit cdd2d78),
+both levels from an empty build folder, and "c13" the top of c12 built again
+against c12's partition views (commit e3dd6fc), both in record
+`runs/2026-12-25-c12-scan-leaf-order.rst`. Earlier runs: c11
+(`runs/2026-12-25-c11-clean-rebuild.rst`), w3
 (`runs/2026-12-24-w3-derated-views.rst`), w1 and w2
 (`runs/2026-12-24-w1-w2-view-transition.rst`), r1 and m1
 (`runs/2026-12-23-spc_parser-closure.rst`,
@@ -63,30 +65,29 @@ a9f84f9): both levels from an empty build folder (record
 (`runs/2026-12-23-b1-release.rst`), p2 and v2
 (`runs/2026-12-24-v2-port-fence.rst`), and v3
 (`runs/2026-12-24-v3-port-fence-alone.rst`). The partition's figures are
-from its whole sign-off run of c11, which equals those of w1, w2, w3, r1,
-m1, b1, p2 and p3. The top's figures are from c11's whole sign-off run
+from its whole sign-off run of c12, the top's from c13's whole sign-off run
 (`--record`) unless a script or another run is named. Every timing and
 power figure rests on the fakeram macros' typical-only views (with a 10%
 derate) and is an estimate.
 
-| Target | Specification | Partition (c11) | Top or block (c11 unless named) |
+| Target | Specification | Partition (c12) | Top or block (c13 unless named) |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +15.3 ps | +18.7 ps (w3 +15.8 ps) |
-| Hold, every corner | >= 0 | +5.0 ps at FF | +7.2 ps at FF (w3 +4.6 ps) |
-| Clock-pin slew at TT | <= 60 ps | 49.7 ps | 43.6 ps (sign-off `clocks` passes) |
-| Port register skew at SS | <= 47.05 ps | 37.3 ps | 32.3 ps (sign-off `clocks`) |
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +16.6 ps | +9.9 ps (c11 +18.7 ps) |
+| Hold, every corner | >= 0 | +3.8 ps at FF (c11 +5.0 ps) | +1.3 ps at FF (c11 +7.2 ps) |
+| Clock-pin slew at TT | <= 60 ps | 40.4 ps | 45.4 ps (sign-off `clocks` passes) |
+| Port register skew at SS | <= 47.05 ps | 40.3 ps | 31.8 ps (sign-off `clocks`) |
 | Data slew at SS | <= 320 ps | passes | passes (`electrical` 31 of 31) |
 | Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,215 | 28,914 |
 | Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | 24,527 synthesized (sign-off `size` passes) |
 | Die area | <= 15,700 and 135,500 um² | 15,676 | 134,138 (260.928 x 514.080 um) |
-| Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 57.3%, open | no target |
-| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 14.2% | 8.9% |
+| Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 56.1% (c11 57.3%) | no target |
+| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 15.0% | 8.8% |
 | Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 460 to 461 | 8 of 611 to 612 |
-| Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions, 8.21 um to the banks |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.36% | 3.688% VDD and 3.775% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.470% VDD and 1.568% VSS, within the top's share |
-| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.405% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
-| Workload power | (IR input) | 37.6 mW | 194.21 mW |
-| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +16.6 ps at SS, hold +8.0 ps at SS and +4.9 ps at FF (w3 +1.0 ps) |
+| Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.37% | 3.686% VDD and 3.773% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.470% VDD and 1.566% VSS, within the top's share |
+| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.416% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
+| Workload power | (IR input) | 37.6 mW | 194.07 mW |
+| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +9.9 ps at SS, hold +13.2 ps at SS and +1.3 ps at FF |
 | Coverage, lines and branches | 90% | 97.0% and 97.3% | 93.7% and 93.5% (`coverage` 3 of 3) |
 | Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 96.7% and 100% (29 of 30) |
 | BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS; planted fault caught (`make bist-netlist-bad`) |
@@ -188,23 +189,32 @@ flag and a removed port hold buffer.
 
 ## Known weaknesses
 
-- The clock stage adds a stage ahead of a partition clock pin only where
-  the partition's registers come 15 ps or more before the top's register
-  mean, so a pin can stay up to one stage early. On w3 that cost the stream
-  inputs of `u_parser0` and `u_parser3` 17.6 ps; the clock ECO
-  (`eco_clock_stages` in `flow/spc_top.cfg`) names those two pins for
-  w3's layout, and c11's layout was given the same two. A changed top
-  layout needs that list checked again.
-- Flat hold at FF is +4.9 ps on c11 (partition descriptor outputs to
-  `u_intake`, w3 +1.0 ps), 2.3 ps below the top's +7.2 ps through the
-  views; the views time those output paths a few ps later than the flat
-  netlist at FF. The ECO fix-up's 10 ps margin covers that difference.
-- The top's detailed placement is not repeatable at a pinned thread count:
-  c11 placed two flops and one buffer with the other orientation than w3
-  from byte-identical inputs, and every later stage then differed. The
-  cause inside the placer is not known. The partition repeated exactly.
+- The clock stage estimates the partitions' clock branch from placement,
+  and on the routed top every partition pin came 37 to 51 ps earlier than
+  that (c11). The clock ECO measures the branch again on the routed
+  database and adds one BUFx4 (about 37 ps) where a partition comes 19 ps
+  or more early, so a pin can stay up to 19 ps early (`u_parser1` 10.4 ps
+  on c13), and no pin gets more than one stage.
+- Hold at FF is +1.3 ps on c13, through the views and flat alike, at
+  `g_bank[1].u_bank.u_macro/wd_in[91]`: the ECO fix-up's setup guard kept
+  five SRAM write-data and enable endpoints from its delay buffers, because
+  their setup slack at SS was under 40 ps. The top's setup fell from +18.7
+  ps (c11) to +9.9 ps (`u_dialog_table.s6_sequence[2]` to
+  `record_data[98]`). Neither was worked on further.
+- The top's placement repeats since its mirroring moved to the clock tree
+  stage (two clock tree runs gave byte-identical databases); its routing and
+  ECO stages were not run twice. The partition's detailed routing did not
+  repeat: a build from a byte-identical clock tree database, run beside
+  other jobs, routed differently (13,699 against 13,700 violations after
+  the first iteration). A rebuild's partition views can therefore differ
+  from the committed ones by a fraction of a picosecond, and then the
+  partition's `rebuilt` items and the top's `macros` item fail until the
+  views are committed again and the top is built against them.
+- The partition's chain walk chooses the next leaf by distance alone. Its
+  worst hold path is a chain's change of leaf with 56 ps of skew (+3.8 ps
+  at FF, one fix-up buffer); every other path keeps 5 ps.
 - The ECO fix-up gives no delay buffer to an endpoint under 40 ps of setup
-  slack at SS (two in c11), since no setup repair follows it.
+  slack at SS (five on c13), since no setup repair follows it.
 - `write_timing_model` sets the SDC's derates aside. The views' input
   checks are therefore timed by the project's own code in
   `flow/views_final.tcl`, from each port with the derates in place (commit
@@ -230,11 +240,8 @@ flag and a removed port hold buffer.
   `max_transition` asks the top's repair to prevent it).
 - Sign-off reads each partition as one node at its centre that carries the
   partition's whole current, which gave the top's worst drop (3.92%, m1;
-  3.69% VDD and 3.78% VSS on c11). The stand-in `make ir-spread` spreads it evenly over the
+  3.69% VDD and 3.77% VSS on c13). The stand-in `make ir-spread` spreads it evenly over the
   partition's straps, which assumes an even load inside the partition.
-- Partition utilization is 57.3%, 0.3 points over the floorplan check's
-  band, because the die-area goal was derived from less cell area than the
-  routed partition holds (`signoff/pending`).
 - The held-`wdata` mutant of the register relay survives at the top. No
   legal stimulus tells it apart, because the relay holds its write data
   while the request is high.
@@ -253,7 +260,8 @@ flag and a removed port hold buffer.
   view-compare`, r1), which the top covers with a 0.90 early derate on the
   views.
 - The partition's hold margin is 5 ps. A 10 ps margin cost 1.7 points of
-  utilization (run c1 of 2026-12-23).
+  utilization on run c1 of 2026-12-23, before the chains were walked by
+  leaf, and was not tried again.
 - The scan shift simulation runs every clock in phase with no cell delay, so
   it passes a chain whose lockup latch is gone. The chain description counts
   the latches and catches that case (`[[fault]]` lockup_removed, run only on
