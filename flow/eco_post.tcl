@@ -204,6 +204,51 @@ set setup_guard ""
 if {[info exists eco_post_setup_guard]} {
   set setup_guard $eco_post_setup_guard
 }
+
+# The guard reads each endpoint's setup slack with the test pins held as
+# each held set above holds them (eco_setup_case, and eco_setup_case_test
+# where the level names it), and takes the worst of those. With the pins
+# free, it read paths that no mode times: on run c13's top, the flow SDC
+# gave g_bank[1].u_bank.u_macro/wd_in[94] +46.0 ps at SS from the port
+# test_mode, which every mode holds, against +122.2 ps in func, bist and
+# tap and +345.5 ps in capture, and the guard kept it and three more of its
+# bits from a delay buffer; they ended as the top's worst hold (+1.3 ps at
+# FF). Returns {pin_name slack_ps ...}.
+proc guard_slacks {pins held_sets} {
+  set names {}
+  foreach pin $pins {
+    lappend names [get_full_name $pin]
+  }
+  set worst [dict create]
+  if {[llength $held_sets] == 0} {
+    set held_sets [list {}]
+  }
+  foreach held $held_sets {
+    set held_ports {}
+    foreach {port value} $held {
+      set_case_analysis $value [get_ports $port]
+      lappend held_ports $port
+    }
+    foreach name $names {
+      set slack [get_property [get_pins $name] slack_max]
+      if {![string is double -strict $slack]} {
+        utl::error FLW 913 "no setup slack read at $name with {$held} held"
+      }
+      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+        dict set worst $name $slack
+      }
+    }
+    if {[llength $held_ports]} {
+      unset_case_analysis [get_ports $held_ports]
+    }
+  }
+  return $worst
+}
+set guard_held_sets [list $eco_setup_case]
+if {[info exists eco_setup_case_test] && [llength $eco_setup_case_test] > 0} {
+  lappend guard_held_sets $eco_setup_case_test
+}
+
 set count 0
 set guarded [dict create]
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -215,9 +260,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
   # Setup slack is read once the path ends are no longer used, since a new
   # search frees them
   set pins {}
+  if {$setup_guard ne ""} {
+    set slacks [guard_slacks $found $guard_held_sets]
+  }
   foreach pin $found {
-    if {$setup_guard ne "" && [get_property $pin slack_max] < $setup_guard} {
-      dict set guarded [get_full_name $pin] 1
+    if {$setup_guard ne "" && [dict get $slacks [get_full_name $pin]] < $setup_guard} {
+      dict set guarded [get_full_name $pin] [dict get $slacks [get_full_name $pin]]
       continue
     }
     lappend pins $pin
@@ -251,8 +299,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO fix-up: $count delay buffers, [llength $added] new or resized cells, [dict size $guarded] endpoints kept by the setup guard"
-dict for {name -} $guarded {
-  puts "setup guard: $name"
+dict for {name slack} $guarded {
+  puts [format "setup guard: %s at %.1f ps" $name $slack]
 }
 
 # ---- legalise the new cells only -------------------------------------
@@ -334,6 +382,7 @@ puts $report [format "%-30s %10s %10s %10s" "setup WNS, test pins held (ps)" $st
 puts $report [format "%-30s %10s %10s %10s" "hold WNS (ps)" $start_hold "" [slack_ps min]]
 puts $report [format "%-30s %10d" "slew buffers" $slew_buffers]
 puts $report [format "%-30s %10d" "delay buffers" $count]
+puts $report [format "%-30s %10d" "kept by the setup guard" [dict size $guarded]]
 puts $report [format "%-30s %10d" "new or resized cells" [llength $added]]
 puts $report [format "%-30s %10d" "nets routed again" [dict size $touched]]
 puts $report [format "%-30s %10d" "router violations" $router_violations]
