@@ -183,8 +183,8 @@ of run c11 every partition pin came 37 to 51 ps earlier than the estimate.
 The clock ECO therefore measures the branch again on the routed database and
 puts each partition pin whose registers come 19 ps or more ahead of the top's
 register mean at SS (half the 37 ps of one stage) behind one more BUFx4. On
-run c13 that gave ``u_parser0`` and ``u_parser3`` a stage (25.6 and 24.5 ps
-early) and left ``u_parser1`` and ``u_parser2`` (10.4 and 8.7 ps). The
+run c14 that gave ``u_parser0`` and ``u_parser3`` a stage (26.2 and 25.0 ps
+early) and left ``u_parser1`` and ``u_parser2`` (10.9 and 9.2 ps). The
 export's port registers and the intake registers facing
 each partition are on branches of their own, aligned at SS to the register
 mean and to that partition's registers. The ``reg_clk`` and ``tck`` trees are
@@ -198,7 +198,7 @@ Insertion delay is the mean arrival of the rising edge at the sinks, measured
 from the clock port of the level on the routed and extracted layout. Skew is
 the difference between the latest and the earliest sink. The figures are
 given in the following table (ps), for the partition from the final database
-of run c12 of 2026-12-25 and for the top from the final database of run c13
+of run c12 of 2026-12-25 and for the top from the final database of run c14
 (``reports/final_clocks.txt``, after the block clock ECO). The top's row for
 macros holds the five SRAM macros and the four partitions' ``clk`` pins
 together. The intake port registers are the four groups of ``u_intake`` that
@@ -210,12 +210,12 @@ Level      Clock        Sinks                       SS delay     SS skew  FF del
 =========  ===========  ==========================  ===========  =======  ===========  =======
 partition  ``clk``      registers                   290.3        104.0    170.4        62.9
 partition  ``clk``      lane buffers                302.0        52.1     185.4        32.4
-top        ``clk``      registers                   461.3        77.4     280.4        57.4
-top        ``clk``      export port registers       459.7        18.7     282.4        15.8
-top        ``clk``      intake port registers       457.9-480.8  11.9     277.2-292.4  10.8
-top        ``clk``      SRAM macros and partitions  329.4        338.8    201.1        203.8
-top        ``reg_clk``  registers                   473.0        67.3     290.6        46.7
-top        ``tck``      registers                   446.4        22.9     272.7        15.6
+top        ``clk``      registers                   461.8        77.3     280.8        57.4
+top        ``clk``      export port registers       460.1        18.3     282.6        15.6
+top        ``clk``      intake port registers       458.0-481.1  11.9     277.1-292.5  10.7
+top        ``clk``      SRAM macros and partitions  329.8        339.4    201.3        204.1
+top        ``reg_clk``  registers                   471.4        65.8     289.7        46.1
+top        ``tck``      registers                   446.7        23.4     272.8        15.7
 =========  ===========  ==========================  ===========  =======  ===========  =======
 
 The arrival at a partition's registers through the top is the arrival at its
@@ -363,7 +363,7 @@ The static drop of the top and that of a partition add at every cell of a
 partition. The limit of 3% per rail at 1.25 times the workload power is
 therefore shared between the levels, as derived in the Merrickhill-SPC
 Specification, section 8.2. The shares and the results of runs c12 (the
-partition) and c13 (the top) of 2026-12-25 are given in the following
+partition) and c14 (the top) of 2026-12-25 are given in the following
 table. Each drop is that of the worse rail, and the last row is
 1.25 times the sum of the two levels' drops (``make ir-combined``).
 
@@ -390,7 +390,8 @@ load, the drop read 2.12% on VDD with the single node and 0.48% with each
 partition's current spread evenly over its straps in tiles of about
 10.8 um. ``make ir-spread`` gives the top's figure so, from the inputs of
 sign-off's own analysis (1.470% on VDD at ``g_bank[3].u_bank.u_macro`` and
-1.566% on VSS at ``u_parser3``'s tiles by the south-west corner, run c13),
+1.566% on VSS at ``u_parser3``'s tiles by the south-west corner, runs c13
+and c14),
 and ``make ir-combined`` takes the top's share from it.
 
 6 Partition Abstract
@@ -535,7 +536,7 @@ Chains               Level         Length         Notes
 ===================  ============  =============  ===================================
 
 The lengths are those of the chain description of the final netlists of run
-c13 (``make chain-description``, ``views/spc_top_chains.txt``). Under the
+c14 (``make chain-description``, ``views/spc_top_chains.txt``). Under the
 SCAN instruction chain 7 holds 532 flip-flops, because the TAP segment is
 skipped.
 

@@ -13,7 +13,7 @@ at the slow corner.
 
 ![top plan](runs/spc_top_plan.png)
 
-The picture is the final top of run c13 (`make plan-picture-spc_top`): the
+The picture is the final top of run c14 (`make plan-picture-spc_top`): the
 four partitions, the five SRAM macros with their instance names, the
 channel straps on M6 and M7, and the standard cells coloured by unit. The
 routed partition of run r1 is `runs/spc_parser_routed.png`.
@@ -25,27 +25,35 @@ levels from an empty build folder at commit cdd2d78, the partition at 8
 threads and the top at 7, as the Makefile pins them. The top was then
 built again from its floorplan in the same folder against c12's partition
 views (run c13, commit e3dd6fc), since c12's first top had been built
-against the views of an earlier partition build.
+against the views of an earlier partition build. Run c14 (record
+`runs/2026-12-25-c14-setup-guard.rst`, commit f7b66e3) took c13's top
+again from its fix-up stage, whose setup guard now reads the slack in the
+modes.
 
 - **Partition: signed off.** Its scan chains are now walked again by clock
   leaf once the tree is built, which cut its hold buffers from 2,645 to 981
   and its utilization from 57.3% to 56.1%, inside the floorplan check's
   band. Its whole sign-off run (`--record`) ended in SIGNOFF PASS (30
   passed).
-- **Top: timing closed, not signed off.** Through the views: setup +9.9
-  ps at SS, hold +1.3 ps at FF in every mode. Flat timing of both final
-  netlists passes in every mode with the same figures (hold +13.2 ps at
-  SS). The top's whole sign-off run (`--record`) ended in SIGNOFF OPEN with 30 checks passed; the
-  one open item is the IR `tool:` row (3.686% VDD and 3.773% VSS at the
-  partitions' single nodes); the stand-in `make ir-spread` reads
-  1.470% VDD and 1.566% VSS, within the top's 1.6%, and
-  `make ir-combined` 2.416%.
+- **Top: timing closed, not signed off.** Through the views (c14): setup
+  +14.2 ps at SS, hold +7.1 ps at FF in every mode. Flat timing of both
+  final netlists passes in every mode (setup +14.2 ps at SS, hold +13.2 ps
+  at SS and +3.8 ps at FF, the partition's own worst path). The top's
+  whole sign-off run (`--record`) ended in SIGNOFF OPEN with 30 checks
+  passed; the one open item is the IR `tool:` row (3.686% VDD and 3.773%
+  VSS at the partitions' single nodes, the same on c13 and c14); the
+  stand-in `make ir-spread` reads 1.470% VDD and 1.566% VSS, within the
+  top's 1.6%, and `make ir-combined` 2.416%.
 - The top's placement now repeats: its mirroring runs at the start of the
-  clock tree stage. The partition's detailed routing did not repeat an
-  earlier build of the same clock tree database, so a rebuild's partition
-  views can differ from the committed ones by a fraction of a picosecond.
-- **Release 1.1 (tag `v1.1`)** is run c11's build, from before these
-  changes. No release has been made of c12 and c13.
+  clock tree stage. Its route and fix-up stages, run twice from one input
+  database each, gave byte-identical databases (c14). The partition's
+  detailed routing did not repeat an earlier build of the same clock tree
+  database, so a rebuild's partition views can differ from the committed
+  ones by a fraction of a picosecond.
+- **Release 1.2 (tag `v1.2`)** is this build: c12's partition (its
+  release run ended in SIGNOFF PASS) and c14's top (its release run ended in
+  SIGNOFF FAIL on the `ir` item alone, since the release bars fail an open
+  item). Release 1.1 (`v1.1`) is run c11's build.
 
 Left in `signoff/pending`: the top's IR drop (`tool:` row) and the SCAN
 test-mode check `make tap-static`, which the bench's `reset_tap` test
@@ -56,7 +64,9 @@ fails.
 Each figure names its run. "c12" is run c12 of 2026-12-25 (commit cdd2d78),
 both levels from an empty build folder, and "c13" the top of c12 built again
 against c12's partition views (commit e3dd6fc), both in record
-`runs/2026-12-25-c12-scan-leaf-order.rst`. Earlier runs: c11
+`runs/2026-12-25-c12-scan-leaf-order.rst`, and "c14" c13's top taken again
+from its fix-up stage (commit f7b66e3, record
+`runs/2026-12-25-c14-setup-guard.rst`). Earlier runs: c11
 (`runs/2026-12-25-c11-clean-rebuild.rst`), w3
 (`runs/2026-12-24-w3-derated-views.rst`), w1 and w2
 (`runs/2026-12-24-w1-w2-view-transition.rst`), r1 and m1
@@ -65,17 +75,17 @@ against c12's partition views (commit e3dd6fc), both in record
 (`runs/2026-12-23-b1-release.rst`), p2 and v2
 (`runs/2026-12-24-v2-port-fence.rst`), and v3
 (`runs/2026-12-24-v3-port-fence-alone.rst`). The partition's figures are
-from its whole sign-off run of c12, the top's from c13's whole sign-off run
+from its whole sign-off run of c12, the top's from c14's whole sign-off run
 (`--record`) unless a script or another run is named. Every timing and
 power figure rests on the fakeram macros' typical-only views (with a 10%
 derate) and is an estimate.
 
-| Target | Specification | Partition (c12) | Top or block (c13 unless named) |
+| Target | Specification | Partition (c12) | Top or block (c14 unless named) |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +16.6 ps | +9.9 ps (c11 +18.7 ps) |
-| Hold, every corner | >= 0 | +3.8 ps at FF (c11 +5.0 ps) | +1.3 ps at FF (c11 +7.2 ps) |
-| Clock-pin slew at TT | <= 60 ps | 40.4 ps | 45.4 ps (sign-off `clocks` passes) |
-| Port register skew at SS | <= 47.05 ps | 40.3 ps | 31.8 ps (sign-off `clocks`) |
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +16.6 ps | +14.2 ps (c13 +9.9 ps) |
+| Hold, every corner | >= 0 | +3.8 ps at FF (c11 +5.0 ps) | +7.1 ps at FF (c13 +1.3 ps) |
+| Clock-pin slew at TT | <= 60 ps | 40.4 ps | 45.1 ps (sign-off `clocks` passes) |
+| Port register skew at SS | <= 47.05 ps | 40.3 ps | 31.9 ps (sign-off `clocks`) |
 | Data slew at SS | <= 320 ps | passes | passes (`electrical` 31 of 31) |
 | Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,215 | 28,914 |
 | Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | 24,527 synthesized (sign-off `size` passes) |
@@ -86,8 +96,8 @@ derate) and is an estimate.
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions |
 | Static IR drop at workload power | 0.8% and 1.6% | 0.37% | 3.686% VDD and 3.773% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.470% VDD and 1.566% VSS, within the top's share |
 | Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.416% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
-| Workload power | (IR input) | 37.6 mW | 194.07 mW |
-| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +9.9 ps at SS, hold +13.2 ps at SS and +1.3 ps at FF |
+| Workload power | (IR input) | 37.6 mW | 194.06 mW |
+| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +14.2 ps at SS, hold +13.2 ps at SS and +3.8 ps at FF (inside `u_parser1`) |
 | Coverage, lines and branches | 90% | 97.0% and 97.3% | 93.7% and 93.5% (`coverage` 3 of 3) |
 | Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 96.7% and 100% (29 of 30) |
 | BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS; planted fault caught (`make bist-netlist-bad`) |
@@ -193,17 +203,20 @@ flag and a removed port hold buffer.
   and on the routed top every partition pin came 37 to 51 ps earlier than
   that (c11). The clock ECO measures the branch again on the routed
   database and adds one BUFx4 (about 37 ps) where a partition comes 19 ps
-  or more early, so a pin can stay up to 19 ps early (`u_parser1` 10.4 ps
-  on c13), and no pin gets more than one stage.
-- Hold at FF is +1.3 ps on c13, through the views and flat alike, at
-  `g_bank[1].u_bank.u_macro/wd_in[91]`: the ECO fix-up's setup guard kept
-  five SRAM write-data and enable endpoints from its delay buffers, because
-  their setup slack at SS was under 40 ps. The top's setup fell from +18.7
-  ps (c11) to +9.9 ps (`u_dialog_table.s6_sequence[2]` to
-  `record_data[98]`). Neither was worked on further.
+  or more early, so a pin can stay up to 19 ps early (`u_parser1` 10.9 ps
+  on c14), and no pin gets more than one stage.
+- The top's hold at FF is +7.1 ps on c14 at `g_bank[3].u_bank.u_macro/we_in`,
+  the one endpoint that the fix-up's setup guard still keeps from a delay
+  buffer (+29.6 ps of setup at SS, against about 25 ps for a BUFx2). On
+  c13 the guard read the flow SDC's slack, in which `test_mode` is free,
+  and kept four `wd_in` bits with about 120 ps of setup in every mode;
+  c14 reads it in the modes. The top's setup is +14.2 ps
+  (`u_dialog_table.s6_sequence[2]` to `record_data[10]`), against +18.7 ps
+  on c11; it was not worked on further.
 - The top's placement repeats since its mirroring moved to the clock tree
-  stage (two clock tree runs gave byte-identical databases); its routing and
-  ECO stages were not run twice. The partition's detailed routing did not
+  stage (two clock tree runs gave byte-identical databases), and its
+  route, ECO setup and fix-up stages each gave a byte-identical database
+  when run twice from one input (c14). The partition's detailed routing did not
   repeat: a build from a byte-identical clock tree database, run beside
   other jobs, routed differently (13,699 against 13,700 violations after
   the first iteration). A rebuild's partition views can therefore differ
@@ -214,7 +227,8 @@ flag and a removed port hold buffer.
   worst hold path is a chain's change of leaf with 56 ps of skew (+3.8 ps
   at FF, one fix-up buffer); every other path keeps 5 ps.
 - The ECO fix-up gives no delay buffer to an endpoint under 40 ps of setup
-  slack at SS (five on c13), since no setup repair follows it.
+  slack at SS in the functional or capture holding of the test pins (one on
+  c14), since no setup repair follows it.
 - `write_timing_model` sets the SDC's derates aside. The views' input
   checks are therefore timed by the project's own code in
   `flow/views_final.tcl`, from each port with the derates in place (commit
@@ -240,7 +254,7 @@ flag and a removed port hold buffer.
   `max_transition` asks the top's repair to prevent it).
 - Sign-off reads each partition as one node at its centre that carries the
   partition's whole current, which gave the top's worst drop (3.92%, m1;
-  3.69% VDD and 3.77% VSS on c13). The stand-in `make ir-spread` spreads it evenly over the
+  3.69% VDD and 3.77% VSS on c13 and c14). The stand-in `make ir-spread` spreads it evenly over the
   partition's straps, which assumes an even load inside the partition.
 - The held-`wdata` mutant of the register relay survives at the top. No
   legal stimulus tells it apart, because the relay holds its write data
