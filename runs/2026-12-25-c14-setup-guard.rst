@@ -77,8 +77,19 @@ database was byte-identical to the first run's, and its SPEF differed only
 in the ``*DATE`` line. The route stage (with its mend) and the ECO's setup
 step were then run again in that folder from c13's clock tree database,
 beside the release runs, and gave databases byte-identical to c13's
-``8_route.odb`` and ``9_eco_setup.odb``. The ECO's hold step: see the
-closing rows of section 9.
+``8_route.odb`` and ``9_eco_setup.odb``; the ECO's hold step, run next from
+that ECO setup database, gave a ``9_eco.odb`` byte-identical to c13's. Each
+of the top's routing stages has so repeated once, at 7 threads, beside
+other jobs (load about 15 on 15 cores during the ECO).
+
+The partition's route stage was run once more from c12's clock tree
+database at 8 threads (``/var/cache/rep-part``, beside the top's ECO
+repeat and a ``make ci``). Its database differs from c12's. Both logs read
+the same violation counts up to the 90% mark of the second optimization
+iteration and part at its end (1,684 against 1,678), so the partition's
+detailed routing does not repeat at 8 threads, under load at least. c12's
+first build (``spc-c12a``) had parted already in the first iteration
+(13,699 against 13,700).
 
 4 Timing through the views
 ==========================

@@ -45,8 +45,8 @@ modes.
   stand-in `make ir-spread` reads 1.470% VDD and 1.566% VSS, within the
   top's 1.6%, and `make ir-combined` 2.416%.
 - The top's placement now repeats: its mirroring runs at the start of the
-  clock tree stage. Its route and fix-up stages, run twice from one input
-  database each, gave byte-identical databases (c14). The partition's
+  clock tree stage. Its route, ECO and fix-up stages, each run twice from
+  one input database, gave byte-identical databases (c14). The partition's
   detailed routing did not repeat an earlier build of the same clock tree
   database, so a rebuild's partition views can differ from the committed
   ones by a fraction of a picosecond.
@@ -215,8 +215,8 @@ flag and a removed port hold buffer.
   on c11; it was not worked on further.
 - The top's placement repeats since its mirroring moved to the clock tree
   stage (two clock tree runs gave byte-identical databases), and its
-  route, ECO setup and fix-up stages each gave a byte-identical database
-  when run twice from one input (c14). The partition's detailed routing did not
+  route, ECO (setup and hold steps) and fix-up stages each gave a
+  byte-identical database when run twice from one input (c14). The partition's detailed routing did not
   repeat: a build from a byte-identical clock tree database, run beside
   other jobs, routed differently (13,699 against 13,700 violations after
   the first iteration). A rebuild's partition views can therefore differ
