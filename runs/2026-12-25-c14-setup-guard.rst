@@ -91,6 +91,24 @@ detailed routing does not repeat at 8 threads, under load at least. c12's
 first build (``spc-c12a``) had parted already in the first iteration
 (13,699 against 13,700).
 
+Four more runs of the partition's route stage from c12's clock tree
+database followed, each in a folder of its own, all routing clean:
+
+.. code-block:: text
+
+   run   threads  beside                 violations after iterations 1 to 4   database
+   a     8        nothing                13,700  2,066  1,385  39             differs from b, c12
+   b     8        nothing (after a)      13,695  2,058  1,372  26             differs from a, c12
+   c     7        run d                  13,705  2,071  1,364  41             identical to d
+   d     7        run c                  13,705  2,071  1,364  41             identical to c
+
+At 8 threads no two of five runs (c12a, c12, the run above, a and b) gave
+the same database, with or without other jobs beside them. At 7 threads
+the two runs, made at the same time, gave byte-identical databases, as every
+repeat of the top's stages at 7 threads did. Two runs are a small sample;
+the partition's pinned count stays 8 until a build from an empty folder at
+7 threads shows its whole flow repeating.
+
 4 Timing through the views
 ==========================
 

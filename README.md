@@ -47,8 +47,9 @@ modes.
 - The top's placement now repeats: its mirroring runs at the start of the
   clock tree stage. Its route, ECO and fix-up stages, each run twice from
   one input database, gave byte-identical databases (c14). The partition's
-  detailed routing did not repeat an earlier build of the same clock tree
-  database, so a rebuild's partition views can differ from the committed
+  detailed routing at its pinned 8 threads gave five different databases
+  in five runs from one clock tree database, and two runs at 7 threads gave
+  one (c14), so a rebuild's partition views can differ from the committed
   ones by a fraction of a picosecond.
 - **Release 1.2 (tag `v1.2`)** is this build: c12's partition (its
   release run ended in SIGNOFF PASS) and c14's top (its release run ended in
@@ -216,13 +217,16 @@ flag and a removed port hold buffer.
 - The top's placement repeats since its mirroring moved to the clock tree
   stage (two clock tree runs gave byte-identical databases), and its
   route, ECO (setup and hold steps) and fix-up stages each gave a
-  byte-identical database when run twice from one input (c14). The partition's detailed routing did not
-  repeat: a build from a byte-identical clock tree database, run beside
-  other jobs, routed differently (13,699 against 13,700 violations after
-  the first iteration). A rebuild's partition views can therefore differ
-  from the committed ones by a fraction of a picosecond, and then the
-  partition's `rebuilt` items and the top's `macros` item fail until the
-  views are committed again and the top is built against them.
+  byte-identical database when run twice from one input (c14). The
+  partition's detailed routing does not repeat at its pinned 8 threads:
+  five runs from c12's clock tree database, with and without other jobs
+  beside them, gave five different routed databases, while two runs at 7
+  threads gave byte-identical ones (c14; a small sample, and the pinned
+  count was not changed, since that needs a build of both levels from an
+  empty folder). A rebuild's partition views can therefore differ from the
+  committed ones by a fraction of a picosecond, and then the partition's
+  `rebuilt` items and the top's `macros` item fail until the views are
+  committed again and the top is built against them.
 - The partition's chain walk chooses the next leaf by distance alone. Its
   worst hold path is a chain's change of leaf with 56 ps of skew (+3.8 ps
   at FF, one fix-up buffer); every other path keeps 5 ps.
