@@ -14,8 +14,10 @@ SHELL       := /bin/bash
 
 LEVELS      := spc_parser spc_top
 LEVEL       ?=
-# One thread count for each level, so that a rerun repeats exactly
-THREADS     := 8
+# One thread count for each level, so that a rerun repeats exactly. The
+# partition's detailed routing gave a different database on each of five
+# runs at 8 threads and the same one on two runs at 7 (record c14, section 3)
+THREADS     := 7
 TOP_THREADS := 7
 BUILD_ROOT  ?= build
 

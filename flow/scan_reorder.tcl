@@ -12,6 +12,64 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source flow/scan_common.tcl
 
+# ---- clock arrival of the leaves (optional) --------------------------
+# With scan_reorder_skew_weight above 0 (um per ps, the level's
+# configuration), a chain that leaves a used-up leaf for a leaf whose clock
+# comes later at FF pays that many um of distance for each ps beyond
+# scan_reorder_skew_tolerance, since such a shift path needs hold delay.
+# Each leaf's arrival is read at one of its flops. At 0 the walk is by
+# distance alone, and none of this runs.
+set skew_weight 0
+set skew_tolerance 0
+if {[info exists scan_reorder_skew_weight]} {
+  set skew_weight $scan_reorder_skew_weight
+}
+if {[info exists scan_reorder_skew_tolerance]} {
+  set skew_tolerance $scan_reorder_skew_tolerance
+}
+set ::leaf_arrival [dict create]
+if {$skew_weight > 0} {
+  source flow/clock_report.tcl
+  set_propagated_clock [all_clocks]
+  find_timing_paths -path_delay min -group_path_count 1
+}
+
+proc reorder_leaf_arrival {flop} {
+  set pin [sta::find_pin "[plain_name $flop]/CLK"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 728 "no timing pin for [plain_name $flop]/CLK"
+  }
+  set arrivals [clock_pin_arrivals $pin]
+  foreach key [dict keys $arrivals] {
+    lassign $key clock corner
+    if {$clock eq "clk" && $corner eq "fast"} {
+      return [dict get $arrivals $key]
+    }
+  }
+  utl::error FLW 729 "no clk arrival at FF at [plain_name $flop]/CLK: $arrivals"
+}
+
+# Joins to a later leaf by over 10 ps, and the latest, of a chain in order
+proc reorder_late_joins {order} {
+  set count 0
+  set worst 0.0
+  set previous ""
+  foreach flop $order {
+    set leaf [[$flop findITerm CLK] getNet]
+    if {$previous ne "" && $leaf ne $previous} {
+      set late [expr {[dict get $::leaf_arrival $leaf] - [dict get $::leaf_arrival $previous]}]
+      if {$late > 10.0} {
+        incr count
+      }
+      if {$late > $worst} {
+        set worst $late
+      }
+    }
+    set previous $leaf
+  }
+  return [list $count $worst]
+}
+
 proc reorder_is_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
@@ -132,6 +190,7 @@ puts $report [format "%-6s %6s %6s %12s %12s %12s %12s  %s" chain flops leaves \
 set order_file [open $out/reports/scan_order_cts.txt w]
 set total_before 0
 set total_after 0
+set late_rows {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lassign [lindex $chains $chain] head_net flops
   set head_driver [net_driver $head_net]
@@ -148,6 +207,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     dict lappend leaves [[$flop findITerm CLK] getNet] $flop
     dict set points $flop [reorder_point $flop]
+  }
+  if {$skew_weight > 0} {
+    dict for {leaf_net leaf_flops} $leaves {
+      if {![dict exists $::leaf_arrival $leaf_net]} {
+        dict set ::leaf_arrival $leaf_net [reorder_leaf_arrival [lindex $leaf_flops 0]]
+      }
+    }
   }
 
   lassign [reorder_measure $start $flops $points] joins_before wire_before
@@ -168,13 +234,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
       }
     }
+    set across 0
     if {[llength $candidates] == 0} {
       set candidates [dict keys $left]
+      set across [expr {$leaf ne "" && $skew_weight > 0}]
     }
     set best ""
     set best_distance 0
     foreach flop $candidates {
       set distance [reorder_distance $point [dict get $points $flop]]
+      if {$across} {
+        set late [expr {[dict get $::leaf_arrival [[$flop findITerm CLK] getNet]] \
+                          - [dict get $::leaf_arrival $leaf] - $skew_tolerance}]
+        if {$late > 0} {
+          set distance [expr {$distance + $late * $skew_weight * $dbu}]
+        }
+      }
       if {$best eq "" || $distance < $best_distance} {
         set best $flop
         set best_distance $distance
@@ -221,6 +296,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts $order_file "$chain  H  [plain_name $flop]  [plain_name [[$flop findITerm CLK] getNet]]"
   }
   lassign [reorder_measure $start $order $points] joins_after wire_after
+  if {$skew_weight > 0} {
+    lappend late_rows [list $chain {*}[reorder_late_joins $order]]
+  }
   $tail_load connect $source
 
   # Buffers left without a load go
@@ -244,6 +322,23 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 puts $report [format "%-6s %6s %6s %12s %12s %12.1f %12.1f" total "" "" "" "" \
   [expr {$total_before / double($dbu)}] [expr {$total_after / double($dbu)}]]
+if {$skew_weight > 0} {
+  puts $report ""
+  puts $report [format "joins to a later leaf at FF (weight %s um/ps beyond %s ps)" \
+    $skew_weight $skew_tolerance]
+  puts $report [format "%-6s %16s %12s" chain "over 10 ps" "latest (ps)"]
+  set late_total 0
+  set late_worst 0.0
+  foreach row $late_rows {
+    lassign $row chain count worst
+    puts $report [format "%-6d %16d %12.1f" $chain $count $worst]
+    incr late_total $count
+    if {$worst > $late_worst} {
+      set late_worst $worst
+    }
+  }
+  puts $report [format "%-6s %16d %12.1f" total $late_total $late_worst]
+}
 close $report
 close $order_file
 puts "scan chains reordered by leaf: wire [expr {$total_before / double($dbu)}] um before,\
