@@ -45,7 +45,7 @@ $$($(1)_DIR)/8_route.odb: $$($(1)_DIR)/stamps/route
 # ---- hold fix-up after the ECO's extraction ---------------------------
 $$($(1)_DIR)/stamps/eco_post: $$($(1)_DIR)/9_eco.odb FORCE
 	$$(call stamp,$$< $$($(1)_DIR)/9_eco.spef $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl \
-	  flow/eco_post.tcl,$(1),synthesis floorplan placement ECO)
+	  flow/eco_post.tcl,$(1),synthesis floorplan placement ECO fix-up)
 
 $$($(1)_DIR)/9_eco_post.odb: $$($(1)_DIR)/stamps/eco_post
 	$$(call run,$(1),9_eco_post,env $$($(1)_ENV) $(OPENROAD) flow/eco_post.tcl)
