@@ -198,7 +198,7 @@ Insertion delay is the mean arrival of the rising edge at the sinks, measured
 from the clock port of the level on the routed and extracted layout. Skew is
 the difference between the latest and the earliest sink. The figures are
 given in the following table (ps), for the partition from the final database
-of run c12 of 2026-12-25 and for the top from the final database of run c14
+of run c15a of 2026-12-25 and for the top from the final database of run c15
 (``reports/final_clocks.txt``, after the block clock ECO). The top's row for
 macros holds the five SRAM macros and the four partitions' ``clk`` pins
 together. The intake port registers are the four groups of ``u_intake`` that
@@ -208,8 +208,8 @@ groups' delays and the largest skew within a group.
 =========  ===========  ==========================  ===========  =======  ===========  =======
 Level      Clock        Sinks                       SS delay     SS skew  FF delay     FF skew
 =========  ===========  ==========================  ===========  =======  ===========  =======
-partition  ``clk``      registers                   290.3        104.0    170.4        62.9
-partition  ``clk``      lane buffers                302.0        52.1     185.4        32.4
+partition  ``clk``      registers                   290.8        104.2    170.7        63.0
+partition  ``clk``      lane buffers                302.4        52.4     185.6        32.6
 top        ``clk``      registers                   461.8        77.3     280.8        57.4
 top        ``clk``      export port registers       460.1        18.3     282.6        15.6
 top        ``clk``      intake port registers       458.0-481.1  11.9     277.1-292.5  10.7
@@ -480,7 +480,7 @@ carry no derate, since the top derates them as cell delays. Without the
 derates the checks were short by up to 26 ps (run w2, ``rst_n`` at SS).
 ``make view-compare`` times the routed partition at 0, 40 and 80 ps with
 the derates and compares every check within 3 ps (worst 2.57 ps on the views
-of run c12).
+of run c15a).
 
 The SRAM macros are the kit's fakeram views and are not part of the hand-off.
 Their LEF and Liberty are taken from the kit.

@@ -50,3 +50,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-25-c12-scan-leaf-order,2026-12-25,spc_top,final,20.6,0.0,4.4,0,0,4774.4,cdd2d78,c12 first top: built against the first partition build's views; flat timing PASS (hold +3.8 ps at FF); sign-off stopped after macros failed on the partition LEF's obstruction edge
 2026-12-25-c12-scan-leaf-order,2026-12-25,spc_top,final,9.9,0.0,1.3,0,0,4767.7,e3dd6fc,c13: top from floorplan against c12's partition views; mirroring in the tree stage; clock ECO measured (u_parser0 and u_parser3); flat timing PASS (setup +9.9 ps; hold +1.3 ps at FF); sign-off SIGNOFF OPEN (30 passed; ir tool: row)
 2026-12-25-c14-setup-guard,2026-12-25,spc_top,final,14.2,0.0,7.1,0,0,4768.2,f7b66e3,c14: c13's top from its fix-up stage; setup guard read in the modes (kept 1 endpoint, c13 5); fix-up repeated byte-identically; flat timing PASS (setup +14.2 ps; hold +3.8 ps at FF inside u_parser1); sign-off SIGNOFF OPEN (30 passed; ir tool: row)
+2026-12-25-c15-clean-build,2026-12-25,spc_parser,final,17.1,0.0,4.9,0,0,5835.4,08c04cd,c15a: partition from an empty folder at 7 threads; chain weight 0; fix-up without buffering after RSZ-0074; port skew 40.0 ps; sign-off --record SIGNOFF PASS (30 passed)
+2026-12-25-c15-clean-build,2026-12-25,spc_parser,final,14.9,0.0,5.0,0,0,5828.4,cadcf1a,c15b: as c15a with chain weight 5; hold buffers 745 against 848; a chain ended on a late register of a long leaf; sign-off SIGNOFF FAIL on port skew (50.1 ps); rebuilt from an empty folder (c15r) byte-identical to the final database

@@ -149,12 +149,11 @@ the hand-off views with a manifest, and `make signoff` adds the sign-off
 command and the project's own checks. Stages rerun when the content of
 their inputs changes. `build/` holds every result and is not committed.
 
-The thread counts are pinned in the Makefile, 8 for the partition and 7 for
-the top, so that a rebuild repeats a run exactly. On this machine (run w1,
-both levels side by side from empty folders) the partition took about 58
-minutes of stages and the top about 82, of which 27 in routing, 22 in the
-ECO and 20 in its fix-up; the partition's whole sign-off run took about 42
-minutes. A detailed route of the top takes about 14 GB: with two sign-off
+The thread counts are pinned in the Makefile, 7 for each level, so that a
+rebuild repeats a run exactly. On this machine (run c15, two partitions
+side by side from empty folders) the partition took about 94 minutes of
+stages to its final timing, of which 33 in routing, 25 in the ECO and 12 in
+its fix-up, and its whole sign-off run about 13 minutes at `-j 6`. A detailed route of the top takes about 14 GB: with two sign-off
 runs and four flat-timing sessions beside it, one fix-up of w2 was stopped
 by the kernel for memory and was run again. Run one `make` at a time in a build folder:
 every call rewrites the stage stamps, and two calls side by side race on
@@ -218,18 +217,23 @@ flag and a removed port hold buffer.
   stage (two clock tree runs gave byte-identical databases), and its
   route, ECO (setup and hold steps) and fix-up stages each gave a
   byte-identical database when run twice from one input (c14). The
-  partition's detailed routing does not repeat at its pinned 8 threads:
-  five runs from c12's clock tree database, with and without other jobs
-  beside them, gave five different routed databases, while two runs at 7
-  threads gave byte-identical ones (c14; a small sample, and the pinned
-  count was not changed, since that needs a build of both levels from an
-  empty folder). A rebuild's partition views can therefore differ from the
-  committed ones by a fraction of a picosecond, and then the partition's
+  partition's detailed routing did not repeat at 8 threads (five runs, c14)
+  and is now pinned at 7, where two builds from empty folders gave
+  byte-identical databases at every stage to the final one (c15). Two
+  builds are a small sample. Where a rebuild's partition differs, its
   `rebuilt` items and the top's `macros` item fail until the views are
   committed again and the top is built against them.
-- The partition's chain walk chooses the next leaf by distance alone. Its
-  worst hold path is a chain's change of leaf with 56 ps of skew (+3.8 ps
-  at FF, one fix-up buffer); every other path keeps 5 ps.
+- The partition's chain walk chooses the next leaf by distance alone
+  (`scan_reorder_skew_weight` 0). At weight 5 it made fewer joins to later
+  leaves and about 100 fewer hold buffers, but it ended a chain on a late
+  register of a long clock leaf. A chain's last register feeds its
+  `scan_out` port, so that build failed sign-off's port skew (50.1 ps
+  against 47.05 ps, c15b). The walk does not choose its tail, and a weight
+  above 0 needs that first.
+- The partition's fix-up repairs setup by sizing, Vt swaps and pin swaps
+  only, as the top's does. With buffering it stopped on RSZ-0074 (c15a),
+  because the ECO routes every net again and leaves global routes that no
+  longer reach every pin.
 - The ECO fix-up gives no delay buffer to an endpoint under 40 ps of setup
   slack at SS in the functional or capture holding of the test pins (one on
   c14), since no setup repair follows it.
