@@ -183,8 +183,8 @@ of run c11 every partition pin came 37 to 51 ps earlier than the estimate.
 The clock ECO therefore measures the branch again on the routed database and
 puts each partition pin whose registers come 19 ps or more ahead of the top's
 register mean at SS (half the 37 ps of one stage) behind one more BUFx4. On
-run c14 that gave ``u_parser0`` and ``u_parser3`` a stage (26.2 and 25.0 ps
-early) and left ``u_parser1`` and ``u_parser2`` (10.9 and 9.2 ps). The
+run c15 that gave ``u_parser0`` and ``u_parser3`` a stage (24.3 and 23.2 ps
+early) and left ``u_parser1`` and ``u_parser2`` (9.0 and 7.3 ps). The
 export's port registers and the intake registers facing
 each partition are on branches of their own, aligned at SS to the register
 mean and to that partition's registers. The ``reg_clk`` and ``tck`` trees are
@@ -210,12 +210,12 @@ Level      Clock        Sinks                       SS delay     SS skew  FF del
 =========  ===========  ==========================  ===========  =======  ===========  =======
 partition  ``clk``      registers                   290.8        104.2    170.7        63.0
 partition  ``clk``      lane buffers                302.4        52.4     185.6        32.6
-top        ``clk``      registers                   461.8        77.3     280.8        57.4
-top        ``clk``      export port registers       460.1        18.3     282.6        15.6
-top        ``clk``      intake port registers       458.0-481.1  11.9     277.1-292.5  10.7
-top        ``clk``      SRAM macros and partitions  329.8        339.4    201.3        204.1
-top        ``reg_clk``  registers                   471.4        65.8     289.7        46.1
-top        ``tck``      registers                   446.7        23.4     272.8        15.7
+top        ``clk``      registers                   459.9        72.4     279.1        54.0
+top        ``clk``      export port registers       453.3        18.9     277.6        16.1
+top        ``clk``      intake port registers       457.4-476.8  11.3     278.5-286.1  10.6
+top        ``clk``      SRAM macros and partitions  330.1        340.6    201.1        205.6
+top        ``reg_clk``  registers                   483.7        69.9     300.8        48.9
+top        ``tck``      registers                   453.1        22.9     277.3        15.2
 =========  ===========  ==========================  ===========  =======  ===========  =======
 
 The arrival at a partition's registers through the top is the arrival at its

@@ -427,7 +427,7 @@ The partition's outline is set by the die-area goal of 15,700 um², which was
 derived from 5,745 um² of standard cells at 56% of the core less the six lane
 buffers. Its height is a whole number of rows for an outline wider than tall,
 and its width is the widest that stays within the goal. The figures as built
-are given in the following table (run c12 of 2026-12-25, partition).
+are given in the following table (run c15a of 2026-12-25, partition).
 
 ==================  ==========================  =======================================
 Item                Value                       Basis
@@ -436,8 +436,8 @@ outline             129.600 x 120.960 um        15,676 um², the next width step
                                                 0.432 um gives 15,729 um²
 core                125.280 x 116.640 um        14,613 um²
 lane buffers        6 x ``fakeram_256x64``      4,213 um²
-standard cells      5,836 um²                   routed and after the ECO, taps included
-utilization         56.1%                       5,836 / (14,613 - 4,213)
+standard cells      5,835 um²                   routed and after the ECO, taps included
+utilization         56.1%                       5,835 / (14,613 - 4,213)
 ==================  ==========================  =======================================
 
 Before the chains were walked by clock leaf (section 10.1), the routed

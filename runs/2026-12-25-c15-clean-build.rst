@@ -171,3 +171,30 @@ byte 18, the positions of the header dates (not parsed further). c15r was
 stopped before its views. c15a and c15b also agree up to placement, as
 section 3 gives. At 8 threads (record c14, section 3) no two of five routes
 agreed.
+
+7 Top
+=====
+
+The top was built from an empty level folder with ``make gds-spc_top
+final-timing-spc_top`` at 414350d against c15a's committed views, at 7
+threads. Stage times (seconds): synthesis 31, floorplan to detailed
+placement 152, tree 529, route 1,668, mend 0, ECO setup 45, ECO 1,285,
+fix-up 1,384, clock ECO 432. The route and every ECO step ended with no
+router violation. The ECO's hold step added 109 buffers and the fix-up
+229 delay buffers, and the setup guard kept one endpoint. The clock ECO
+gave ``u_parser0`` and ``u_parser3`` a BUFx4 (24.3 and 23.2 ps early) and
+left ``u_parser1`` and ``u_parser2`` (9.0 and 7.3 ps).
+
+Final timing through the partition views, every mode:
+
+.. code-block:: text
+
+   func, capture, bist, tap at SS:  setup +21.5 ps, hold +22.4 ps
+   func, capture, bist, tap at FF:  setup +245.5 ps, hold +2.7 ps
+   shift at SS and FF:              setup +40.6 and +370.7 ps, hold +22.4 and +2.7 ps
+
+Worst setup: ``m_axis_tready`` to ``u_export.m_axis_tdata[189]`` (+21.5 ps;
+c14 +14.2 ps on a table path). Worst hold at FF:
+``u_dialog_table.s7_entry_a[45]`` to ``u_dialog_table.s6_row_b[1]``
+(+2.7 ps; c14 +7.1 ps), a path inside the table that the fix-up left under
+its 10 ps margin. It was not worked on in this run.

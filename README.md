@@ -13,48 +13,32 @@ at the slow corner.
 
 ![top plan](runs/spc_top_plan.png)
 
-The picture is the final top of run c14 (`make plan-picture-spc_top`): the
+The picture is the final top of run c15 (`make plan-picture-spc_top`): the
 four partitions, the five SRAM macros with their instance names, the
 channel straps on M6 and M7, and the standard cells coloured by unit. The
 routed partition of run r1 is `runs/spc_parser_routed.png`.
 
 ## Status
 
-Run c12 (record `runs/2026-12-25-c12-scan-leaf-order.rst`) built both
-levels from an empty build folder at commit cdd2d78, the partition at 8
-threads and the top at 7, as the Makefile pins them. The top was then
-built again from its floorplan in the same folder against c12's partition
-views (run c13, commit e3dd6fc), since c12's first top had been built
-against the views of an earlier partition build. Run c14 (record
-`runs/2026-12-25-c14-setup-guard.rst`, commit f7b66e3) took c13's top
-again from its fix-up stage, whose setup guard now reads the slack in the
-modes.
+Run c15 (record `runs/2026-12-25-c15-clean-build.rst`) built both levels
+from empty build folders at 7 threads each, as the Makefile now pins them:
+the partition at 08c04cd (c15a) and the top at 414350d against c15a's
+committed views. A second partition build (c15b), with the chain walk
+weighed by clock leaf, failed sign-off's port skew and was not used.
 
-- **Partition: signed off.** Its scan chains are now walked again by clock
-  leaf once the tree is built, which cut its hold buffers from 2,645 to 981
-  and its utilization from 57.3% to 56.1%, inside the floorplan check's
-  band. Its whole sign-off run (`--record`) ended in SIGNOFF PASS (30
-  passed).
-- **Top: timing closed, not signed off.** Through the views (c14): setup
-  +14.2 ps at SS, hold +7.1 ps at FF in every mode. Flat timing of both
-  final netlists passes in every mode (setup +14.2 ps at SS, hold +13.2 ps
-  at SS and +3.8 ps at FF, the partition's own worst path). The top's
-  whole sign-off run (`--record`) ended in SIGNOFF OPEN with 30 checks
-  passed; the one open item is the IR `tool:` row (3.686% VDD and 3.773%
-  VSS at the partitions' single nodes, the same on c13 and c14); the
-  stand-in `make ir-spread` reads 1.470% VDD and 1.566% VSS, within the
-  top's 1.6%, and `make ir-combined` 2.416%.
-- The top's placement now repeats: its mirroring runs at the start of the
-  clock tree stage. Its route, ECO and fix-up stages, each run twice from
-  one input database, gave byte-identical databases (c14). The partition's
-  detailed routing at its pinned 8 threads gave five different databases
-  in five runs from one clock tree database, and two runs at 7 threads gave
-  one (c14), so a rebuild's partition views can differ from the committed
-  ones by a fraction of a picosecond.
-- **Release 1.2 (tag `v1.2`)** is this build: c12's partition (its
-  release run ended in SIGNOFF PASS) and c14's top (its release run ended in
-  SIGNOFF FAIL on the `ir` item alone, since the release bars fail an open
-  item). Release 1.1 (`v1.1`) is run c11's build.
+- **Partition: signed off.** c15a's whole sign-off run (`--record`) ended
+  in SIGNOFF PASS (30 passed). A rebuild of the partition from an empty
+  folder at 7 threads (c15r, of c15b) gave byte-identical databases at
+  every stage.
+- **Top: timing closed, not signed off.** Through the views: setup
+  +21.5 ps at SS, hold +2.7 ps at FF in every mode. Flat timing of both
+  final netlists passes in every mode (setup +17.1 ps at SS inside
+  `u_parser0`, hold +11.7 ps at SS and +2.7 ps at FF on the top's own
+  table path). The top's whole sign-off run of c15 is recorded in
+  `runs/signoff.csv` and in the record once it ends; c14's ended in
+  SIGNOFF OPEN with the IR `tool:` row as the one open item.
+- **Release 1.2 (tag `v1.2`)** remains the last release: c12's partition
+  and c14's top. No release run was made of c15.
 
 Left in `signoff/pending`: the top's IR drop (`tool:` row) and the SCAN
 test-mode check `make tap-static`, which the bench's `reset_tap` test
