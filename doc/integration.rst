@@ -362,17 +362,17 @@ section 5.3.
 The static drop of the top and that of a partition add at every cell of a
 partition. The limit of 3% per rail at 1.25 times the workload power is
 therefore shared between the levels, as derived in the Merrickhill-SPC
-Specification, section 8.2. The shares and the results of runs c12 (the
-partition) and c14 (the top) of 2026-12-25 are given in the following
+Specification, section 8.2. The shares and the results of runs c15a (the
+partition) and c15 (the top) of 2026-12-25 are given in the following
 table. Each drop is that of the worse rail, and the last row is
 1.25 times the sum of the two levels' drops (``make ir-combined``).
 
 ==============================  ===================  =====  ==========================
 Level                           Workload power (mW)  Limit  Static drop
 ==============================  ===================  =====  ==========================
-partition, at workload power    37.6                 0.8%   0.37% (sign-off)
-top, at workload power          194.1                1.6%   1.57% (``make ir-spread``)
-top, sign-off's single node     194.1                1.6%   3.77%
+partition, at workload power    37.5                 0.8%   0.37% (sign-off)
+top, at workload power          194.0                1.6%   1.57% (``make ir-spread``)
+top, sign-off's single node     194.0                1.6%   3.77%
 both, at 1.25 x workload power                       3.0%   2.42%
 ==============================  ===================  =====  ==========================
 
@@ -389,9 +389,9 @@ On the placed top of run b1, with each partition's 37.6 mW as the only
 load, the drop read 2.12% on VDD with the single node and 0.48% with each
 partition's current spread evenly over its straps in tiles of about
 10.8 um. ``make ir-spread`` gives the top's figure so, from the inputs of
-sign-off's own analysis (1.470% on VDD at ``g_bank[3].u_bank.u_macro`` and
+sign-off's own analysis (1.469% on VDD at ``g_bank[3].u_bank.u_macro`` and
 1.566% on VSS at ``u_parser3``'s tiles by the south-west corner, runs c13
-and c14),
+to c15),
 and ``make ir-combined`` takes the top's share from it.
 
 6 Partition Abstract
@@ -536,7 +536,7 @@ Chains               Level         Length         Notes
 ===================  ============  =============  ===================================
 
 The lengths are those of the chain description of the final netlists of run
-c14 (``make chain-description``, ``views/spc_top_chains.txt``). Under the
+c15 (``make chain-description``, ``views/spc_top_chains.txt``). Under the
 SCAN instruction chain 7 holds 532 flip-flops, because the TAP segment is
 skipped.
 

@@ -198,3 +198,46 @@ c14 +14.2 ps on a table path). Worst hold at FF:
 ``u_dialog_table.s7_entry_a[45]`` to ``u_dialog_table.s6_row_b[1]``
 (+2.7 ps; c14 +7.1 ps), a path inside the table that the fix-up left under
 its 10 ps margin. It was not worked on in this run.
+
+8 Sign-off and Checks
+=====================
+
+The top's whole sign-off run (``--record``, ``-j 6``, about 34 minutes) at
+0db19bf ended in SIGNOFF OPEN with 30 checks passed. The one open item is
+the IR ``tool:`` row, tried again with signoff 1.6d:
+
+.. code-block:: text
+
+   fail drop/VDD: 3.6857 % (at most 1.6), 25.8 mV at u_parser2 (73.008, 191.517)
+   fail drop/VSS: 3.7724 % (at most 1.6), 26.4 mV at u_parser3 (73.008, 61.533)
+
+Other figures of that run: port skew 30.7 ps on ``clk`` (515 port
+registers), clock-pin slew 44.1 ps at TT, 194.04 mW, coverage 93.7% of
+lines and 93.5% of branches, mutants 29 of 30 and 20 of 20 control. The
+project's own checks on c15's final netlists:
+
+.. code-block:: text
+
+   make flat-timing       PASS  10 runs, setup +17.1 ps at SS, hold +11.7 ps at SS, +2.7 ps at FF
+   make check-floorplan   PASS  partition 56.1% (5,835 of 10,400 um2), SLVT 15.0% and 8.7%, top channels 8.64 um
+   make scan-shift        PASS  both levels
+   make four-state        PASS  RTL and netlists
+   make bist-netlist      PASS  (bist-netlist-bad fails as it must)
+   make ir-spread         PASS  VDD 1.469%, VSS 1.566% (ir-spread-bad fails at 3.686%)
+   make ir-combined       PASS  2.417%
+   make view-compare      PASS  worst check 2.57 ps at TT
+   make tap-static        FAIL  reset_tap test, as listed (tap-static-bad fails its three copies)
+
+CI through ``.ci/run`` with an empty HOME, in a fresh clone of 414350d,
+ended with 17 passed, 0 failed in about 24 minutes of steps.
+
+9 Not Done
+==========
+
+No release run was made of c15, and no tag: the release bars fail the open
+IR row, as on release 1.2. The top's hold at FF (+2.7 ps) lies under its
+fix-up's 10 ps margin and was not worked on. The chain walk's tail rule of
+section 5 was not written, so the weight stays 0. c15a's views were written
+in a second session after the first was stopped in its fast corner; the
+slow and typical views were kept from the first (each corner is a session
+of its own). c15b's top and c15r's views were stopped before their end.

@@ -52,3 +52,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-25-c14-setup-guard,2026-12-25,spc_top,final,14.2,0.0,7.1,0,0,4768.2,f7b66e3,c14: c13's top from its fix-up stage; setup guard read in the modes (kept 1 endpoint, c13 5); fix-up repeated byte-identically; flat timing PASS (setup +14.2 ps; hold +3.8 ps at FF inside u_parser1); sign-off SIGNOFF OPEN (30 passed; ir tool: row)
 2026-12-25-c15-clean-build,2026-12-25,spc_parser,final,17.1,0.0,4.9,0,0,5835.4,08c04cd,c15a: partition from an empty folder at 7 threads; chain weight 0; fix-up without buffering after RSZ-0074; port skew 40.0 ps; sign-off --record SIGNOFF PASS (30 passed)
 2026-12-25-c15-clean-build,2026-12-25,spc_parser,final,14.9,0.0,5.0,0,0,5828.4,cadcf1a,c15b: as c15a with chain weight 5; hold buffers 745 against 848; a chain ended on a late register of a long leaf; sign-off SIGNOFF FAIL on port skew (50.1 ps); rebuilt from an empty folder (c15r) byte-identical to the final database
+2026-12-25-c15-clean-build,2026-12-25,spc_top,final,21.5,0.0,2.7,0,0,4756.0,414350d,c15: top from an empty folder against c15a's views at 7 threads; clock ECO on u_parser0 and u_parser3; flat timing PASS (setup +17.1 ps; hold +2.7 ps at FF); sign-off --record SIGNOFF OPEN (30 passed; ir tool: row)

@@ -34,9 +34,11 @@ weighed by clock leaf, failed sign-off's port skew and was not used.
   +21.5 ps at SS, hold +2.7 ps at FF in every mode. Flat timing of both
   final netlists passes in every mode (setup +17.1 ps at SS inside
   `u_parser0`, hold +11.7 ps at SS and +2.7 ps at FF on the top's own
-  table path). The top's whole sign-off run of c15 is recorded in
-  `runs/signoff.csv` and in the record once it ends; c14's ended in
-  SIGNOFF OPEN with the IR `tool:` row as the one open item.
+  table path). The top's whole sign-off run (`--record`) ended in SIGNOFF
+  OPEN with 30 checks passed; the one open item is the IR `tool:` row
+  (3.686% VDD and 3.772% VSS at the partitions' single nodes, as on every
+  run since b2); the stand-in `make ir-spread` reads 1.469% VDD and 1.566%
+  VSS, within the top's 1.6%, and `make ir-combined` 2.417%.
 - **Release 1.2 (tag `v1.2`)** remains the last release: c12's partition
   and c14's top. No release run was made of c15.
 
@@ -46,12 +48,12 @@ fails.
 
 ## Targets and results
 
-Each figure names its run. "c12" is run c12 of 2026-12-25 (commit cdd2d78),
-both levels from an empty build folder, and "c13" the top of c12 built again
-against c12's partition views (commit e3dd6fc), both in record
-`runs/2026-12-25-c12-scan-leaf-order.rst`, and "c14" c13's top taken again
-from its fix-up stage (commit f7b66e3, record
-`runs/2026-12-25-c14-setup-guard.rst`). Earlier runs: c11
+Each figure names its run. "c15" is run c15 of 2026-12-25
+(`runs/2026-12-25-c15-clean-build.rst`): "c15a" its partition (commit
+08c04cd, weight 0), "c15b" the trial partition at weight 5, and "c15" the
+top built at 414350d against c15a's views. Earlier runs: c14
+(`runs/2026-12-25-c14-setup-guard.rst`), c12 and c13
+(`runs/2026-12-25-c12-scan-leaf-order.rst`), c11
 (`runs/2026-12-25-c11-clean-rebuild.rst`), w3
 (`runs/2026-12-24-w3-derated-views.rst`), w1 and w2
 (`runs/2026-12-24-w1-w2-view-transition.rst`), r1 and m1
@@ -60,29 +62,29 @@ from its fix-up stage (commit f7b66e3, record
 (`runs/2026-12-23-b1-release.rst`), p2 and v2
 (`runs/2026-12-24-v2-port-fence.rst`), and v3
 (`runs/2026-12-24-v3-port-fence-alone.rst`). The partition's figures are
-from its whole sign-off run of c12, the top's from c14's whole sign-off run
+from c15a's whole sign-off run, the top's from c15's whole sign-off run
 (`--record`) unless a script or another run is named. Every timing and
 power figure rests on the fakeram macros' typical-only views (with a 10%
 derate) and is an estimate.
 
-| Target | Specification | Partition (c12) | Top or block (c14 unless named) |
+| Target | Specification | Partition (c15a) | Top or block (c15 unless named) |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +16.6 ps | +14.2 ps (c13 +9.9 ps) |
-| Hold, every corner | >= 0 | +3.8 ps at FF (c11 +5.0 ps) | +7.1 ps at FF (c13 +1.3 ps) |
-| Clock-pin slew at TT | <= 60 ps | 40.4 ps | 45.1 ps (sign-off `clocks` passes) |
-| Port register skew at SS | <= 47.05 ps | 40.3 ps | 31.9 ps (sign-off `clocks`) |
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +17.1 ps | +21.5 ps (c14 +14.2 ps) |
+| Hold, every corner | >= 0 | +4.9 ps at FF (c12 +3.8 ps) | +2.7 ps at FF (c14 +7.1 ps) |
+| Clock-pin slew at TT | <= 60 ps | 41.1 ps | 44.1 ps (sign-off `clocks` passes) |
+| Port register skew at SS | <= 47.05 ps | 40.0 ps (c15b 50.1 ps) | 30.7 ps (sign-off `clocks`) |
 | Data slew at SS | <= 320 ps | passes | passes (`electrical` 31 of 31) |
 | Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,215 | 28,914 |
 | Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | 24,527 synthesized (sign-off `size` passes) |
 | Die area | <= 15,700 and 135,500 um² | 15,676 | 134,138 (260.928 x 514.080 um) |
-| Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 56.1% (c11 57.3%) | no target |
-| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 15.0% | 8.8% |
+| Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 56.1% | no target |
+| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 15.0% | 8.7% |
 | Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 460 to 461 | 8 of 611 to 612 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.37% | 3.686% VDD and 3.773% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.470% VDD and 1.566% VSS, within the top's share |
-| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.416% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
-| Workload power | (IR input) | 37.6 mW | 194.06 mW |
-| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +14.2 ps at SS, hold +13.2 ps at SS and +3.8 ps at FF (inside `u_parser1`) |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.37% | 3.686% VDD and 3.772% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.566% VSS, within the top's share |
+| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.417% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
+| Workload power | (IR input) | 37.5 mW | 194.04 mW |
+| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +17.1 ps at SS (inside `u_parser0`), hold +11.7 ps at SS and +2.7 ps at FF (the top's table path) |
 | Coverage, lines and branches | 90% | 97.0% and 97.3% | 93.7% and 93.5% (`coverage` 3 of 3) |
 | Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 96.7% and 100% (29 of 30) |
 | BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS; planted fault caught (`make bist-netlist-bad`) |
@@ -187,16 +189,13 @@ flag and a removed port hold buffer.
   and on the routed top every partition pin came 37 to 51 ps earlier than
   that (c11). The clock ECO measures the branch again on the routed
   database and adds one BUFx4 (about 37 ps) where a partition comes 19 ps
-  or more early, so a pin can stay up to 19 ps early (`u_parser1` 10.9 ps
-  on c14), and no pin gets more than one stage.
-- The top's hold at FF is +7.1 ps on c14 at `g_bank[3].u_bank.u_macro/we_in`,
-  the one endpoint that the fix-up's setup guard still keeps from a delay
-  buffer (+29.6 ps of setup at SS, against about 25 ps for a BUFx2). On
-  c13 the guard read the flow SDC's slack, in which `test_mode` is free,
-  and kept four `wd_in` bits with about 120 ps of setup in every mode;
-  c14 reads it in the modes. The top's setup is +14.2 ps
-  (`u_dialog_table.s6_sequence[2]` to `record_data[10]`), against +18.7 ps
-  on c11; it was not worked on further.
+  or more early, so a pin can stay up to 19 ps early (`u_parser1` 9.0 ps
+  on c15), and no pin gets more than one stage.
+- The top's hold at FF is +2.7 ps on c15, on
+  `u_dialog_table.s7_entry_a[45]` to `s6_row_b[1]`, under the fix-up's
+  10 ps margin; it was not worked on. The fix-up's setup guard kept one
+  endpoint from a delay buffer. The top's setup is +21.5 ps
+  (`m_axis_tready` to `u_export.m_axis_tdata[189]`).
 - The top's placement repeats since its mirroring moved to the clock tree
   stage (two clock tree runs gave byte-identical databases), and its
   route, ECO (setup and hold steps) and fix-up stages each gave a
@@ -220,7 +219,7 @@ flag and a removed port hold buffer.
   longer reach every pin.
 - The ECO fix-up gives no delay buffer to an endpoint under 40 ps of setup
   slack at SS in the functional or capture holding of the test pins (one on
-  c14), since no setup repair follows it.
+  c15), since no setup repair follows it.
 - `write_timing_model` sets the SDC's derates aside. The views' input
   checks are therefore timed by the project's own code in
   `flow/views_final.tcl`, from each port with the derates in place (commit
@@ -246,7 +245,7 @@ flag and a removed port hold buffer.
   `max_transition` asks the top's repair to prevent it).
 - Sign-off reads each partition as one node at its centre that carries the
   partition's whole current, which gave the top's worst drop (3.92%, m1;
-  3.69% VDD and 3.77% VSS on c13 and c14). The stand-in `make ir-spread` spreads it evenly over the
+  3.69% VDD and 3.77% VSS on c13 to c15). The stand-in `make ir-spread` spreads it evenly over the
   partition's straps, which assumes an even load inside the partition.
 - The held-`wdata` mutant of the register relay survives at the top. No
   legal stimulus tells it apart, because the relay holds its write data
