@@ -4,6 +4,7 @@
 # ======================================================================
 
 source flow/setup.tcl
+source flow/threads.tcl
 source flow/reports.tcl
 set ::clock_tree_built 1
 

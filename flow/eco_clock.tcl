@@ -12,6 +12,7 @@
 # one, and the two nets are routed again.
 
 source flow/setup.tcl
+source flow/threads.tcl
 source flow/reports.tcl
 source flow/clock_report.tcl
 set ::clock_tree_built 1

@@ -12,6 +12,7 @@
 # wrote 8_route.odb, there is nothing to mend.
 
 source flow/setup.tcl
+source flow/threads.tcl
 set report_path $out/reports/route_drc.rpt
 
 if {![file exists $out/8_route_drc.odb]} {

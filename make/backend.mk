@@ -23,6 +23,9 @@ $(1)_MACROS     := $$(call cfg_macros,$(1))
 $(1)_MACRO_LEFS := $$(foreach name,$$($(1)_MACROS),$$(call macro_lef,$$(name)))
 $(1)_MACRO_GDS  := $$(foreach name,$$($(1)_MACROS),$$(call macro_gds,$$(name)))
 $(1)_FINAL      := $$($(1)_DIR)/final.odb $$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef
+# The routed stages run at one thread, and their detailed router at the
+# level's count (flow/threads.tcl)
+$(1)_ROUTED_ENV := $$($(1)_ENV) THREADS=1 ROUTER_THREADS=$$($(1)_THREADS)
 
 # ---- 7 clock tree ----------------------------------------------------
 $$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/6_place.odb FORCE
@@ -35,29 +38,29 @@ $$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/stamps/cts
 # ---- 8 routing -------------------------------------------------------
 $$($(1)_DIR)/stamps/route: $$($(1)_DIR)/7_cts.odb FORCE
 	$$(call stamp,$$< $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl flow/route.tcl \
-	  flow/route_mend.tcl flow/route_spef.tcl,$(1),synthesis floorplan placement)
+	  flow/route_mend.tcl flow/route_spef.tcl flow/threads.tcl,$(1),synthesis floorplan placement)
 
 # A database left with router violations is mended in a session of its own
 $$($(1)_DIR)/8_route.odb: $$($(1)_DIR)/stamps/route
-	$$(call run,$(1),8_route,env $$($(1)_ENV) $(OPENROAD) flow/route.tcl)
-	$$(call run,$(1),8_route_mend,env $$($(1)_ENV) $(OPENROAD) flow/route_mend.tcl)
+	$$(call run,$(1),8_route,env $$($(1)_ROUTED_ENV) $(OPENROAD) flow/route.tcl)
+	$$(call run,$(1),8_route_mend,env $$($(1)_ROUTED_ENV) $(OPENROAD) flow/route_mend.tcl)
 
 # ---- hold fix-up after the ECO's extraction ---------------------------
 $$($(1)_DIR)/stamps/eco_post: $$($(1)_DIR)/9_eco.odb FORCE
 	$$(call stamp,$$< $$($(1)_DIR)/9_eco.spef $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl \
-	  flow/eco_post.tcl,$(1),synthesis floorplan placement ECO fix-up)
+	  flow/eco_post.tcl flow/threads.tcl,$(1),synthesis floorplan placement ECO fix-up)
 
 $$($(1)_DIR)/9_eco_post.odb: $$($(1)_DIR)/stamps/eco_post
-	$$(call run,$(1),9_eco_post,env $$($(1)_ENV) $(OPENROAD) flow/eco_post.tcl)
+	$$(call run,$(1),9_eco_post,env $$($(1)_ROUTED_ENV) $(OPENROAD) flow/eco_post.tcl)
 
 # ---- block clock pins delayed on the routed database ------------------
 # Only where the level's finish input is 9_eco_clock (the top)
 $$($(1)_DIR)/stamps/eco_clock: $$($(1)_DIR)/9_eco_post.odb FORCE
 	$$(call stamp,$$< $$($(1)_DIR)/9_eco_post.spef $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl \
-	  flow/eco_clock.tcl,$(1),synthesis floorplan placement block)
+	  flow/eco_clock.tcl flow/threads.tcl,$(1),synthesis floorplan placement block)
 
 $$($(1)_DIR)/9_eco_clock.odb: $$($(1)_DIR)/stamps/eco_clock
-	$$(call run,$(1),9_eco_clock,env $$($(1)_ENV) $(OPENROAD) flow/eco_clock.tcl)
+	$$(call run,$(1),9_eco_clock,env $$($(1)_ROUTED_ENV) $(OPENROAD) flow/eco_clock.tcl)
 
 # ---- final database and parasitics -----------------------------------
 # The final database is the routed one after its ECO round, its fix-up and,
@@ -107,16 +110,17 @@ $$($(1)_DIR)/reports/timing_final.txt: $$($(1)_FINAL_TIMING)
 # configuration included (run b1 found them keyed on file dates only).
 $$($(1)_DIR)/stamps/eco_setup: $$($(1)_DIR)/8_route.odb FORCE
 	$$(call stamp,$$< $$($(1)_DIR)/8_route.spef $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl \
-	  flow/eco.tcl,$(1),synthesis floorplan placement ECO)
+	  flow/eco.tcl flow/threads.tcl,$(1),synthesis floorplan placement ECO)
 
 $$($(1)_DIR)/9_eco_setup.odb: $$($(1)_DIR)/stamps/eco_setup
-	$$(call run,$(1),9_eco_setup,env $$($(1)_ENV) ECO_STEP=setup $(OPENROAD) flow/eco.tcl)
+	$$(call run,$(1),9_eco_setup,env $$($(1)_ROUTED_ENV) ECO_STEP=setup $(OPENROAD) flow/eco.tcl)
 
 $$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/9_eco_setup.odb FORCE
-	$$(call stamp,$$< $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl flow/eco.tcl,$(1),synthesis floorplan placement ECO)
+	$$(call stamp,$$< $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl flow/eco.tcl \
+	  flow/threads.tcl,$(1),synthesis floorplan placement ECO)
 
 $$($(1)_DIR)/9_eco.odb: $$($(1)_DIR)/stamps/eco
-	$$(call run,$(1),9_eco,env $$($(1)_ENV) ECO_STEP=hold $(OPENROAD) flow/eco.tcl)
+	$$(call run,$(1),9_eco,env $$($(1)_ROUTED_ENV) ECO_STEP=hold $(OPENROAD) flow/eco.tcl)
 
 # ---- layout picture of the final database ----------------------------
 $$($(1)_DIR)/reports/final.png: $$($(1)_DIR)/final.gds flow/gds_image.py
