@@ -14,9 +14,10 @@ SHELL       := /bin/bash
 
 LEVELS      := spc_parser spc_top
 LEVEL       ?=
-# One thread count for each level, so that a rerun repeats exactly. The
-# partition's detailed routing gave a different database on each of five
-# runs at 8 threads and the same one on two runs at 7 (record c14, section 3)
+# One thread count for each level. The routed stages start at one thread
+# and give the detailed router this count (make/backend.mk,
+# flow/threads.tcl): at 7 threads throughout, four routes of the partition
+# from one clock tree database gave four databases (record c16, section 4)
 THREADS     := 7
 TOP_THREADS := 7
 BUILD_ROOT  ?= build
