@@ -53,3 +53,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-25-c15-clean-build,2026-12-25,spc_parser,final,17.1,0.0,4.9,0,0,5835.4,08c04cd,c15a: partition from an empty folder at 7 threads; chain weight 0; fix-up without buffering after RSZ-0074; port skew 40.0 ps; sign-off --record SIGNOFF PASS (30 passed)
 2026-12-25-c15-clean-build,2026-12-25,spc_parser,final,14.9,0.0,5.0,0,0,5828.4,cadcf1a,c15b: as c15a with chain weight 5; hold buffers 745 against 848; a chain ended on a late register of a long leaf; sign-off SIGNOFF FAIL on port skew (50.1 ps); rebuilt from an empty folder (c15r) byte-identical to the final database
 2026-12-25-c15-clean-build,2026-12-25,spc_top,final,21.5,0.0,2.7,0,0,4756.0,414350d,c15: top from an empty folder against c15a's views at 7 threads; clock ECO on u_parser0 and u_parser3; flat timing PASS (setup +17.1 ps; hold +2.7 ps at FF); sign-off --record SIGNOFF OPEN (30 passed; ir tool: row)
+2026-12-26-c16-rebuild,2026-12-26,spc_parser,final,16.0,0.0,3.9,0,0,5835.8,39e83d4,c16: main built again from an empty folder at 7 threads; identical to c15a through the clock tree and different from the route on (four routes from one tree database gave four databases); views differ from the committed ones; no sign-off run
+2026-12-26-c16-rebuild,2026-12-26,spc_top,final,21.5,0.0,2.7,0,0,4756.0,39e83d4,c16: main built again from an empty folder at 7 threads against the committed views; every database byte-identical to c15's; no sign-off run (c15's stands); release 1.3 runs on c15's folder: top SIGNOFF FAIL on the ir tool: row alone (31 passed)
+2026-12-26-c16-rebuild,2026-12-26,spc_parser,final,22.0,0.0,3.0,0,0,5835.3,e57a715,c16s1 and c16s2: partition from c16's clock tree database with the routed stages at one thread and the router at 7; the two builds byte-identical to the final database; views not committed; no sign-off run

@@ -21,26 +21,37 @@ routed partition of run r1 is `runs/spc_parser_routed.png`.
 ## Status
 
 Run c15 (record `runs/2026-12-25-c15-clean-build.rst`) built both levels
-from empty build folders at 7 threads each, as the Makefile now pins them:
-the partition at 08c04cd (c15a) and the top at 414350d against c15a's
-committed views. A second partition build (c15b), with the chain walk
-weighed by clock leaf, failed sign-off's port skew and was not used.
+from empty build folders at 7 threads each: the partition at 08c04cd
+(c15a) and the top at 414350d against c15a's committed views. Run c16
+(record `runs/2026-12-26-c16-rebuild.rst`) built main (39e83d4) again
+from an empty folder: the top came out byte-identical to c15's at every
+stage, and the partition did not (section 4 of that record).
 
-- **Partition: signed off.** c15a's whole sign-off run (`--record`) ended
-  in SIGNOFF PASS (30 passed). A rebuild of the partition from an empty
-  folder at 7 threads (c15r, of c15b) gave byte-identical databases at
-  every stage.
+- **Partition: signed off (c15a).** Its whole sign-off run (`--record`)
+  and its release run (`--release`, release 1.3) ended in SIGNOFF PASS.
+  Its route does not repeat at 7 threads: four routes from one clock tree
+  database gave four databases, and c16's partition ends at setup
+  +16.0 ps and hold +3.9 ps with views that differ from the committed
+  ones. A rebuild of main therefore gives another partition, whose
+  sign-off `rebuilt` items would fail against the committed views.
+  Since e57a715 the routed stages start at one thread and give the
+  router alone its 7 threads; two partition builds at e57a715 from one
+  clock tree database were byte-identical to their final database
+  (c16s1 and c16s2: setup +22.0 ps, hold +3.0 ps). Their views are not
+  committed, and the top has not been built against them.
 - **Top: timing closed, not signed off.** Through the views: setup
   +21.5 ps at SS, hold +2.7 ps at FF in every mode. Flat timing of both
   final netlists passes in every mode (setup +17.1 ps at SS inside
   `u_parser0`, hold +11.7 ps at SS and +2.7 ps at FF on the top's own
   table path). The top's whole sign-off run (`--record`) ended in SIGNOFF
-  OPEN with 30 checks passed; the one open item is the IR `tool:` row
-  (3.686% VDD and 3.772% VSS at the partitions' single nodes, as on every
-  run since b2); the stand-in `make ir-spread` reads 1.469% VDD and 1.566%
-  VSS, within the top's 1.6%, and `make ir-combined` 2.417%.
-- **Release 1.2 (tag `v1.2`)** remains the last release: c12's partition
-  and c14's top. No release run was made of c15.
+  OPEN with 30 checks passed, and its release run in SIGNOFF FAIL on the
+  same one item, the IR `tool:` row (3.686% VDD and 3.772% VSS at the
+  partitions' single nodes, as on every run since b2, tried again in
+  c16's session). The stand-in `make ir-spread` reads 1.469% VDD and
+  1.566% VSS, within the top's 1.6%, and `make ir-combined` 2.417%.
+- **Release 1.3 (tag `v1.3`, 39e83d4)** ships c15's folder: the partition
+  of c15a and the top of c15 (record c16, section 8), with the IR row and
+  `tap_static` listed.
 
 Left in `signoff/pending`: the top's IR drop (`tool:` row) and the SCAN
 test-mode check `make tap-static`, which the bench's `reset_tap` test
@@ -128,20 +139,28 @@ flops, places, stitches the chains and repairs timing at both levels. The
 back-end stages in `make/backend.mk` follow: clock tree, routing, an ECO in
 two steps (setup at the slow corner, then hold and routing), a fix-up stage
 on the ECO's own extraction (setup with the test pins held as in `func`,
-then delay buffers at endpoints under 5 ps of hold), extraction, GDS, and
+then delay buffers at endpoints under the level's hold margin, 5 ps at the
+partition and 10 ps at the top), extraction, GDS, and
 the partition's views at SS, TT and FF, each written in a session of its
 own. `make gds-spc_top` builds both levels to GDS, `make handoff` collects
 the hand-off views with a manifest, and `make signoff` adds the sign-off
 command and the project's own checks. Stages rerun when the content of
 their inputs changes. `build/` holds every result and is not committed.
 
-The thread counts are pinned in the Makefile, 7 for each level, so that a
-rebuild repeats a run exactly. On this machine (run c15, two partitions
-side by side from empty folders) the partition took about 94 minutes of
-stages to its final timing, of which 33 in routing, 25 in the ECO and 12 in
-its fix-up, and its whole sign-off run about 13 minutes at `-j 6`. A detailed route of the top takes about 14 GB: with two sign-off
-runs and four flat-timing sessions beside it, one fix-up of w2 was stopped
-by the kernel for memory and was run again. Run one `make` at a time in a build folder:
+The thread counts are pinned in the Makefile, 7 for each level. Since
+e57a715 the routed stages (route, route mend, ECO, fix-up and the clock
+ECO) start at one thread and give the level's count to the detailed router
+alone (`flow/threads.tcl`), because at 7 threads throughout the
+partition's route did not repeat (record c16, section 4). On this machine
+(run c16, both levels side by side from empty folders, before that
+change) the partition took about 55 minutes of stages to its final views,
+21 of them in routing, 17 in the ECO and 7 in its fix-up, and the top 90
+minutes. With the change the partition's route stage took 37 minutes, 14
+of them in pin access at one thread. The release runs took 56 minutes at
+`-j 4` (partition) and 77 at `-j 6` (top), side by side with other runs. A
+detailed route of the top takes about 14 GB: with two sign-off runs and
+four flat-timing sessions beside it, one fix-up of w2 was stopped by the
+kernel for memory and was run again. Run one `make` at a time in a build folder:
 every call rewrites the stage stamps, and two calls side by side race on
 them (the project's checks that have no file prerequisites are safe to run
 beside one).
@@ -192,20 +211,34 @@ flag and a removed port hold buffer.
   or more early, so a pin can stay up to 19 ps early (`u_parser1` 9.0 ps
   on c15), and no pin gets more than one stage.
 - The top's hold at FF is +2.7 ps on c15, on
-  `u_dialog_table.s7_entry_a[45]` to `s6_row_b[1]`, under the fix-up's
-  10 ps margin; it was not worked on. The fix-up's setup guard kept one
+  `u_dialog_table.s7_entry_a[45]` to `s6_row_b[1]` (a shift path from one
+  register's QN to the next register's SI), under the fix-up's 10 ps
+  margin. The fix-up chooses its endpoints on the ECO's extraction, then
+  routes every signal net again (`eco_post_route_all`), and that route
+  moves paths that got no buffer. This path read +10.5 ps on the ECO's
+  database and +2.7 ps after the fix-up: its launch clock came 3.0 ps
+  earlier, its clock-to-output 3.2 ps faster on a shorter wire, and its
+  hold time 1.0 ps longer. Twelve endpoints of `clk` ended under 10 ps
+  (read on c15's databases in a probe outside the flow, record c16,
+  section 6). A second
+  round after the route was not tried. The fix-up's setup guard kept one
   endpoint from a delay buffer. The top's setup is +21.5 ps
   (`m_axis_tready` to `u_export.m_axis_tdata[189]`).
-- The top's placement repeats since its mirroring moved to the clock tree
-  stage (two clock tree runs gave byte-identical databases), and its
-  route, ECO (setup and hold steps) and fix-up stages each gave a
-  byte-identical database when run twice from one input (c14). The
-  partition's detailed routing did not repeat at 8 threads (five runs, c14)
-  and is now pinned at 7, where two builds from empty folders gave
-  byte-identical databases at every stage to the final one (c15). Two
-  builds are a small sample. Where a rebuild's partition differs, its
-  `rebuilt` items and the top's `macros` item fail until the views are
-  committed again and the top is built against them.
+- Repeatability. The top repeated: c16 gave every database of c15 byte
+  for byte, at 7 threads throughout and against the same views. The
+  partition did not: four routes from one clock tree database at 7
+  threads gave four databases (c15a, c16 and two probes). Probes placed
+  the variation between pin access and the detailed router (global route,
+  repair, antenna check, fill), which repeated at one thread, while the
+  router repeated at 7 from one database; the command that varies was not
+  found (record c16, section 4). Since e57a715 the routed stages start at
+  one thread and raise the count inside `detailed_route` only.
+  Two partition builds at e57a715 from c16's clock tree database gave the
+  same database at every stage (c16s1 and c16s2), a sample of two.
+  The committed views are still c15a's, which no build of main gives
+  again, so a rebuild's `rebuilt` items fail against them until a build
+  at e57a715 is committed and the top is built against it. The top has
+  not been built at e57a715.
 - The partition's chain walk chooses the next leaf by distance alone
   (`scan_reorder_skew_weight` 0). At weight 5 it made fewer joins to later
   leaves and about 100 fewer hold buffers, but it ended a chain on a late
