@@ -168,7 +168,8 @@ twice as well. Final timing of c16s1:
    hold at FF (shift)                   +6.6 ps
    utilization, plan                    56.1%
 
-Its views were written and not committed, and it was not signed off.
+The views of c16s1 and c16s2 (LEF and Liberty at SS, TT and FF) were
+identical. They were not committed, and the partition was not signed off.
 
 5 Main Against the Folder of c15
 ================================

@@ -234,7 +234,8 @@ flag and a removed port hold buffer.
   found (record c16, section 4). Since e57a715 the routed stages start at
   one thread and raise the count inside `detailed_route` only.
   Two partition builds at e57a715 from c16's clock tree database gave the
-  same database at every stage (c16s1 and c16s2), a sample of two.
+  same database at every stage and the same views (c16s1 and c16s2), a
+  sample of two.
   The committed views are still c15a's, which no build of main gives
   again, so a rebuild's `rebuilt` items fail against them until a build
   at e57a715 is committed and the top is built against it. The top has
