@@ -183,8 +183,8 @@ of run c11 every partition pin came 37 to 51 ps earlier than the estimate.
 The clock ECO therefore measures the branch again on the routed database and
 puts each partition pin whose registers come 19 ps or more ahead of the top's
 register mean at SS (half the 37 ps of one stage) behind one more BUFx4. On
-run c15 that gave ``u_parser0`` and ``u_parser3`` a stage (24.3 and 23.2 ps
-early) and left ``u_parser1`` and ``u_parser2`` (9.0 and 7.3 ps). The
+run c17 that gave ``u_parser0`` and ``u_parser3`` a stage (24.9 and 23.8 ps
+early) and left ``u_parser1`` and ``u_parser2`` (9.4 and 7.7 ps). The
 export's port registers and the intake registers facing
 each partition are on branches of their own, aligned at SS to the register
 mean and to that partition's registers. The ``reg_clk`` and ``tck`` trees are
@@ -198,8 +198,8 @@ Insertion delay is the mean arrival of the rising edge at the sinks, measured
 from the clock port of the level on the routed and extracted layout. Skew is
 the difference between the latest and the earliest sink. The figures are
 given in the following table (ps), for the partition from the final database
-of run c15a of 2026-12-25 and for the top from the final database of run c15
-(``reports/final_clocks.txt``, after the block clock ECO). The top's row for
+of run c16s1 and for the top from the final database of run c17, both of
+2026-12-26 (``reports/final_clocks.txt``, after the block clock ECO). The top's row for
 macros holds the five SRAM macros and the four partitions' ``clk`` pins
 together. The intake port registers are the four groups of ``u_intake`` that
 capture one partition's descriptor each; their row gives the range of the four
@@ -208,14 +208,14 @@ groups' delays and the largest skew within a group.
 =========  ===========  ==========================  ===========  =======  ===========  =======
 Level      Clock        Sinks                       SS delay     SS skew  FF delay     FF skew
 =========  ===========  ==========================  ===========  =======  ===========  =======
-partition  ``clk``      registers                   290.8        104.2    170.7        63.0
-partition  ``clk``      lane buffers                302.4        52.4     185.6        32.6
-top        ``clk``      registers                   459.9        72.4     279.1        54.0
-top        ``clk``      export port registers       453.3        18.9     277.6        16.1
-top        ``clk``      intake port registers       457.4-476.8  11.3     278.5-286.1  10.6
-top        ``clk``      SRAM macros and partitions  330.1        340.6    201.1        205.6
-top        ``reg_clk``  registers                   483.7        69.9     300.8        48.9
-top        ``tck``      registers                   453.1        22.9     277.3        15.2
+partition  ``clk``      registers                   291.1        104.5    170.8        62.5
+partition  ``clk``      lane buffers                302.3        52.3     185.5        32.4
+top        ``clk``      registers                   461.0        75.8     279.6        58.4
+top        ``clk``      export port registers       454.3        20.5     278.6        18.1
+top        ``clk``      intake port registers       455.3-479.6  11.5     276.2-287.4  10.7
+top        ``clk``      SRAM macros and partitions  329.5        336.8    200.6        202.5
+top        ``reg_clk``  registers                   477.0        64.0     295.0        45.0
+top        ``tck``      registers                   453.5        23.0     277.5        21.5
 =========  ===========  ==========================  ===========  =======  ===========  =======
 
 The arrival at a partition's registers through the top is the arrival at its
@@ -362,8 +362,8 @@ section 5.3.
 The static drop of the top and that of a partition add at every cell of a
 partition. The limit of 3% per rail at 1.25 times the workload power is
 therefore shared between the levels, as derived in the Merrickhill-SPC
-Specification, section 8.2. The shares and the results of runs c15a (the
-partition) and c15 (the top) of 2026-12-25 are given in the following
+Specification, section 8.2. The shares and the results of runs c16s1 (the
+partition) and c17 (the top) of 2026-12-26 are given in the following
 table. Each drop is that of the worse rail, and the last row is
 1.25 times the sum of the two levels' drops (``make ir-combined``).
 
@@ -373,7 +373,7 @@ Level                           Workload power (mW)  Limit  Static drop
 partition, at workload power    37.5                 0.8%   0.37% (sign-off)
 top, at workload power          194.0                1.6%   1.57% (``make ir-spread``)
 top, sign-off's single node     194.0                1.6%   3.77%
-both, at 1.25 x workload power                       3.0%   2.42%
+both, at 1.25 x workload power                       3.0%   2.41%
 ==============================  ===================  =====  ==========================
 
 The top's workload power is that of the whole block. Sign-off reads each
@@ -391,7 +391,7 @@ partition's current spread evenly over its straps in tiles of about
 10.8 um. ``make ir-spread`` gives the top's figure so, from the inputs of
 sign-off's own analysis (1.469% on VDD at ``g_bank[3].u_bank.u_macro`` and
 1.566% on VSS at ``u_parser3``'s tiles by the south-west corner, runs c13
-to c15),
+to c17),
 and ``make ir-combined`` takes the top's share from it.
 
 6 Partition Abstract
@@ -479,8 +479,8 @@ which ``write_timing_model`` sets aside; the view's arcs and clock insertion
 carry no derate, since the top derates them as cell delays. Without the
 derates the checks were short by up to 26 ps (run w2, ``rst_n`` at SS).
 ``make view-compare`` times the routed partition at 0, 40 and 80 ps with
-the derates and compares every check within 3 ps (worst 2.57 ps on the views
-of run c15a).
+the derates and compares every check within 3 ps (worst 2.57 ps at TT on
+the views of run c16s1).
 
 The SRAM macros are the kit's fakeram views and are not part of the hand-off.
 Their LEF and Liberty are taken from the kit.
@@ -536,7 +536,7 @@ Chains               Level         Length         Notes
 ===================  ============  =============  ===================================
 
 The lengths are those of the chain description of the final netlists of run
-c15 (``make chain-description``, ``views/spc_top_chains.txt``). Under the
+c17 (``make chain-description``, ``views/spc_top_chains.txt``). Under the
 SCAN instruction chain 7 holds 532 flip-flops, because the TAP segment is
 skipped.
 

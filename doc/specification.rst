@@ -427,7 +427,7 @@ The partition's outline is set by the die-area goal of 15,700 um², which was
 derived from 5,745 um² of standard cells at 56% of the core less the six lane
 buffers. Its height is a whole number of rows for an outline wider than tall,
 and its width is the widest that stays within the goal. The figures as built
-are given in the following table (run c15a of 2026-12-25, partition).
+are given in the following table (run c16s1 of 2026-12-26, partition).
 
 ==================  ==========================  =======================================
 Item                Value                       Basis

@@ -56,3 +56,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-26-c16-rebuild,2026-12-26,spc_parser,final,16.0,0.0,3.9,0,0,5835.8,39e83d4,c16: main built again from an empty folder at 7 threads; identical to c15a through the clock tree and different from the route on (four routes from one tree database gave four databases); views differ from the committed ones; no sign-off run
 2026-12-26-c16-rebuild,2026-12-26,spc_top,final,21.5,0.0,2.7,0,0,4756.0,39e83d4,c16: main built again from an empty folder at 7 threads against the committed views; every database byte-identical to c15's; no sign-off run (c15's stands); release 1.3 runs on c15's folder: top SIGNOFF FAIL on the ir tool: row alone (31 passed)
 2026-12-26-c16-rebuild,2026-12-26,spc_parser,final,22.0,0.0,3.0,0,0,5835.3,e57a715,c16s1 and c16s2: partition from c16's clock tree database with the routed stages at one thread and the router at 7; the two builds byte-identical to the final database; views not committed; no sign-off run
+2026-12-26-c17-main-build,2026-12-26,spc_parser,final,22.0,0.0,3.0,0,0,5835.3,aa79eb0,c16s1 signed off: views committed (aa79eb0); sign-off --record SIGNOFF PASS (30 passed); view-compare PASS at SS TT FF (worst check 2.57 ps); check-floorplan 56.1%
+2026-12-26-c17-main-build,2026-12-26,spc_top,final,20.6,0.0,6.0,0,0,4761.7,aa79eb0,c17: top from an empty folder against c16s1's views with the routed stages at one thread and the router at 7; flat timing PASS (setup +20.6 ps; hold +3.0 ps at FF inside u_parser0); sign-off --record at a713459 SIGNOFF OPEN (30 passed; ir tool: row)
+2026-12-26-c17-main-build,2026-12-26,spc_top,final,20.6,0.0,6.0,0,0,4761.7,aa79eb0,c17r: second top build in a fresh clone from an empty top folder; every database byte-identical to c17's; no sign-off run
+2026-12-26-c17-main-build,2026-12-26,spc_top,final,8.0,0.0,4.7,0,0,4803.9,77e2d4a,c17m: c17 from its ECO database with the fix-up's hold margin at 15 ps (830 delay buffers against 251); hold +11.1 ps in func and +4.7 ps in shift at FF; setup -12.6 ps against c17; not taken; no sign-off run

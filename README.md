@@ -13,53 +13,49 @@ at the slow corner.
 
 ![top plan](runs/spc_top_plan.png)
 
-The picture is the final top of run c15 (`make plan-picture-spc_top`): the
+The picture is the final top of run c17 (`make plan-picture-spc_top`): the
 four partitions, the five SRAM macros with their instance names, the
 channel straps on M6 and M7, and the standard cells coloured by unit. The
 routed partition of run r1 is `runs/spc_parser_routed.png`.
 
 ## Status
 
-Run c15 (record `runs/2026-12-25-c15-clean-build.rst`) built both levels
-from empty build folders at 7 threads each: the partition at 08c04cd
-(c15a) and the top at 414350d against c15a's committed views. Run c16
-(record `runs/2026-12-26-c16-rebuild.rst`) built main (39e83d4) again
-from an empty folder: the top came out byte-identical to c15's at every
-stage, and the partition did not (section 4 of that record).
+Run c17 (record `runs/2026-12-26-c17-main-build.rst`) is what a build of
+main gives. Since e57a715 the routed stages start at one thread and give
+the detailed router alone the level's 7 threads. Under that scheme two
+partition builds (c16s1 and c16s2, record c16, section 4) and two top
+builds (c17 and c17r) each gave the same database at every stage, byte
+for byte. c16s1's views are committed (aa79eb0), and c17's top was built
+from an empty folder against them.
 
-- **Partition: signed off (c15a).** Its whole sign-off run (`--record`)
-  and its release run (`--release`, release 1.3) ended in SIGNOFF PASS.
-  Its route does not repeat at 7 threads: four routes from one clock tree
-  database gave four databases, and c16's partition ends at setup
-  +16.0 ps and hold +3.9 ps with views that differ from the committed
-  ones. A rebuild of main therefore gives another partition, whose
-  sign-off `rebuilt` items would fail against the committed views.
-  Since e57a715 the routed stages start at one thread and give the
-  router alone its 7 threads; two partition builds at e57a715 from one
-  clock tree database were byte-identical to their final database
-  (c16s1 and c16s2: setup +22.0 ps, hold +3.0 ps). Their views are not
-  committed, and the top has not been built against them.
-- **Top: timing closed, not signed off.** Through the views: setup
-  +21.5 ps at SS, hold +2.7 ps at FF in every mode. Flat timing of both
-  final netlists passes in every mode (setup +17.1 ps at SS inside
-  `u_parser0`, hold +11.7 ps at SS and +2.7 ps at FF on the top's own
-  table path). The top's whole sign-off run (`--record`) ended in SIGNOFF
-  OPEN with 30 checks passed, and its release run in SIGNOFF FAIL on the
-  same one item, the IR `tool:` row (3.686% VDD and 3.772% VSS at the
-  partitions' single nodes, as on every run since b2, tried again in
-  c16's session). The stand-in `make ir-spread` reads 1.469% VDD and
-  1.566% VSS, within the top's 1.6%, and `make ir-combined` 2.417%.
-- **Release 1.3 (tag `v1.3`, 39e83d4)** ships c15's folder: the partition
-  of c15a and the top of c15 (record c16, section 8), with the IR row and
-  `tap_static` listed.
+- **Partition: signed off (c16s1).** Its whole sign-off run (`--record`,
+  at aa79eb0) ended in SIGNOFF PASS with 30 checks passed: setup
+  +22.0 ps at SS, hold +3.0 ps at FF, utilization 56.1%.
+- **Top: timing closed, not signed off (c17).** Through the views: setup
+  +20.6 ps at SS, hold +6.0 ps at FF (shift; +7.9 ps in func). Flat
+  timing of both final netlists passes in every mode: setup +20.6 ps at
+  SS, hold +12.3 ps at SS and +3.0 ps at FF, the latter inside the
+  partition. The top's whole sign-off run (`--record`, at a713459) ended
+  in SIGNOFF OPEN with 30 checks passed. The one open item is the IR
+  `tool:` row, tried again as before: 3.686% on VDD and 3.772% on VSS, at
+  the partitions' single nodes, as on every run since b2. The stand-in
+  `make ir-spread` reads 1.469% VDD and 1.566% VSS, within the top's
+  1.6%, and `make ir-combined` reads 2.414%.
+- **Release 1.3 (tag `v1.3`, 39e83d4)** shipped c15's folder, the
+  partition of c15a and the top of c15 (record c16, section 8). Main no
+  longer builds those layouts: its committed views and SDCs are now
+  c16s1's and c17's.
 
-Left in `signoff/pending`: the top's IR drop (`tool:` row) and the SCAN
+Left in `signoff/pending`: the top's IR drop (the `tool:` row) and the SCAN
 test-mode check `make tap-static`, which the bench's `reset_tap` test
 fails.
 
 ## Targets and results
 
-Each figure names its run. "c15" is run c15 of 2026-12-25
+Each figure names its run. "c16s1" is the partition built at e57a715
+(`runs/2026-12-26-c16-rebuild.rst`, section 4) and signed off in run c17,
+and "c17" the top built at aa79eb0 against its views
+(`runs/2026-12-26-c17-main-build.rst`). "c15" is run c15 of 2026-12-25
 (`runs/2026-12-25-c15-clean-build.rst`): "c15a" its partition (commit
 08c04cd, weight 0), "c15b" the trial partition at weight 5, and "c15" the
 top built at 414350d against c15a's views. Earlier runs: c14
@@ -73,29 +69,29 @@ top built at 414350d against c15a's views. Earlier runs: c14
 (`runs/2026-12-23-b1-release.rst`), p2 and v2
 (`runs/2026-12-24-v2-port-fence.rst`), and v3
 (`runs/2026-12-24-v3-port-fence-alone.rst`). The partition's figures are
-from c15a's whole sign-off run, the top's from c15's whole sign-off run
+from c16s1's whole sign-off run, the top's from c17's whole sign-off run
 (`--record`) unless a script or another run is named. Every timing and
 power figure rests on the fakeram macros' typical-only views (with a 10%
 derate) and is an estimate.
 
-| Target | Specification | Partition (c15a) | Top or block (c15 unless named) |
+| Target | Specification | Partition (c16s1) | Top or block (c17 unless named) |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +17.1 ps | +21.5 ps (c14 +14.2 ps) |
-| Hold, every corner | >= 0 | +4.9 ps at FF (c12 +3.8 ps) | +2.7 ps at FF (c14 +7.1 ps) |
-| Clock-pin slew at TT | <= 60 ps | 41.1 ps | 44.1 ps (sign-off `clocks` passes) |
-| Port register skew at SS | <= 47.05 ps | 40.0 ps (c15b 50.1 ps) | 30.7 ps (sign-off `clocks`) |
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +22.0 ps (c15a +17.1 ps) | +20.6 ps (c15 +21.5 ps) |
+| Hold, every corner | >= 0 | +3.0 ps at FF (c15a +4.9 ps) | +6.0 ps at FF (c15 +2.7 ps) |
+| Clock-pin slew at TT | <= 60 ps | 40.9 ps | 45.4 ps (sign-off `clocks` passes) |
+| Port register skew at SS | <= 47.05 ps | 39.8 ps (c15b 50.1 ps) | 28.7 ps (sign-off `clocks`) |
 | Data slew at SS | <= 320 ps | passes | passes (`electrical` 31 of 31) |
 | Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,215 | 28,914 |
-| Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | 24,527 synthesized (sign-off `size` passes) |
+| Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | 24,527 synthesized, 22,361 by sign-off's count (`size` passes) |
 | Die area | <= 15,700 and 135,500 um² | 15,676 | 134,138 (260.928 x 514.080 um) |
 | Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 56.1% | no target |
-| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 15.0% | 8.7% |
+| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 15.0% | 9.2% (c15 8.7%) |
 | Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 460 to 461 | 8 of 611 to 612 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.37% | 3.686% VDD and 3.772% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.566% VSS, within the top's share |
-| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.417% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
-| Workload power | (IR input) | 37.5 mW | 194.04 mW |
-| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +17.1 ps at SS (inside `u_parser0`), hold +11.7 ps at SS and +2.7 ps at FF (the top's table path) |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.365% | 3.686% VDD and 3.772% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.566% VSS, within the top's share |
+| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.414% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
+| Workload power | (IR input) | 37.55 mW | 194.04 mW |
+| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +20.6 ps at SS (the top's table to `g_bank[3]`), hold +12.3 ps at SS and +3.0 ps at FF (inside `u_parser0`) |
 | Coverage, lines and branches | 90% | 97.0% and 97.3% | 93.7% and 93.5% (`coverage` 3 of 3) |
 | Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 96.7% and 100% (29 of 30) |
 | BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS; planted fault caught (`make bist-netlist-bad`) |
@@ -151,13 +147,13 @@ The thread counts are pinned in the Makefile, 7 for each level. Since
 e57a715 the routed stages (route, route mend, ECO, fix-up and the clock
 ECO) start at one thread and give the level's count to the detailed router
 alone (`flow/threads.tcl`), because at 7 threads throughout the
-partition's route did not repeat (record c16, section 4). On this machine
-(run c16, both levels side by side from empty folders, before that
-change) the partition took about 55 minutes of stages to its final views,
-21 of them in routing, 17 in the ECO and 7 in its fix-up, and the top 90
-minutes. With the change the partition's route stage took 37 minutes, 14
-of them in pin access at one thread. The release runs took 56 minutes at
-`-j 4` (partition) and 77 at `-j 6` (top), side by side with other runs. A
+partition's route did not repeat (record c16, section 4). On this machine,
+with that change, the partition took about 85 minutes of stages to its
+final views (c16s1; its route stage 37 minutes, 14 of them in pin access
+at one thread), and the top about 134 minutes from synthesis to GDS (c17:
+route 42, ECO 27, fix-up 38, clock ECO 10), against 90 at 7 threads
+throughout (c16). The whole sign-off runs took 80 minutes at `-j 2`
+(partition) and 49 at `-j 6` (top), side by side with other runs. A
 detailed route of the top takes about 14 GB: with two sign-off runs and
 four flat-timing sessions beside it, one fix-up of w2 was stopped by the
 kernel for memory and was run again. Run one `make` at a time in a build folder:
@@ -208,38 +204,28 @@ flag and a removed port hold buffer.
   and on the routed top every partition pin came 37 to 51 ps earlier than
   that (c11). The clock ECO measures the branch again on the routed
   database and adds one BUFx4 (about 37 ps) where a partition comes 19 ps
-  or more early, so a pin can stay up to 19 ps early (`u_parser1` 9.0 ps
-  on c15), and no pin gets more than one stage.
-- The top's hold at FF is +2.7 ps on c15, on
-  `u_dialog_table.s7_entry_a[45]` to `s6_row_b[1]` (a shift path from one
-  register's QN to the next register's SI), under the fix-up's 10 ps
-  margin. The fix-up chooses its endpoints on the ECO's extraction, then
+  or more early, so a pin can stay up to 19 ps early (`u_parser1` 9.4 ps
+  on c17), and no pin gets more than one stage.
+- The top's fix-up chooses its endpoints on the ECO's extraction and then
   routes every signal net again (`eco_post_route_all`), and that route
-  moves paths that got no buffer. This path read +10.5 ps on the ECO's
-  database and +2.7 ps after the fix-up: its launch clock came 3.0 ps
-  earlier, its clock-to-output 3.2 ps faster on a shorter wire, and its
-  hold time 1.0 ps longer. Twelve endpoints of `clk` ended under 10 ps
-  (read on c15's databases in a probe outside the flow, record c16,
-  section 6). A second
-  round after the route was not tried. The fix-up's setup guard kept one
-  endpoint from a delay buffer. The top's setup is +21.5 ps
-  (`m_axis_tready` to `u_export.m_axis_tdata[189]`).
-- Repeatability. The top repeated: c16 gave every database of c15 byte
-  for byte, at 7 threads throughout and against the same views. The
-  partition did not: four routes from one clock tree database at 7
-  threads gave four databases (c15a, c16 and two probes). Probes placed
-  the variation between pin access and the detailed router (global route,
-  repair, antenna check, fill), which repeated at one thread, while the
-  router repeated at 7 from one database; the command that varies was not
-  found (record c16, section 4). Since e57a715 the routed stages start at
-  one thread and raise the count inside `detailed_route` only.
-  Two partition builds at e57a715 from c16's clock tree database gave the
-  same database at every stage and the same views (c16s1 and c16s2), a
-  sample of two.
-  The committed views are still c15a's, which no build of main gives
-  again, so a rebuild's `rebuilt` items fail against them until a build
-  at e57a715 is committed and the top is built against it. The top has
-  not been built at e57a715.
+  moves paths that got no buffer. On c15 a shift path read +10.5 ps on the
+  ECO's database, above the 10 ps margin, and +2.7 ps after the fix-up
+  (record c16, section 6). c17 ended at +6.0 ps at FF (shift). A 15 ps
+  margin (c17m, record c17, section 4) gave 830 delay buffers instead of
+  251, +11.1 ps of hold in func but +4.7 ps in shift, and cost 12.6 ps of
+  setup, so the margin stays at 10 ps. A second round after the route was
+  not tried. The fix-up's setup guard kept two endpoints from a delay
+  buffer on c17.
+- Repeatability. At 7 threads throughout, the top repeated (c15 and c16)
+  but the partition did not: four routes from one clock tree database gave
+  four databases. Probes placed the variation between pin access and the
+  detailed router, which repeated at one thread, while the router repeated
+  at 7 from one database; the command that varies was not found (record
+  c16, section 4). Since e57a715 the routed stages start at one thread and
+  raise the count inside `detailed_route` only, which costs the top about
+  43 minutes. Under that scheme two partition builds (c16s1, c16s2) and
+  two top builds (c17, c17r) gave the same databases at every stage, a
+  sample of two at each level.
 - The partition's chain walk chooses the next leaf by distance alone
   (`scan_reorder_skew_weight` 0). At weight 5 it made fewer joins to later
   leaves and about 100 fewer hold buffers, but it ended a chain on a late
@@ -252,8 +238,8 @@ flag and a removed port hold buffer.
   because the ECO routes every net again and leaves global routes that no
   longer reach every pin.
 - The ECO fix-up gives no delay buffer to an endpoint under 40 ps of setup
-  slack at SS in the functional or capture holding of the test pins (one on
-  c15), since no setup repair follows it.
+  slack at SS in the functional or capture holding of the test pins (two on
+  c17), since no setup repair follows it.
 - `write_timing_model` sets the SDC's derates aside. The views' input
   checks are therefore timed by the project's own code in
   `flow/views_final.tcl`, from each port with the derates in place (commit
