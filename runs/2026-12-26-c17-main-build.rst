@@ -21,7 +21,8 @@ no top had been built under the new thread scheme. c17 closes that gap:
 c16s1 is signed off and its views committed, and the top is built from
 its floorplan against them, twice, to see whether the top repeats under
 the new scheme. A third top (c17m) tries a wider hold margin in the
-fix-up, from the same ECO database.
+fix-up, from the same ECO database. Release 1.4 is made on c16s1 and
+c17 (section 8).
 
 The sign-off command's closing notes were corrected after its version
 1.2: a partition's timing views are to be written one corner a session,
@@ -261,11 +262,27 @@ within 0.01 ps and the checks within 2.57 ps at every corner. No change
 was needed. The early side of the one output arc stays a known weakness
 (README).
 
-8 Not Done
+8 Release 1.4
+=============
+
+Both release runs (``--release``, each with its own ``--out``) were made
+in main's checkout at a0eef1c, on c16s1 and c17:
+
+.. code-block:: text
+
+   spc_parser   SIGNOFF PASS, 31 passed (frozen, antenna, levels not applicable), 43 min at -j 4
+   spc_top      SIGNOFF FAIL, 31 passed, failed: ir (the release bars fail an open item), 65 min at -j 6
+
+The top's one failure is the ``ir`` item under its ``tool:`` row, at the
+figures of section 6; its other figures equal c17's whole run. Release
+1.4 (tag ``v1.4`` at a0eef1c) goes out with the IR row and ``tap_static``
+listed, as releases 1.2 and 1.3 did. Unlike release 1.3, its layouts are
+the ones that a build of main gives.
+
+9 Not Done
 ==========
 
 The top's IR ``tool:`` row stays open, so the top is not signed off, and
-``tap_static`` stays a listed miss. No release run was made of c16s1 and
-c17: release 1.3 ships c15's folder. The thread scheme's repeat rests on
+``tap_static`` stays a listed miss. The thread scheme's repeat rests on
 two builds at each level. The fix-up's second round after its route was
 not tried; the wider margin (section 4) was not taken.

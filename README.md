@@ -41,10 +41,11 @@ from an empty folder against them.
   the partitions' single nodes, as on every run since b2. The stand-in
   `make ir-spread` reads 1.469% VDD and 1.566% VSS, within the top's
   1.6%, and `make ir-combined` reads 2.414%.
-- **Release 1.3 (tag `v1.3`, 39e83d4)** shipped c15's folder, the
-  partition of c15a and the top of c15 (record c16, section 8). Main no
-  longer builds those layouts: its committed views and SDCs are now
-  c16s1's and c17's.
+- **Release 1.4 (tag `v1.4`, a0eef1c)** ships c16s1 and c17, the layouts
+  that main builds (record c17, section 8): the partition's release run
+  ended in SIGNOFF PASS (31 passed), the top's in SIGNOFF FAIL on the IR
+  `tool:` row alone (31 passed). Release 1.3 (tag `v1.3`) shipped c15's
+  folder, which main no longer builds.
 
 Left in `signoff/pending`: the top's IR drop (the `tool:` row) and the SCAN
 test-mode check `make tap-static`, which the bench's `reset_tap` test
@@ -153,7 +154,8 @@ final views (c16s1; its route stage 37 minutes, 14 of them in pin access
 at one thread), and the top about 134 minutes from synthesis to GDS (c17:
 route 42, ECO 27, fix-up 38, clock ECO 10), against 90 at 7 threads
 throughout (c16). The whole sign-off runs took 80 minutes at `-j 2`
-(partition) and 49 at `-j 6` (top), side by side with other runs. A
+(partition) and 49 at `-j 6` (top), and the release runs 43 at `-j 4`
+and 65 at `-j 6`, side by side with other runs. A
 detailed route of the top takes about 14 GB: with two sign-off runs and
 four flat-timing sessions beside it, one fix-up of w2 was stopped by the
 kernel for memory and was run again. Run one `make` at a time in a build folder:
