@@ -283,9 +283,10 @@ flag and a removed port hold buffer.
   its idle condition sees the ports, not a lane still parsing after its
   last beat.
 - The partition's timing views carry late arcs only. Their early arcs are up
-  to 27.1 ps longer than the flat path at SS (13.4 ps at FF, `make
-  view-compare`, r1), which the top covers with a 0.90 early derate on the
-  views.
+  to 31.3 ps longer than the flat path at SS (15.6 ps at FF, `make
+  view-compare` on c16s1; 27.1 and 13.4 ps on r1), which the top covers
+  with a 0.90 early derate on the views; flat timing judges hold across
+  the boundary.
 - The partition's hold margin is 5 ps. A 10 ps margin cost 1.7 points of
   utilization on run c1 of 2026-12-23, before the chains were walked by
   leaf, and was not tried again.
