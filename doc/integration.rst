@@ -281,8 +281,9 @@ Reset          Operation        Effect
                                 was acknowledged before the reset may complete with its original
                                 read data.
 ``rst_n``      stream traffic   Messages in the partitions and records in the export queue are
-                                lost. After the reset the next beat starts a new message, and a
-                                fragment is ignored by the dialog table.
+                                lost. After the reset the rest of a cut message is parsed as a
+                                new message, and the dialog table ignores it only when its first
+                                line is not a start line or it has no Call-ID.
 ``reg_rst_n``  BIST run         None.
 ``reg_rst_n``  scan test        As ``rst_n``, for the register port front end.
 ``reg_rst_n``  register access  ``reg_ack`` falls and the request to the ``clk`` side is dropped.
@@ -553,9 +554,10 @@ Test mode is entered in one of two ways.
 SCAN must be loaded and left only while the block is idle: no beat on an
 input stream or the export, no open message, no register request and no
 BIST run. Test mode switches the reset bypass and the BIST multiplexers, so
-a change during traffic can disturb the resets. The TAP changes test mode
-only on the ``tck`` edge that leaves Update-IR, and clears it with
-``trst_n`` or in Test-Logic-Reset.
+a change during traffic can disturb the resets. Loaded and left while idle
+with ``scan_en`` low, SCAN changes no register, counter or dialog. The TAP
+changes test mode only on the ``tck`` edge that leaves Update-IR, and clears
+it with ``trst_n`` or in Test-Logic-Reset.
 
 In test mode the reset synchronizers are bypassed by the reset pins and the
 BIST multiplexers are deselected. The clock gates pass the clock whenever

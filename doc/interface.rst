@@ -23,7 +23,7 @@ times (``u_parser0`` to ``u_parser3``, stream 0 to stream 3). The top
 ``spc_top`` holds the partitions, the dialog table, the export queue, the
 register relay, the TAP and the BIST sequencing.
 
-The partition's lane count is the parameter ``LANES`` (default 8). Every
+The partition's lane count is the parameter ``LANES`` (default 6). Every
 figure below that depends on it names it.
 
 2 Top-Level Ports
@@ -113,7 +113,9 @@ Port                   Dir    Width       Function
 ``csr_ack``            out    1           register acknowledge, one cycle
 ``csr_rdata``          out    32          read data, with ``csr_ack``
 ``bist_start``         in     1           BIST request level
-``bist_done``          out    1           BIST run complete
+``bist_done``          out    1           BIST run complete, rises 2,561 ``clk`` cycles
+                                          after the first edge that samples
+                                          ``bist_start`` high
 ``bist_fail``          out    ``LANES``   one fail bit for each lane buffer
 ``test_mode``          in     1           test mode (static)
 ``scan_en``            in     1           scan shift enable (static)
@@ -121,10 +123,16 @@ Port                   Dir    Width       Function
 ``scan_out``           out    12          scan chain outputs
 =====================  =====  ==========  ==============================================
 
-``csr_ack`` is asserted for exactly one cycle, two cycles after the
-``csr_req`` cycle, with ``csr_rdata`` valid in the same cycle. ``csr_rdata``
-is zero for a write and for an address with no register. While the partition
-is in reset or held by BIST, a strobe is ignored and no acknowledge follows.
+``s_axis_tready`` falls only before the first beat of a message, while no
+enabled lane is free or for one cycle when ``LANE_ENABLE`` disables the lane
+chosen for that message, and in reset or a BIST hold. Otherwise it is high,
+whether or not ``s_axis_tvalid`` is.
+
+Each strobe is answered by one cycle of ``csr_ack``, two cycles after the
+``csr_req`` cycle, with ``csr_rdata`` valid in the same cycle. A strobe may
+come in every cycle. ``csr_rdata`` is zero for a write and for an address
+with no register. While the partition is in reset or held by BIST, a strobe
+is ignored and no acknowledge follows.
 
 ``desc_valid`` and ``desc_ready`` follow the AXI4-Stream rules: a descriptor
 is transferred in a cycle in which both are high, and ``desc_data`` does not
@@ -153,20 +161,21 @@ the following table.
 ==============  ===========================================================
 Reset           Effect
 ==============  ===========================================================
-``rst_n``       Clears the partitions (every lane, buffer state, result and
-                counter), the descriptor intake, the export queue (records
-                still queued are lost), the counters and the ``clk`` side of
-                the register relay. ``sP_axis_tready`` and ``m_axis_tvalid``
-                are low while the logic behind them is in reset. When the
-                reset ends the partitions accept stream beats again, and the
-                dialog table clears its valid bits by a sweep of 256 cycles.
-                Descriptors wait in the partitions until the sweep ends. A
-                register request that is pending is served once, after the
-                sweep. A request whose acknowledge was already raised before
-                the reset may complete with its original read data, because
-                the relay's read-data register is not reset. BIST status is
-                cleared. The TAP and the ``reg_clk`` front end are
-                unaffected.
+``rst_n``       Returns every register of section 9 to its reset value, and
+                clears the partitions (every lane, buffer state and
+                result), the descriptor intake, the export queue (records
+                still queued are lost) and the ``clk`` side of the register
+                relay. ``sP_axis_tready`` and ``m_axis_tvalid`` are low
+                while the logic behind them is in reset. When the reset
+                ends the partitions accept stream beats again, and the
+                dialog table clears its valid bits by a sweep of 256
+                cycles. Descriptors wait in the partitions until the sweep
+                ends. A register request that is pending is served once,
+                after the sweep. A request whose acknowledge was already
+                raised before the reset may complete with its original read
+                data, because the relay's read-data register is not reset.
+                BIST status is cleared. The TAP and the ``reg_clk`` front
+                end are unaffected.
 ``reg_rst_n``   Clears the register front end: ``reg_ack`` falls and the
                 request level to the ``clk`` side drops. A write that the
                 ``clk`` side has already taken takes effect exactly once. No
@@ -325,7 +334,8 @@ Every hash is a CRC computed most significant bit first, with the register
 set to all ones before the first byte, no reflection and no final inversion.
 For each byte the byte is XORed into the register's top eight bits, and the
 register is then shifted left eight times, XORing the polynomial after each
-shift that moves out a 1. A hash field of an absent item is zero.
+shift that moves out a 1. A hash field is zero whenever its ``has_`` bit is
+0.
 
 =========  ======  ======================
 Hash       Width   Polynomial
@@ -490,11 +500,10 @@ Bits        Field               Content
 An access is a four-phase handshake on ``reg_clk``. The host raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable and holds
 them until ``reg_ack`` is high. The block raises ``reg_ack``, with
-``reg_rdata`` valid for a read, and holds it until it samples ``reg_req``
-low. ``reg_ack`` then falls in the next cycle. The host may raise the next
-request once it has seen ``reg_ack`` low. One access is in flight at a time.
-An access waits while the partition or the table is in reset, held by BIST
-or sweeping.
+``reg_rdata`` valid for a read. ``reg_ack`` falls at the edge that first
+samples ``reg_req`` low. The host may raise the next request once it has
+seen ``reg_ack`` low. One access is in flight at a time. An access waits
+while the partition or the table is in reset, held by BIST or sweeping.
 
 While no BIST run, sweep or reset is in progress, ``reg_ack`` rises at the
 third rising edge of ``reg_clk`` after the edge that first samples
@@ -519,14 +528,17 @@ Each partition has the registers listed in the following table. Counters are
 =======  ===============  ======  ============================================
 Address  Name             Access  Content
 =======  ===============  ======  ============================================
-0x000    ``LANE_ENABLE``  RW      bit l enables lane l for new messages;
-                                  reset value has all ``LANES`` bits set
+0x000    ``LANE_ENABLE``  RW      bit l enables lane l for new messages,
+                                  reset value has all ``LANES`` bits set,
+                                  bits ``LANES`` and above read 0
 0x001    ``MESSAGES``     RO      messages received (each ``tlast`` beat)
 0x002    ``BYTES``        RO      bytes received, dropped bytes included
 0x003    ``TRUNCATED``    RO      messages longer than 2,048 bytes
 0x004    ``INVALID``      RO      descriptors with ``start_valid`` 0
-0x005    ``LANE_BUSY``    RO      bit l set while lane l holds a message
-0x006    ``SCRATCH``      RW      32 bits, no function
+0x005    ``LANE_BUSY``    RO      bit l set from the first beat of a message
+                                  in lane l until its descriptor has left the
+                                  lane
+0x006    ``SCRATCH``      RW      32 bits, no function, reset value 0
 =======  ===============  ======  ============================================
 
 With every lane disabled, ``s_axis_tready`` stays low before the next
@@ -542,7 +554,7 @@ Counters are 32 bits, wrap, and are cleared by ``rst_n``.
 Address  Name              Access  Content
 =======  ================  ======  ===========================================
 0x800    ``ID``            RO      ``32'h53504331``
-0x801    ``SCRATCH``       RW      32 bits, no function
+0x801    ``SCRATCH``       RW      32 bits, no function, reset value 0
 0x802    ``LOOKUPS``       RO      descriptors looked up
 0x803    ``HITS``          RO      lookups that hit
 0x804    ``INSERTS``       RO      dialogs inserted
@@ -551,7 +563,10 @@ Address  Name              Access  Content
 0x807    ``MISSES``        RO      misses that inserted nothing
 0x808    ``IGNORED``       RO      descriptors not looked up
 0x809    ``EXPORTED``      RO      records sent on ``m_axis``
-0x80A    ``QUEUE_LEVEL``   RO      records in the export queue, bits 6:0
+0x80A    ``QUEUE_LEVEL``   RO      records not yet transferred on
+                                   ``m_axis``, the one presented included,
+                                   bits 6:0, lowered one cycle after each
+                                   transfer
 =======  ================  ======  ===========================================
 
 10 Test Access Port
@@ -658,7 +673,9 @@ BIST_RUN during traffic                     streams stop accepting, lanes and qu
 export back-pressure                        the queue fills, the table stalls, the
                                             partitions' results wait, and the streams
                                             stop accepting
-stream beats during a partition reset       not accepted; after the reset the next
-                                            beat starts a new message, which gets
-                                            ``start_valid`` 0 if it is a fragment
+stream beats during a partition reset       not accepted; after the reset the rest
+                                            of a cut message is parsed as a new
+                                            message, which the table ignores only
+                                            when its first line is not a start line
+                                            or it has no Call-ID
 ==========================================  ===========================================

@@ -52,7 +52,7 @@ memory BIST.
 The ports, parsing rules, descriptor, dialog actions, export record,
 registers, TAP instructions and the effect of each reset are given in the
 Interface Specification and are not repeated here. ``LANES``, the number of
-lanes in a partition, is 8 by default and may be set from 6 to 10
+lanes in a partition, is 6 by default and may be set from 6 to 10
 (section 12). Figures that depend on it name it.
 
 2 Clocks, Resets and Modes
@@ -183,7 +183,11 @@ The middle columns are sustained bytes per cycle and the bound is in bytes per
 against the 68 Gb/s at which the lanes parse, and the four partitions together
 must reach 27,200 bytes per 1,000 cycles. The bound is measured with every
 stream always valid, the export always ready, and a mix of INVITE and 200 OK
-messages of 300 to 800 bytes.
+messages of 300 to 800 bytes. Each message carries a start line, the Via,
+From, To, Call-ID, CSeq, Contact, Content-Type and Content-Length headers
+(and Max-Forwards in an INVITE), further headers such as Allow, Supported and
+User-Agent up to its length, and the SDP lines ``v=``, ``o=``, ``s=``, ``c=``,
+``t=`` and ``m=``, with ``a=`` lines in about 60% of the messages.
 
 Cut-through parsing, with the lane starting before the last beat, would raise
 a partition to about 7.8 bytes per cycle. It needs about 4,000 flip-flops of
@@ -255,11 +259,12 @@ number, which decides whether a failure response closes the dialog, runs in
 parallel with the 64-bit signature compare and adds no depth.
 
 A descriptor without a valid start line or without a Call-ID is counted as
-ignored and starts no read. A fragment left by a reset in mid-message
-therefore cannot insert, update or close a dialog. No descriptor enters the
-table while the export queue has no free entry. After ``rst_n`` and after a
-BIST run the valid bits are cleared by a sweep of 256 writes, during which no
-descriptor is taken.
+ignored and starts no read. The rest of a message cut by a reset is parsed as
+a new message, and the table ignores it only when its first line is not a
+start line or it has no Call-ID. No descriptor enters the table while the
+export queue has no free entry. After ``rst_n`` and after a BIST run the
+valid bits are cleared by a sweep of 256 writes, during which no descriptor
+is taken.
 
 The cycle from read data to write enable is the critical path of the top. The
 two candidate banks stand on opposite sides of the compare logic, with their

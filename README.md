@@ -296,8 +296,6 @@ flag and a removed port hold buffer.
   a stand-in top netlist so far).
 - Icarus stops with a segmentation fault on some fault plusargs of the SRAM
   models (`+stuck_sram`).
-- The BIST status fail bits are not cleared before a run, so a status read
-  before the first run shows the synchronizers' reset value.
 - Flat timing has no `[[fault]]` entry (only its verdict script has a
   bad-input test, `make flat-timing-bad`). Its port reference leaves the partitions' registers out by instance
   name (`u_parser0` to `u_parser3`); it stops if that removes none or all,
