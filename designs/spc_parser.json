@@ -52,7 +52,8 @@
       "+test=registers",
       "+test=lane_sweep",
       "+test=reset",
-      "+test=bist"
+      "+test=bist",
+      "+test=lane_busy"
     ],
     "timescale": "1ns/1ps"
   },

@@ -88,7 +88,8 @@
       "+test=tap",
       "+test=bist",
       "+test=arbitration",
-      "+test=bist_fault +stuck_sram=g_bank[2],u_queue,u_parser1.g_lane[3] +stuck_address=9 +stuck_bit=37 +stuck_value=1"
+      "+test=bist_fault +stuck_sram=g_bank[2],u_queue,u_parser1.g_lane[3] +stuck_address=9 +stuck_bit=37 +stuck_value=1",
+      "+test=evict_age"
     ],
     "timescale": "1ns/1ps"
   },

@@ -136,6 +136,16 @@ ir-combined:
 table-rate-power:
 	BUILD_ROOT=$(BUILD_ROOT) scripts/table_rate_power.sh
 
+# ---- partition throughput on fixed message mixes ----------------------
+# Built at LANES 6 and 10 with a bench of its own, outside sign-off
+.PHONY: throughput-mix throughput-mix-bad
+
+throughput-mix:
+	BUILD_ROOT=$(BUILD_ROOT) THROUGHPUT_MIX_WORK=$(CHECK_WORK)/throughput_mix scripts/throughput_mix.sh
+
+throughput-mix-bad:
+	BUILD_ROOT=$(BUILD_ROOT) THROUGHPUT_MIX_BAD_WORK=$(CHECK_WORK)/throughput_mix_bad tests/throughput_mix_bad.sh
+
 # ---- release checks on the final netlists -----------------------------
 .PHONY: bist-netlist bist-netlist-bad chain-description chain-description-bad
 

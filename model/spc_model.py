@@ -15,6 +15,7 @@ LENGTH_MAX    = 1023
 CSEQ_MAX      = 0xFFFFFFFF
 PORT_MAX      = 0xFFFF
 SEQUENCE_MASK = 0xFFF
+AGE_LIMIT     = 2048
 BANKS         = 4
 BANK_ROWS     = 256
 
@@ -479,6 +480,12 @@ def new_entry(descriptor, stream, sequence):
     return entry
 
 
+# Unlike the table's 12-bit s, the model's sequence number does not wrap,
+# and an age is a plain difference capped at AGE_LIMIT
+def entry_age(entry, sequence):
+    return min(sequence - entry["last_seen"], AGE_LIMIT)
+
+
 def table_step(table, descriptor, stream):
     counters = table["counters"]
     if not (descriptor["start_valid"] and descriptor["has_call_id"]):
@@ -487,7 +494,7 @@ def table_step(table, descriptor, stream):
 
     counters["lookups"] += 1
     sequence = table["sequence"]
-    table["sequence"] = (sequence + 1) & SEQUENCE_MASK
+    table["sequence"] = sequence + 1
     key = descriptor["call_id_hash"]
     slots = candidates(key)
     entries = table["entries"]
@@ -519,8 +526,7 @@ def table_step(table, descriptor, stream):
     if free:
         bank, row = free[0]
     else:
-        ages = [(sequence - entries[bank][row]["last_seen"]) & SEQUENCE_MASK
-                for bank, row in slots]
+        ages = [entry_age(entries[bank][row], sequence) for bank, row in slots]
         bank, row = slots[0] if ages[0] >= ages[1] else slots[1]
         counters["evictions"] += 1
         records.append(export_record(entries[bank][row], 0, REASON_EVICTED))

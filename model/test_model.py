@@ -176,3 +176,42 @@ def test_stale_failure_keeps_dialog():
         assert model.table_step(table, dict(busy, cseq_number=0xFFFFFFFF ^ (1 << bit)), 0) == []
     (record,) = model.table_step(table, busy, 0)
     assert model.unpack(record, model.RECORD_LAYOUT)["invite_cseq"] == 0xFFFFFFFF
+
+
+def same_slot_keys(count):
+    # Keys whose two halves XOR to one value share both candidates
+    mix = 0x0123_4567
+    return [(high << 32) | (high ^ mix) for high in range(1, count + 1)]
+
+
+@pytest.mark.parametrize("hit, before_hit, after_hit, evicted", [
+    (1, 10, 10, 0),
+    (0, 10, 10, 1),
+    (0, 0, 2045, 1),
+    (0, 0, 2100, 0),
+    (1, 4048, 49, 0),
+    (1, 4048 + 8192, 49, 0),
+    (1, 4048 + 8192, 49 + 8192, 0),
+    (0, 4048 + 8192, 49 + 8192, 0),
+])
+def test_eviction_age(hit, before_hit, after_hit, evicted):
+    # Inserts at s = 0 and 1, one entry hit in between, the third key at
+    # s = before_hit + after_hit + 3
+    keys = same_slot_keys(3)
+    invite = model.parse_message(INVITE_TEXT, 41)
+    options = dict(invite, request_method=6, cseq_method=6)
+    filler = dict(options, call_id_hash=0x5555_0000_AAAA)
+    table = model.new_table()
+
+    for key in keys[:2]:
+        assert model.table_step(table, dict(invite, call_id_hash=key), 0) == []
+    for _ in range(before_hit):
+        assert model.table_step(table, filler, 1) == []
+    assert model.table_step(table, dict(options, call_id_hash=keys[hit]), 2) == []
+    for _ in range(after_hit):
+        assert model.table_step(table, filler, 1) == []
+    (record,) = model.table_step(table, dict(invite, call_id_hash=keys[2]), 3)
+
+    fields = model.unpack(record, model.RECORD_LAYOUT)
+    assert (fields["signature"], fields["reason"]) == (keys[evicted], model.REASON_EVICTED)
+    assert table["counters"]["evictions"] == 1

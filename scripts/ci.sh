@@ -71,6 +71,8 @@ step table_rate make table-rate-power
 step table_rate_bad tests/table_rate_bad.sh
 step flat_timing_bad make flat-timing-bad
 step handoff_sdc_bad env HANDOFF_NETLIST=build/spc_parser/1_synth.v HANDOFF_SPEF= make handoff-sdc-bad
+step throughput_mix make throughput-mix
+step throughput_mix_bad make throughput-mix-bad
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"

@@ -739,6 +739,90 @@ module spc_parser_tb;
     check_counters();
   endtask
 
+  // A read samples LANE_BUSY in one cycle of its three, so each pass starts
+  // its reads one cycle later than the one before
+  localparam int LaneBusyPasses = 12;
+
+  // LANE_BUSY read back to back from the first beat of the message until
+  // span cycles after it
+  task automatic watch_lane_busy(input int lane, input int message, input int delay, input int span);
+    logic [31:0] data;
+    longint      first_cycle;
+    longint      strobe_cycle;
+    int          guard = 0;
+
+    push_message(message);
+    while (beats_in_message == 0) begin
+      next_cycle();
+      guard++;
+      if (guard > 2000) fail($sformatf("message %0d not taken within 2,000 cycles", message));
+    end
+    first_cycle = last_accept_cycle;
+
+    wait_cycles(delay);
+    while (cycle - first_cycle < span) begin
+      strobe_cycle = cycle;
+      csr_read(AddrLaneBusy, data);
+      if (!data[lane])
+        fail($sformatf("LANE_BUSY %08h with lane %0d holding message %0d, read %0d cycles after its first beat",
+                       data, lane, message, strobe_cycle - first_cycle));
+    end
+  endtask
+
+  task automatic wait_desc_valid();
+    int guard = 0;
+
+    while (desc_valid !== 1'b1) begin
+      next_cycle();
+      guard++;
+      if (guard > 5000) fail("no descriptor within 5,000 cycles");
+    end
+  endtask
+
+  task automatic release_descriptors();
+    ready_mode = ReadyAlways;
+    wait_drained(20000);
+    ready_mode = ReadyNever;
+  endtask
+
+  task automatic test_lane_busy();
+    int first  = 29;
+    int second = 30;
+    int span;
+
+    load_case("parser_corner");
+    ready_mode = ReadyNever;
+
+    // The second result waits in its lane behind the first descriptor,
+    // past the end of parsing.
+    span = 9 * message_beats[second] + 100;
+    for (int pass = 0; pass < LaneBusyPasses; pass++) begin
+      int lane = (pass + 1) % lanes;
+
+      csr_write(AddrLaneEnable, 32'd1 << (pass % lanes));
+      push_message(first);
+      wait_desc_valid();
+      csr_write(AddrLaneEnable, 32'd1 << lane);
+      watch_lane_busy(lane, second, pass, span);
+      release_descriptors();
+    end
+
+    // The descriptor waits at desc_data with desc_ready low.
+    span = 9 * message_beats[first] + 200;
+    for (int pass = 0; pass < LaneBusyPasses; pass++) begin
+      int lane = pass % lanes;
+
+      csr_write(AddrLaneEnable, 32'd1 << lane);
+      watch_lane_busy(lane, first, pass, span);
+      if (desc_valid !== 1'b1) fail($sformatf("no descriptor %0d cycles after the first beat", span));
+      release_descriptors();
+    end
+
+    csr_write(AddrLaneEnable, all_lanes);
+    csr_expect(AddrLaneBusy, 0, "LANE_BUSY with every descriptor taken");
+    check_counters();
+  endtask
+
   // These messages hold quoted and bracketed separators, an ignored header
   // name with a space, compact and mixed-case names, HT separators, LF-only
   // lines and non-ASCII SDP bytes. Their descriptors come from the hashes of
@@ -980,6 +1064,7 @@ module spc_parser_tb;
       "corner":       test_corner();
       "backpressure": test_backpressure();
       "lanes":        test_lanes();
+      "lane_busy":    test_lane_busy();
       "registers":    test_registers();
       "lane_sweep":   test_lane_sweep();
       "reset":        test_reset();

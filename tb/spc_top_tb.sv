@@ -1294,6 +1294,75 @@ module spc_top_tb;
     finish_phase(1'b0);
   endtask
 
+  // Three Call-IDs, found with the model's hash, whose half A candidates
+  // share bank 0 row 71 and whose half B candidates share bank 3 row 10
+  localparam string AgeCallIds [3] = '{"age-18015@sbc1.voice.example.net", "age-20357@sbc1.voice.example.net",
+                                       "age-22888@sbc1.voice.example.net"};
+
+  function automatic logic [17:0] candidate_slots(input string call_id);
+    logic [63:0] key = crc64(call_id);
+    logic [31:0] mix = key[63:32] ^ key[31:0];
+
+    return {mix[16], mix[24:17], mix[0], mix[8:1]};
+  endfunction
+
+  // OPTIONS requests that miss, spread over the four streams
+  task automatic push_misses(input int count);
+    for (int index = 0; index < count; index++)
+      push_text(index % Streams, {"OPTIONS sip:p SIP/2.0", Crlf, $sformatf("i:f%0d", index % Streams), Crlf, Crlf});
+    add_top(count, 0, 0, 0, 0, count, 0);
+  endtask
+
+  task automatic wait_looked_up();
+    wait_streams_empty(100000);
+    wait_table_done();
+  endtask
+
+  // K0 and K1 are inserted at s = 0 and 1, K1 is hit after before_hit more
+  // lookups, and K2 evicts after after_hit more. K0's age is then 2,048,
+  // while the difference of the 12-bit sequence numbers gives it 4 against
+  // K1's 50.
+  task automatic evict_age_sequence(input int before_hit, input int after_hit);
+    string addresses [3] = '{"192.0.2.20", "192.0.2.21", "192.0.2.22"};
+
+    main_reset(10, -1);
+    clear_records(1'b1);
+    for (int key = 0; key < 2; key++) begin
+      push_text(0, sip_request("INVITE", AgeCallIds[key], 1, $sformatf("a%0d", key), "",
+                               sdp_body(addresses[key], 5020 + 2 * key), 0));
+      add_top(1, 0, 1, 0, 0, 0, 0);
+      wait_looked_up();
+    end
+
+    push_misses(before_hit);
+    wait_looked_up();
+    push_text(0, sip_request("OPTIONS", AgeCallIds[1], 2, "a1", "", "", 0));
+    add_top(1, 1, 0, 0, 0, 0, 0);
+    wait_looked_up();
+    push_misses(after_hit);
+    wait_looked_up();
+
+    push_text(0, sip_request("INVITE", AgeCallIds[2], 1, "a2", "", sdp_body(addresses[2], 5024), 0));
+    add_top(1, 0, 1, 0, 1, 0, 0);
+    expect_record(make_record(AgeCallIds[0], 1, "a0", "", ipv4(192, 0, 2, 20), 5020, 0, 0, 0, ReasonEvicted, 0,
+                              1'b0));
+    $display("evict_age: K2 at s = %0d, K1 hit at s = %0d", before_hit + after_hit + 3, before_hit + 2);
+    finish_phase(1'b0);
+  endtask
+
+  task automatic test_evict_age();
+    for (int key = 1; key < 3; key++)
+      if (candidate_slots(AgeCallIds[key]) != candidate_slots(AgeCallIds[0]))
+        fail($sformatf("Call-ID %s does not share both candidates with %s", AgeCallIds[key], AgeCallIds[0]));
+
+    // K1 hit recently
+    evict_age_sequence(4048, 49);
+    evict_age_sequence(4048 + 8192, 49);
+
+    // K1 idle as long, so both ages are 2,048 and half A is evicted
+    evict_age_sequence(4048 + 8192, 49 + 8192);
+  endtask
+
   task automatic test_reset_main();
     logic [31:0] data;
     realtime     started;
@@ -1910,6 +1979,7 @@ module spc_top_tb;
       "bist":         test_bist();
       "arbitration":  test_arbitration();
       "bist_fault":   test_bist_fault();
+      "evict_age":    test_evict_age();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);

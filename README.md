@@ -117,7 +117,8 @@ or an unconnected supply), `signoff run --early` on both levels, the
 floorplan and scan target check, the four-state simulation at RTL and on the
 synthesized netlists, the table-rate power run, and the bad-input tests of
 the floorplan check, the four-state run, the table-rate run, the flat timing
-verdict and the hand-off SDC writer. It closes with a line `N passed, N
+verdict and the hand-off SDC writer, and the throughput mix check with its
+bad-input test. It closes with a line `N passed, N
 failed`, and took about 30 minutes on this machine.
 
 ## Required tools
@@ -177,6 +178,7 @@ The project's own checks are in `make/checks.mk`:
 | `tap-static` | SCAN test mode changes only at Update-IR and while idle, on the RTL bench's TAP tests (Verilator) |
 | `chain-description` | the tester's chain description from the final netlists |
 | `table-rate-power` | the top's logic power at the table's full rate |
+| `throughput-mix` | the partition's bytes per 1,000 cycles on four fixed INVITE and 200 OK mixes at `LANES` 6 and 10, against 850 per lane up to 7,600 (Verilator) |
 | `drop-picture` | the top's static drop map from its sign-off node voltages (a picture, not a check) |
 
 Each check has a bad-input test (`make NAME-bad`), and the `[[fault]]` entries of
