@@ -111,9 +111,14 @@ S1   A ``trst_n`` pulse with ``tck`` stopped.        serious   The TAP state, th
      ``tck`` idle.
 S2   A short response overtook its INVITE in a       serious   Descriptors leave each partition in message   top ``test=dialogs``,
      partition. Round-robin release of finished                arrival order through a FIFO of lane          partition ``test=workload``
-     lanes let a 486 descriptor leave 460 cycles               numbers. A lane that finishes early keeps     (throughput figure)
-     before its INVITE, so the dialog never closed.            its descriptor in its result register, so
-                                                               the throughput bound holds.
+     lanes let a 486 descriptor leave 460 cycles               numbers. A lane that finishes early keeps     (throughput figure),
+     before its INVITE, so the dialog never closed.            its descriptor in its result register, a      ``make throughput-mix``
+                                                               second result in its parse units and a
+                                                               third message in its buffer. With short
+                                                               messages behind long ones the bound holds
+                                                               at ``LANES`` 10, and at ``LANES`` 6 it is
+                                                               missed by up to 3.3% (Specification,
+                                                               section 3.3).
 S3   The lockup latch in front of the TAP segment    serious   The TAP segment is at the head of chain 7,    scan shift simulation
      at the end of chain 7 gave no margin against              fed from ``scan_in[7]`` with its
      skew between ``clk`` and ``tck`` at the                   falling-edge flip-flops first, and the rest

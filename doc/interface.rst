@@ -394,7 +394,13 @@ the candidate in half A is bank ``m[0]`` at row ``m[8:1]``, and the candidate
 in half B is bank ``2 + m[16]`` at row ``m[24:17]``. A candidate hits if it is
 valid and its signature equals the key. Each looked-up descriptor gets a
 12-bit sequence number ``s``, counting from 0 after reset and wrapping. The
-age of an entry is ``(s - last_seen) mod 4096``.
+age of an entry is the number of lookups from its latest hit or insert to
+the present one, counted up to 2,048: an entry idle for 2,048 lookups or
+more has age 2,048, whatever its idle time. The table keeps this exact
+with ``last_seen`` alone, because it rewrites ``last_seen`` of a valid
+entry found 2,048 or more lookups old to ``s - 2048``, visiting each row at
+least once in 1,792 lookups, so that no stored age wraps. The rewrite
+changes no age as defined here.
 
 7.2 Entry
 ---------
@@ -412,7 +418,8 @@ Bits        Field                Content
 191:176     ``caller_port``      ``m_port`` of the inserting INVITE
 223:192     ``callee_addr``      ``c_addr`` of the latest answer with one
 239:224     ``callee_port``      ``m_port`` of the latest answer with one
-251:240     ``last_seen``        sequence number of the latest hit or insert
+251:240     ``last_seen``        sequence number of the latest hit or insert,
+                                 at most 2,048 lookups old (section 7.1)
 253:252     ``stream``           stream of the inserting INVITE
 254         ``answered``         a 2xx to the INVITE was seen
 255         ``valid``            the entry holds a dialog
@@ -451,7 +458,9 @@ media (each field zero unless ``sdp`` and its present bit are 1),
 ``last_seen`` = ``s`` and ``stream``, with every other field zero. It goes
 into the half A candidate if that is free, else into the half B candidate if
 that is free. If both are valid, the one with the greater age is evicted to
-the export queue (half A on equal ages) and the new dialog takes its place.
+the export queue and the new dialog takes its place. On equal ages, two
+candidates idle for 2,048 lookups or more included, the half A candidate is
+evicted.
 Any other miss is counted and changes nothing.
 
 7.5 Ordering

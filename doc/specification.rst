@@ -153,9 +153,11 @@ memory BIST              one March C- controller for all lane buffers, one fail 
 A lane buffer is one single-port ``fakeram_256x64``, which holds a message of
 up to 2,048 bytes and serves both the writer and its lane. The writer owns the
 port from the first beat of a message to its ``tlast`` beat, and the lane
-starts to parse only after that (store and forward). The two do not meet on
-the port, so no arbitration or tail buffer is needed. When a message starts
-and no enabled lane is free, ``s_axis_tready`` is low until one is.
+starts to parse only after that (store and forward). The lane reads the buffer
+until it has loaded the word that holds the message's last byte, and the
+writer may start the next message in the following cycle. The two do not
+meet on the port, so no arbitration or tail buffer is needed. When a message
+starts and no enabled lane is free, ``s_axis_tready`` is low until one is.
 
 A message of L bytes keeps its lane busy for L/8 write cycles, L parse cycles
 and a turnaround of at most 10 cycles, which is L/8 + L + 10 cycles in all. A
@@ -201,9 +203,33 @@ Descriptors leave a partition in the order in which their messages arrived.
 The writer pushes the number of each lane it fills into a FIFO, and the merger
 sends the descriptor of the lane at the head of the FIFO once that lane has
 finished. A lane that finishes before its turn holds its descriptor in its
-result register and can take the next message at once, so the bound of
-section 3.2 still holds when a short message follows a long one. The order
-between partitions is set by the top's arbitration and is free.
+result register and takes the next message at once. If that one also
+finishes first, its result waits in the lane's parse units, and the lane
+still takes a third message into its buffer, which it starts to parse once
+the result register is free. A lane therefore holds up to three messages,
+and the FIFO has three entries for each lane. The writer gives a message to a
+lane whose parse units are free before one that still parses or waits. The
+order between partitions is set by the top's arbitration and is free.
+
+When short messages follow a long one, lanes also wait while the one writer
+fills another lane, which store and forward with one buffer per lane cannot
+avoid. The following table gives the throughput of such mixes, measured as
+in section 3.2 with messages whose every line is parsed (a start line, Via,
+From, To, Call-ID and CSeq, no body), by ``make throughput-mix`` on run c18.
+At ``LANES`` 6 the two mixes stay below the bound.
+
+=========  =====================  ==============  ======
+``LANES``  Message sizes (bytes)  Bytes per 1000  Bound
+=========  =====================  ==============  ======
+6          300                    5,319           5,100
+6          800                    5,336           5,100
+6          800, 300 in turn       5,010           5,100
+6          800 then five of 300   4,932           5,100
+10         300                    7,894           7,600
+10         800                    8,000           7,600
+10         800, 300 in turn       7,971           7,600
+10         800 then five of 300   7,931           7,600
+=========  =====================  ==============  ======
 
 4 Top
 =====
@@ -755,7 +781,9 @@ size                   about 125,000 placed cells and 37 macros with 8     sign-
                        lanes
 cell ceilings          54,000 per partition, 34,000 at the top             sign-off
 throughput             850 x ``LANES`` bytes per 1,000 cycles per          partition and top
-                       partition (section 3.2)                             ``test=workload``
+                       partition (section 3.2)                             ``test=workload``,
+                                                                           ``make throughput-mix``
+                                                                           (section 3.3)
 memory BIST            passes through the TAP on the final netlists        top ``test=bist``
 =====================  ==================================================  ==================================
 
@@ -818,4 +846,16 @@ Module                     Change                                             Re
                            from the clk reset synchronizer as                 (the partition's setup check there is
                            ``reset_held_n`` is; same cycle as before          169.7 ps), and -40.4 ps flat: one flop drove
                                                                               all four partitions' resets across the spine
+``spc_dialog_table``       ages saturate at 2,048 lookups, and an age scrub   top ``test=evict_age``: the 12-bit age
+                           rewrites ``last_seen`` of entries idle that long   wrapped after 4,096 lookups, and a dialog
+                           so that no age wraps (Interface Specification,     hit 50 lookups before was evicted in place
+                           section 7.1)                                       of one idle for 4,100
+``spc_lane``               ``LANE_BUSY`` includes the cycle in which the      partition ``test=lane_busy``: the bit read
+                           result moves into the result register              0 for that cycle with the message still in
+                                                                              the lane
+``spc_lane``,              a lane that waits with a finished result, or has   ``make throughput-mix``: 4,850 and 4,863
+``spc_writer``,            loaded its last word, takes the next message       bytes per 1,000 cycles at ``LANES`` 6 and
+``spc_merger``             into its buffer, the writer prefers lanes whose    7,298 at ``LANES`` 10 for mixes of 800- and
+                           parse units are free, and the order FIFO holds     300-byte messages, below the bounds of
+                           three entries a lane (section 3.3)                 5,100 and 7,600
 =========================  =================================================  ===========================================

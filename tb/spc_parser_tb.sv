@@ -687,9 +687,9 @@ module spc_parser_tb;
 
     load_case("parser_workload");
 
-    // all lanes busy
+    // all lanes busy: a lane holds up to three messages and the merger one more
     ready_mode = ReadyNever;
-    push_case(0, 3 * lanes);
+    push_case(0, 4 * lanes);
     start_cycle = cycle;
     while (cycle - last_accept_cycle < 300 || beats_in_message != 0) begin
       next_cycle();
@@ -703,7 +703,7 @@ module spc_parser_tb;
 
     // two lanes enabled
     enable = 32'b101 << (lanes - 3);
-    push_case(3 * lanes, 20);
+    push_case(4 * lanes, 20);
     wait_cycles(200);
     csr_write(AddrLaneEnable, enable);
     csr_expect(AddrLaneEnable, enable, "LANE_ENABLE");
@@ -716,7 +716,7 @@ module spc_parser_tb;
     wait_drained(100000);
 
     // Every lane is disabled in a message. It completes, and the stream stops at its tlast.
-    push_case(3 * lanes + 20, 20);
+    push_case(4 * lanes + 20, 20);
     wait_mid_message();
     csr_write(AddrLaneEnable, 0);
     stop_after_tlast = 1'b1;
@@ -734,7 +734,7 @@ module spc_parser_tb;
     wait_drained(100000);
 
     // lanes enabled again
-    push_case(3 * lanes + 40, 10);
+    push_case(4 * lanes + 40, 10);
     wait_drained(50000);
     check_counters();
   endtask
@@ -744,8 +744,11 @@ module spc_parser_tb;
   localparam int LaneBusyPasses = 12;
 
   // LANE_BUSY read back to back from the first beat of the message until
-  // span cycles after it
-  task automatic watch_lane_busy(input int lane, input int message, input int delay, input int span);
+  // span cycles after it. With until_desc set the watch also ends once the
+  // descriptor has left the lane for desc_data, and a read that returns 0 as
+  // it leaves is accepted.
+  task automatic watch_lane_busy(input int lane, input int message, input int delay, input int span,
+                                 input bit until_desc);
     logic [31:0] data;
     longint      first_cycle;
     longint      strobe_cycle;
@@ -760,10 +763,10 @@ module spc_parser_tb;
     first_cycle = last_accept_cycle;
 
     wait_cycles(delay);
-    while (cycle - first_cycle < span) begin
+    while (cycle - first_cycle < span && !(until_desc && desc_valid === 1'b1)) begin
       strobe_cycle = cycle;
       csr_read(AddrLaneBusy, data);
-      if (!data[lane])
+      if (!data[lane] && !(until_desc && desc_valid === 1'b1))
         fail($sformatf("LANE_BUSY %08h with lane %0d holding message %0d, read %0d cycles after its first beat",
                        data, lane, message, strobe_cycle - first_cycle));
     end
@@ -786,9 +789,10 @@ module spc_parser_tb;
   endtask
 
   task automatic test_lane_busy();
-    int first  = 29;
-    int second = 30;
-    int span;
+    int          first  = 29;
+    int          second = 30;
+    int          span;
+    logic [31:0] data;
 
     load_case("parser_corner");
     ready_mode = ReadyNever;
@@ -803,18 +807,21 @@ module spc_parser_tb;
       push_message(first);
       wait_desc_valid();
       csr_write(AddrLaneEnable, 32'd1 << lane);
-      watch_lane_busy(lane, second, pass, span);
+      watch_lane_busy(lane, second, pass, span, 1'b0);
       release_descriptors();
     end
 
-    // The descriptor waits at desc_data with desc_ready low.
+    // Alone in the partition, the descriptor leaves its lane for desc_data
+    // as soon as it is captured, and waits there with desc_ready low.
     span = 9 * message_beats[first] + 200;
     for (int pass = 0; pass < LaneBusyPasses; pass++) begin
       int lane = pass % lanes;
 
       csr_write(AddrLaneEnable, 32'd1 << lane);
-      watch_lane_busy(lane, first, pass, span);
+      watch_lane_busy(lane, first, pass, span, 1'b1);
       if (desc_valid !== 1'b1) fail($sformatf("no descriptor %0d cycles after the first beat", span));
+      csr_read(AddrLaneBusy, data);
+      if (data[lane]) fail($sformatf("LANE_BUSY %08h with the descriptor of lane %0d at desc_data", data, lane));
       release_descriptors();
     end
 

@@ -18,6 +18,7 @@ module spc_lane (
   input  logic         finish_truncated,
   input  logic [9:0]   finish_beats,
   output logic         idle,
+  output logic         parse_idle,
   output logic         busy,
 
   output logic [255:0] result,
@@ -39,24 +40,40 @@ module spc_lane (
   logic launch;
   logic active;
   logic waiting;
+  logic pending;
   logic capture;
   logic parse_last;
+  logic go;
+
+  // A message written while the lane still parses or holds a result waits
+  // in the buffer and starts once the parse units are free
+  assign go = (finish | pending) & ~active & ~waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       launch       <= 1'b0;
       active       <= 1'b0;
       waiting      <= 1'b0;
+      pending      <= 1'b0;
       capture      <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      launch  <= finish;
+      launch  <= go;
       capture <= waiting & ~result_valid;
 
-      if (finish) begin
+      if (go) begin
+        pending <= 1'b0;
+      end else if (finish) begin
+        pending <= 1'b1;
+      end
+
+      if (go) begin
         active <= 1'b1;
       end else if (active && !launch && parse_last) begin
-        active  <= 1'b0;
+        active <= 1'b0;
+      end
+
+      if (active && !launch && parse_last) begin
         waiting <= 1'b1;
       end else if (waiting && !result_valid) begin
         waiting <= 1'b0;
@@ -81,8 +98,11 @@ module spc_lane (
 
   assign clear = launch | clearing;
 
-  assign idle = ~active & ~waiting;
-  assign busy = active | waiting | result_valid;
+  logic drained;
+
+  assign idle       = (~active | drained) & ~pending;
+  assign parse_idle = ~active & ~waiting;
+  assign busy       = active | waiting | pending | capture | result_valid;
 
   // Message size from the writer
   logic [11:0] message_bytes;
@@ -96,6 +116,11 @@ module spc_lane (
       message_beats     <= finish_beats;
     end
   end
+
+  // Size fields of the message being parsed, since the next one may arrive
+  // before the result is captured
+  logic       parse_truncated;
+  logic [9:0] parse_beats;
 
   // Clock gates
   logic parse_clk;
@@ -176,6 +201,10 @@ module spc_lane (
   assign word_left  = 4'd8 - {1'b0, position};
   assign final_byte = (remaining == 12'd1) | skip_rest;
 
+  // The buffer can take the next message once the word with the last byte
+  // is loaded, because no later read is needed
+  assign drained = active & ~launch & ~word_first & (~byte_valid | skip_rest | (remaining <= 12'(word_left)));
+
   for (genvar o = 1; o < 8; o++) begin : g_line_feed
     assign line_feed[o] = (word[8*o +: 8] == LF) & (4'(o) < word_left) & (12'(o) < remaining);
   end
@@ -206,12 +235,14 @@ module spc_lane (
 
   always_ff @(posedge parse_clk) begin
     if (launch) begin
-      remaining    <= message_bytes;
-      position     <= '0;
-      next_address <= 8'd1;
-      word_first   <= 1'b1;
-      byte_valid   <= 1'b0;
-      byte_end     <= 1'b0;
+      remaining       <= message_bytes;
+      parse_truncated <= message_truncated;
+      parse_beats     <= message_beats;
+      position        <= '0;
+      next_address    <= 8'd1;
+      word_first      <= 1'b1;
+      byte_valid      <= 1'b0;
+      byte_end        <= 1'b0;
     end else if (word_first) begin
       word       <= read_data;
       word_first <= 1'b0;
@@ -415,9 +446,9 @@ module spc_lane (
 
   always_ff @(posedge result_clk) begin
     result <= {
-      message_beats,
+      parse_beats,
       sdp,
-      message_truncated,
+      parse_truncated,
       has_via_branch,
       has_cseq,
       has_to_tag,

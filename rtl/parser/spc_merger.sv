@@ -24,9 +24,9 @@ module spc_merger #(
   output logic                    count_invalid
 );
 
-  // Every lane holds at most one message in its buffer and one result, so
-  // the order queue never needs more than two entries per lane
-  localparam int DEPTH        = 2 * LANES;
+  // A lane holds at most three messages (a result, one in its parse units
+  // and one waiting in its buffer), so three entries per lane suffice
+  localparam int DEPTH        = 3 * LANES;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   // --------------------------------------------------------------------------

@@ -84,6 +84,7 @@ module spc_parser #(
 
   logic [LANES-1:0]        lane_enable;
   logic [LANES-1:0]        lane_idle;
+  logic [LANES-1:0]        lane_parse_idle;
   logic [LANES-1:0]        lane_owned;
   logic [LANES-1:0]        write_lane;
   logic [7:0]              write_address;
@@ -109,6 +110,7 @@ module spc_parser #(
     .s_axis_tready    (s_axis_tready),
     .lane_enable      (lane_enable),
     .lane_idle        (lane_idle),
+    .lane_parse_idle  (lane_parse_idle),
     .lane_owned       (lane_owned),
     .write_lane       (write_lane),
     .write_address    (write_address),
@@ -146,6 +148,7 @@ module spc_parser #(
       .finish_truncated (finish_truncated),
       .finish_beats     (finish_beats),
       .idle             (lane_idle[l]),
+      .parse_idle       (lane_parse_idle[l]),
       .busy             (lane_parsing[l]),
       .result           (results[l]),
       .result_valid     (result_valid[l]),

@@ -18,6 +18,7 @@ module spc_writer #(
 
   input  logic [LANES-1:0]     lane_enable,
   input  logic [LANES-1:0]     lane_idle,
+  input  logic [LANES-1:0]     lane_parse_idle,
   output logic [LANES-1:0]     lane_owned,
 
   output logic [LANES-1:0]     write_lane,
@@ -67,11 +68,18 @@ module spc_writer #(
                     & ~(lane_held ? current_lane : '0)
                     & ~(beat_valid ? beat_lane : '0);
 
+  // Lanes that can start the message at once come first
+  logic [LANES-1:0] preferred;
+  logic [LANES-1:0] candidates;
+
+  assign preferred  = free_lanes & lane_parse_idle;
+  assign candidates = (|preferred) ? preferred : free_lanes;
+
   always_comb begin
     pick = '0;
 
     for (int l = LANES - 1; l >= 0; l--) begin
-      if (free_lanes[l]) begin
+      if (candidates[l]) begin
         pick = '0;
         pick[l] = 1'b1;
       end

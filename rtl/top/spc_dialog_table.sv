@@ -89,12 +89,26 @@ module spc_dialog_table (
   logic        queue_room;
   logic [11:0] sequence_number;
 
+  // age scrub, below
+  logic            scrub_block;
+  logic [3:0][2:0] scrub_pace;
+  logic [3:0][7:0] scrub_row;
+  logic [3:0]      scrub_due;
+  logic [3:0]      scrub_overdue;
+  logic [3:0]      scrub_free;
+  logic [3:0]      scrub_read;
+  logic [3:0]      scrub_write;
+  logic [3:0]      scrub_stale;
+  logic [3:0]      issue_use;
+  logic            lookup_issue;
+  logic [11:0]     scrub_seen;
+
   // A descriptor may close or evict one dialog, so it is issued only while
   // the queue can hold a record for it and for every descriptor still in
   // flight.
   assign reserved   = {1'b0, queue_level} + {6'd0, in_flight};
   assign queue_room = (reserved < 8'(QUEUE_DEPTH));
-  assign desc_issue = desc_valid & ~sweeping & ~late_write & queue_room;
+  assign desc_issue = desc_valid & ~sweeping & ~late_write & queue_room & ~scrub_block;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,7 +262,9 @@ module spc_dialog_table (
     // insert. The valid bit of the row therefore chooses between the words.
     assign fill = evict_pending | ~row[255];
 
-    assign bank_wdata[b] = (sweeping | close_write[b]) ? 256'd0 : (fill ? insert_word : update_word);
+    assign bank_wdata[b] = (sweeping | close_write[b]) ? 256'd0
+                         : scrub_write[b] ? {row[255:252], scrub_seen, row[239:0]}
+                         : (fill ? insert_word : update_word);
   end
 
   // hit and way choice
@@ -348,10 +364,12 @@ module spc_dialog_table (
   logic [1:0]   reason;
   logic [9:0]   record_status;
 
-  // the older candidate is evicted, half A on equal ages
+  // The older candidate is evicted, half A on equal ages. Ages of 2,048
+  // lookups and more are equal, and the scrub keeps every stored age below
+  // 4,096 so that none wraps.
   assign age_a    = s6_sequence - s7_entry_a[251:240];
   assign age_b    = s6_sequence - s7_entry_b[251:240];
-  assign victim_b = (age_b > age_a);
+  assign victim_b = age_b[11] ? ~age_a[11] : (~age_a[11] & (age_b[10:0] > age_a[10:0]));
 
   assign evict_write = {4{evict_pending}} & stage_select
                      & {victim_b, victim_b, ~victim_b, ~victim_b};
@@ -399,21 +417,83 @@ module spc_dialog_table (
   end
 
   // ==========================================================================
+  // Age scrub
+  // ==========================================================================
+
+  // Each bank visits one row at least once in seven lookups, so a row is
+  // visited at least once in 1,792 lookups. A valid entry found 2,048
+  // lookups old or more is written back exactly 2,048 old, so that no age
+  // reaches 4,096. A lookup leaves the banks it does not select free in its
+  // issue cycle and the next, and the scrub reads and writes them then. A
+  // bank that waits six lookups holds the next issue that selects it.
+  assign lookup_issue = desc_issue & desc_lookup;
+  assign issue_use    = {4{lookup_issue}} & issue_select;
+
+  for (genvar b = 0; b < 4; b++) begin : g_scrub
+    logic [11:0] age;
+
+    assign scrub_due[b]     = (scrub_pace[b] >= 3'd4);
+    assign scrub_overdue[b] = (scrub_pace[b] >= 3'd6);
+    assign scrub_free[b]    = ~sweeping & ~bank_lookup[b] & ~evict_write[b] & ~close_write[b] & ~scrub_write[b];
+    assign scrub_read[b]    = scrub_free[b] & ~issue_use[b] & (scrub_overdue[b] | (scrub_due[b] & lookup_issue));
+
+    assign age            = sequence_number - bank_rdata[b][251:240];
+    assign scrub_stale[b] = scrub_write[b] & bank_rdata[b][255] & age[11];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        scrub_pace[b]  <= '0;
+        scrub_row[b]   <= '0;
+        scrub_write[b] <= 1'b0;
+      end else begin
+        scrub_write[b] <= scrub_read[b];
+
+        if (scrub_read[b]) begin
+          scrub_pace[b] <= '0;
+        end else if (lookup_issue && scrub_pace[b] != 3'd7) begin
+          scrub_pace[b] <= scrub_pace[b] + 3'd1;
+        end
+
+        if (scrub_write[b]) begin
+          scrub_row[b] <= scrub_row[b] + 8'd1;
+        end
+      end
+    end
+  end
+
+  assign scrub_seen  = {~sequence_number[11], sequence_number[10:0]};
+  assign scrub_block = desc_lookup & |(issue_select & (scrub_overdue | scrub_write));
+
+  // ==========================================================================
   // Bank controls
   // ==========================================================================
 
   // The selected banks stay enabled through cycle 6 so that only the write
   // enable depends on read data.
   assign bank_ce = {4{sweeping}}
-                 | ({4{desc_issue & desc_lookup}} & issue_select)
+                 | issue_use
                  | bank_lookup
                  | evict_write
-                 | close_write;
+                 | close_write
+                 | scrub_read
+                 | scrub_write;
 
-  assign bank_we = {4{sweeping}} | write | evict_write | close_write;
+  assign bank_we = {4{sweeping}} | write | evict_write | close_write | scrub_stale;
 
+  // The scrub's row is on the address whenever the bank is free of the
+  // pipeline, so that the address does not wait for the issue decision
   for (genvar b = 0; b < 4; b++) begin : g_address
-    assign bank_addr[b] = sweeping ? sweep_row : (desc_issue ? issue_row[b] : stage_row[b]);
+    always_comb begin
+      if (sweeping) begin
+        bank_addr[b] = sweep_row;
+      end else if (desc_issue && issue_select[b]) begin
+        bank_addr[b] = issue_row[b];
+      end else if (scrub_free[b] || scrub_write[b]) begin
+        bank_addr[b] = scrub_row[b];
+      end else begin
+        bank_addr[b] = stage_row[b];
+      end
+    end
   end
 
 endmodule
