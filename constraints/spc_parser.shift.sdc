@@ -16,8 +16,7 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 # ----------------------------------------------------------------------------
 # Case analysis
 # ----------------------------------------------------------------------------
-# In scan shift every flop takes its scan input
+# Test mode is on. scan_en stays free, so that shift times it as an input.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] spc_parser.common.tcl]

@@ -110,18 +110,21 @@ if {$sdc_mode ne "shift"} {
     set_false_path -setup -to   [get_ports scan_out*]
 }
 
-# In the flow both test pins are free, so that the scan paths they select get
-# hold repair. They are static on the tester, and are timed here only so that
-# the flow buffers their fanout.
+# scan_en changes only between shift and capture. Shift times it against
+# its port budget, and every other mode holds it by case analysis.
+set_input_delay {*}$clk_arrival -max 3000 [get_ports scan_en]
+set_input_delay {*}$clk_arrival -min 0    [get_ports scan_en]
+
+# In the flow test_mode is free, so that the scan paths it selects get hold
+# repair. It is static on the tester, and is timed here only so that the
+# flow buffers its fanout.
 if {$sdc_mode eq "flow"} {
-    set_input_delay {*}$clk_arrival 0 [get_ports {test_mode scan_en}]
+    set_input_delay {*}$clk_arrival 0 [get_ports test_mode]
 }
 
-# scan_en changes only between shift and capture, with the 10 ns shift
-# clock, and sign-off times it in mode shift. Against the 941 ps clock of
-# the flow it only cost repair effort on a net of thousands of loads, so
-# its setup is cut in the flow alone. Hold through the scan multiplexers
-# stays timed.
+# Against the 941 ps clock of the flow, the setup of scan_en only costs
+# repair effort on a net of thousands of loads, so the flow cuts it and
+# keeps its hold through the scan multiplexers.
 if {$sdc_mode eq "flow"} {
     set_false_path -setup -from [get_ports scan_en]
 }

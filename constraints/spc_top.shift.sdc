@@ -19,8 +19,8 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # ----------------------------------------------------------------------------
 # Case analysis
 # ----------------------------------------------------------------------------
-# In scan shift every flop takes its scan input and the reset pins act directly
+# Test mode is on and the reset pins act directly. scan_en stays free, so
+# that shift times it as an input.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] spc_top.common.tcl]

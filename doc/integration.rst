@@ -52,7 +52,7 @@ partition has ``clk`` only and is timed in the first four.
 Mode         ``test_mode``  ``scan_en``  ``trst_n``  ``clk``  ``reg_clk``  ``tck``  Use
 ===========  =============  ===========  ==========  =======  ===========  =======  ================================
 ``func``     0              0            0           941 ps   10 ns        20 ns    normal operation, TAP in reset
-``shift``    1              1            free        10 ns    10 ns        10 ns    scan load and unload, clocks in
+``shift``    1              timed        free        10 ns    10 ns        10 ns    scan load and unload, clocks in
                                                                                     phase
 ``capture``  1              0            free        941 ps   10 ns        20 ns    at-speed launch-off-capture
 ``bist``     0              0            free        941 ps   10 ns        20 ns    March C- through the BIST
@@ -112,9 +112,12 @@ Outside ``shift`` the paths between the clocks, which are the register
 relay's handshake, the BIST request and status, and test mode from the SCAN
 instruction, have the same 941 ps bound and no hold check. In ``shift`` the
 three clocks are in phase, and those paths are timed as ordinary paths.
-``test_mode`` and ``scan_en`` are static and are set by case analysis in
-each mode. ``scan_en`` changes only between shift and capture, and its setup
-is timed at 10 ns in ``shift``.
+``test_mode`` is static and is set by case analysis in each mode.
+``scan_en`` changes only between shift and capture. Every mode but
+``shift`` holds it by case analysis, and ``shift`` times it at 10 ns as an
+input with the 3 ns budget of the scan ports, referred to ``clk`` as
+``scan_in`` is. The partition's timing views carry its setup and hold
+checks, and its hand-off SDC for ``shift`` its input delay.
 
 2.3 Partition Port Budgets
 --------------------------
@@ -136,7 +139,7 @@ in   ``desc_ready``, ``csr_req``, ``csr_we``,      300                     0    
 out  ``desc_data``, ``desc_valid``, ``csr_ack``,   250                     -20      4,000
      ``csr_rdata``, ``bist_done``, ``bist_fail``
 in   ``rst_n``                                     400                     0        4,000
-in   ``scan_in``                                   300                     0        4,000
+in   ``scan_in``, ``scan_en``                      300                     0        4,000
 out  ``scan_out``                                  250                     0        4,000
 ===  ============================================  ======================  =======  =========
 

@@ -27,6 +27,8 @@ proc set_timing_derate {args} {
   sdc_set_timing_derate {*}$args
 }
 set ::clock_tree_built 1
+# The flow SDC cuts the setup of scan_en for the flow alone
+set ::timing_views 1
 read_sdc_strict $::env(FLOW_SDC)
 rename set_timing_derate {}
 rename sdc_set_timing_derate set_timing_derate

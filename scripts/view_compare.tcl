@@ -252,6 +252,7 @@ proc set_timing_derate {args} {
   lappend ::sdc_derates $args
 }
 set ::clock_tree_built 1
+set ::timing_views 1
 read_sdc $sdc
 foreach command $skipped {
   rename $command {}
