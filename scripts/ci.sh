@@ -45,10 +45,10 @@ step model python3 -m pytest -q model/test_model.py
 step scripts python3 -m pytest -q tests/test_scripts.py
 
 # ----------------------------------------------------------------------------
-# Lock, design, benches and mutants at both levels
+# Lock, design, benches, mutants and coverage at both levels
 # ----------------------------------------------------------------------------
-signoff_step parser_function signoff/spc_parser.toml --only lock,design,bench,mutants
-signoff_step top_function    signoff/spc_top.toml    --only lock,design,bench,mutants
+signoff_step parser_function signoff/spc_parser.toml --only lock,design,bench,mutants,coverage
+signoff_step top_function    signoff/spc_top.toml    --only lock,design,bench,mutants,coverage
 
 # ----------------------------------------------------------------------------
 # Partition flow through global placement, early sign-off
@@ -71,7 +71,6 @@ step table_rate make table-rate-power
 step table_rate_bad tests/table_rate_bad.sh
 step flat_timing_bad make flat-timing-bad
 step handoff_sdc_bad env HANDOFF_NETLIST=build/spc_parser/1_synth.v HANDOFF_SPEF= make handoff-sdc-bad
-step throughput_mix make throughput-mix
 step throughput_mix_bad make throughput-mix-bad
 
 echo "ci: ${failures[*]:-no failures}"

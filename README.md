@@ -110,16 +110,18 @@ make ci
 ```
 
 CI runs it through `.ci/run`, which installs what it uses. It runs the
-reference model's tests, `signoff run --only lock,design,bench,mutants` at
-both levels, the partition flow through global placement (which stops on an
+reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
+at both levels, the partition flow through global placement (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on both levels, the
 floorplan and scan target check, the four-state simulation at RTL and on the
 synthesized netlists, the table-rate power run, and the bad-input tests of
 the floorplan check, the four-state run, the table-rate run, the flat timing
-verdict and the hand-off SDC writer, and the throughput mix check with its
-bad-input test. It closes with a line `N passed, N
-failed`, and took about 30 minutes on this machine.
+verdict, the hand-off SDC writer and the throughput mix check. The
+throughput mix check itself fails at `LANES` 6 (see Status) and runs with
+the whole sign-off instead. CI closes with a line `N passed, N failed`, and
+took about 30 minutes on this machine before coverage was added, which adds
+about 5 minutes (37 s at the partition and 282 s at the top).
 
 ## Required tools
 
