@@ -1294,10 +1294,14 @@ module spc_top_tb;
     finish_phase(1'b0);
   endtask
 
-  // Three Call-IDs, found with the model's hash, whose half A candidates
-  // share bank 0 row 71 and whose half B candidates share bank 3 row 10
-  localparam string AgeCallIds [3] = '{"age-18015@sbc1.voice.example.net", "age-20357@sbc1.voice.example.net",
-                                       "age-22888@sbc1.voice.example.net"};
+  // Call-ID triples found with the model's hash. The first shares bank 0
+  // row 71 in half A and bank 3 row 10 in half B, the second bank 1 row 215
+  // and bank 2 row 184.
+  localparam string AgeCallIds [2][3] = '{
+    '{"age-18015@sbc1.voice.example.net", "age-20357@sbc1.voice.example.net", "age-22888@sbc1.voice.example.net"},
+    '{"age-18005@sbc1.voice.example.net", "age-20347@sbc1.voice.example.net", "age-22898@sbc1.voice.example.net"}
+  };
+  localparam int    AgeBanks   [2][2] = '{'{0, 3}, '{1, 2}};
 
   function automatic logic [17:0] candidate_slots(input string call_id);
     logic [63:0] key = crc64(call_id);
@@ -1318,17 +1322,27 @@ module spc_top_tb;
     wait_table_done();
   endtask
 
-  // K0 and K1 are inserted at s = 0 and 1, K1 is hit after before_hit more
-  // lookups, and K2 evicts after after_hit more. K0's age is then 2,048,
-  // while the difference of the 12-bit sequence numbers gives it 4 against
-  // K1's 50.
-  task automatic evict_age_sequence(input int before_hit, input int after_hit);
+  function automatic int capped_age(input int lookups);
+    return (lookups < 2048) ? lookups : 2048;
+  endfunction
+
+  // K0 and K1 of a triple are inserted at s = 0 and 1, one of them is hit
+  // after before_hit more lookups, and K2 evicts after after_hit more. The
+  // older is expected out, K0 on equal ages. With K2 at s = 4,100, 12,292 or
+  // 20,484, the difference of the 12-bit sequence numbers alone would give
+  // the idle key an age of 3 or 4, so only the scrub of its bank keeps it
+  // the older.
+  task automatic evict_age_sequence(input int triple, input int hit_key, input int before_hit,
+                                    input int after_hit);
     string addresses [3] = '{"192.0.2.20", "192.0.2.21", "192.0.2.22"};
+    int    evict_at      = before_hit + after_hit + 3;
+    int    ages      [2];
+    int    victim;
 
     main_reset(10, -1);
     clear_records(1'b1);
     for (int key = 0; key < 2; key++) begin
-      push_text(0, sip_request("INVITE", AgeCallIds[key], 1, $sformatf("a%0d", key), "",
+      push_text(0, sip_request("INVITE", AgeCallIds[triple][key], 1, $sformatf("a%0d", key), "",
                                sdp_body(addresses[key], 5020 + 2 * key), 0));
       add_top(1, 0, 1, 0, 0, 0, 0);
       wait_looked_up();
@@ -1336,31 +1350,53 @@ module spc_top_tb;
 
     push_misses(before_hit);
     wait_looked_up();
-    push_text(0, sip_request("OPTIONS", AgeCallIds[1], 2, "a1", "", "", 0));
+    push_text(0, sip_request("OPTIONS", AgeCallIds[triple][hit_key], 2, $sformatf("a%0d", hit_key), "", "", 0));
     add_top(1, 1, 0, 0, 0, 0, 0);
     wait_looked_up();
     push_misses(after_hit);
     wait_looked_up();
 
-    push_text(0, sip_request("INVITE", AgeCallIds[2], 1, "a2", "", sdp_body(addresses[2], 5024), 0));
+    // expected victim
+    for (int key = 0; key < 2; key++)
+      ages[key] = capped_age((key == hit_key) ? after_hit + 1 : evict_at - key);
+    victim = (ages[1] > ages[0]) ? 1 : 0;
+
+    push_text(0, sip_request("INVITE", AgeCallIds[triple][2], 1, "a2", "", sdp_body(addresses[2], 5024), 0));
     add_top(1, 0, 1, 0, 1, 0, 0);
-    expect_record(make_record(AgeCallIds[0], 1, "a0", "", ipv4(192, 0, 2, 20), 5020, 0, 0, 0, ReasonEvicted, 0,
-                              1'b0));
-    $display("evict_age: K2 at s = %0d, K1 hit at s = %0d", before_hit + after_hit + 3, before_hit + 2);
+    expect_record(make_record(AgeCallIds[triple][victim], 1, $sformatf("a%0d", victim), "",
+                              ipv4(192, 0, 2, 20 + victim), 5020 + 2 * victim, 0, 0, 0, ReasonEvicted, 0, 1'b0));
+    $display("evict_age: banks %0d and %0d, K2 at s = %0d, K%0d hit at s = %0d, K%0d evicted",
+             AgeBanks[triple][0], AgeBanks[triple][1], evict_at, hit_key, before_hit + 2, victim);
     finish_phase(1'b0);
   endtask
 
   task automatic test_evict_age();
-    for (int key = 1; key < 3; key++)
-      if (candidate_slots(AgeCallIds[key]) != candidate_slots(AgeCallIds[0]))
-        fail($sformatf("Call-ID %s does not share both candidates with %s", AgeCallIds[key], AgeCallIds[0]));
+    for (int triple = 0; triple < 2; triple++) begin
+      logic [17:0] slots = candidate_slots(AgeCallIds[triple][0]);
 
-    // K1 hit recently
-    evict_age_sequence(4048, 49);
-    evict_age_sequence(4048 + 8192, 49);
+      if (int'(slots[8]) != AgeBanks[triple][0] || 2 + int'(slots[17]) != AgeBanks[triple][1])
+        fail($sformatf("Call-ID %s is not on banks %0d and %0d", AgeCallIds[triple][0], AgeBanks[triple][0],
+                       AgeBanks[triple][1]));
+      for (int key = 1; key < 3; key++)
+        if (candidate_slots(AgeCallIds[triple][key]) != slots)
+          fail($sformatf("Call-ID %s does not share both candidates with %s", AgeCallIds[triple][key],
+                         AgeCallIds[triple][0]));
+    end
+
+    // banks 0 and 3, K1 hit recently
+    evict_age_sequence(0, 1, 4048, 49);
+    evict_age_sequence(0, 1, 4048 + 8192, 49);
 
     // K1 idle as long, so both ages are 2,048 and half A is evicted
-    evict_age_sequence(4048 + 8192, 49 + 8192);
+    evict_age_sequence(0, 1, 4048 + 8192, 49 + 8192);
+
+    // banks 1 and 2, K1 hit recently
+    evict_age_sequence(1, 1, 4048, 49);
+    evict_age_sequence(1, 1, 4048 + 8192, 49);
+
+    // K0 hit instead, so the idle entry is in half B
+    evict_age_sequence(0, 0, 4048 + 8192, 49);
+    evict_age_sequence(1, 0, 4048 + 8192, 49);
   endtask
 
   task automatic test_reset_main();
