@@ -48,7 +48,13 @@ set setup_args {}
 if {[info exists eco_post_setup_args]} {
   set setup_args $eco_post_setup_args
 }
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp {*}$setup_args
+# The fix-up routes again after this repair, so a level may ask for more
+# margin than the ECO's (eco_post_setup_margin)
+set post_setup_margin $eco_setup_margin
+if {[info exists eco_post_setup_margin]} {
+  set post_setup_margin $eco_post_setup_margin
+}
+repair_timing -setup -setup_margin $post_setup_margin -repair_tns 100 -skip_last_gasp {*}$setup_args
 set repaired_setup [slack_ps max]
 unset_case_analysis [get_ports $case_pins]
 
@@ -62,7 +68,7 @@ if {[info exists eco_setup_case_test] && [llength $eco_setup_case_test] > 0} {
     lappend test_pins $port
   }
   puts "ECO fix-up: setup with $eco_setup_case_test held, from [slack_ps max] ps"
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_last_gasp {*}$setup_args
+  repair_timing -setup -setup_margin $post_setup_margin -repair_tns 100 -skip_last_gasp {*}$setup_args
   puts "ECO fix-up: setup with $eco_setup_case_test held, to [slack_ps max] ps"
   unset_case_analysis [get_ports $test_pins]
 }
