@@ -76,8 +76,14 @@ module spc_merger #(
     end
   end
 
+  // The entries are cleared by reset, so that the head read of an empty
+  // queue never returns an unwritten entry
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (!rst_n) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        order[entry] <= '0;
+      end
+    end else if (push) begin
       order[write_pointer] <= push_lane;
     end
   end
