@@ -858,4 +858,8 @@ Module                     Change                                             Re
 ``spc_merger``             into its buffer, the writer prefers lanes whose    7,298 at ``LANES`` 10 for mixes of 800- and
                            parse units are free, and the order FIFO holds     300-byte messages, below the bounds of
                            three entries a lane (section 3.3)                 5,100 and 7,600
+``spc_merger``             the order FIFO's entries are cleared by            four-state netlist run (run c18):
+                           ``rst_n``                                          ``desc_valid`` of every partition unknown
+                                                                              at 1,270 ns, from unwritten FIFO entries
+                                                                              read through the synthesized memory
 =========================  =================================================  ===========================================

@@ -60,3 +60,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-26-c17-main-build,2026-12-26,spc_top,final,20.6,0.0,6.0,0,0,4761.7,aa79eb0,c17: top from an empty folder against c16s1's views with the routed stages at one thread and the router at 7; flat timing PASS (setup +20.6 ps; hold +3.0 ps at FF inside u_parser0); sign-off --record at a713459 SIGNOFF OPEN (30 passed; ir tool: row)
 2026-12-26-c17-main-build,2026-12-26,spc_top,final,20.6,0.0,6.0,0,0,4761.7,aa79eb0,c17r: second top build in a fresh clone from an empty top folder; every database byte-identical to c17's; no sign-off run
 2026-12-26-c17-main-build,2026-12-26,spc_top,final,8.0,0.0,4.7,0,0,4803.9,77e2d4a,c17m: c17 from its ECO database with the fix-up's hold margin at 15 ps (830 delay buffers against 251); hold +11.1 ps in func and +4.7 ps in shift at FF; setup -12.6 ps against c17; not taken; no sign-off run
+2026-12-26-c18-repairs,2026-12-26,spc_parser,9_eco_post,-11.4,,4.5,0,0,5861.2,de65e9b,c18 partition with the RTL repairs of 996a447: first fix-up stopped on DRT-1231 (SE pin of an untouched net); second (fix-up routes every net) ended at -11.4 ps at SS on u_merger.desc_data[244]
+2026-12-26-c18-repairs,2026-12-26,spc_parser,final,13.1,0.0,3.5,0,0,5861.4,2fef92a,c18 partition: fix-up repair margin 40 ps; views at 219571d; view-compare PASS; check-floorplan 56.4%; sign-off --record SIGNOFF FAIL on clocks alone (port skew 48.74 ps against 47.05 ps; 29 passed)
+2026-12-26-c18-repairs,2026-12-26,spc_top,9_eco_setup,-45.3,,4.1,0,0,4829.8,219571d,c18 top against c18's views: flow-mode setup -87.2 ps at the tree and -45.3 ps after the ECO's setup step, both on test_mode paths that no sign-off mode times; still in the ECO round when the run was recorded

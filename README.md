@@ -20,35 +20,38 @@ routed partition of run r1 is `runs/spc_parser_routed.png`.
 
 ## Status
 
-Run c17 (record `runs/2026-12-26-c17-main-build.rst`) is what a build of
-main gives. Since e57a715 the routed stages start at one thread and give
-the detailed router alone the level's 7 threads. Under that scheme two
-partition builds (c16s1 and c16s2, record c16, section 4) and two top
-builds (c17 and c17r) each gave the same database at every stage, byte
-for byte. c16s1's views are committed (aa79eb0), and c17's top was built
-from an empty folder against them.
+Four repairs went into the RTL and constraints after c17 (record
+`runs/2026-12-26-c18-repairs.rst`, run c18): the dialog table's ages now
+saturate at 2,048 lookups with an age scrub so that none wraps, a lane
+takes its next message while it waits with a finished result,
+`LANE_BUSY` no longer drops for the cycle in which a result is captured,
+and `scan_en` is timed in shift at both levels with its setup check in the
+partition's views. Each has a test that failed before and passes now
+(`test=evict_age`, `test=lane_busy`, `make throughput-mix`, the shift
+timing of sign-off).
 
-- **Partition: signed off (c16s1).** Its whole sign-off run (`--record`,
-  at aa79eb0) ended in SIGNOFF PASS with 30 checks passed: setup
-  +22.0 ps at SS, hold +3.0 ps at FF, utilization 56.1%.
-- **Top: timing closed, not signed off (c17).** Through the views: setup
-  +20.6 ps at SS, hold +6.0 ps at FF (shift; +7.9 ps in func). Flat
-  timing of both final netlists passes in every mode: setup +20.6 ps at
-  SS, hold +12.3 ps at SS and +3.0 ps at FF, the latter inside the
-  partition. The top's whole sign-off run (`--record`, at a713459) ended
-  in SIGNOFF OPEN with 30 checks passed. The one open item is the IR
-  `tool:` row, tried again as before: 3.686% on VDD and 3.772% on VSS, at
-  the partitions' single nodes, as on every run since b2. The stand-in
-  `make ir-spread` reads 1.469% VDD and 1.566% VSS, within the top's
-  1.6%, and `make ir-combined` reads 2.414%.
-- **Release 1.4 (tag `v1.4`, a0eef1c)** ships c16s1 and c17, the layouts
-  that main builds (record c17, section 8): the partition's release run
-  ended in SIGNOFF PASS (31 passed), the top's in SIGNOFF FAIL on the IR
-  `tool:` row alone (31 passed). Release 1.3 (tag `v1.3`) shipped c15's
-  folder, which main no longer builds.
+- **Not signed off at either level.** The partition of c18 (built at
+  996a447, views committed at 219571d) ended its whole sign-off run in
+  SIGNOFF FAIL on `clocks` alone: port register skew 48.74 ps against
+  47.05 ps (29 checks passed, setup +13.1 ps at SS, hold +3.5 ps at FF).
+  The top of c18 was still in its ECO round when this was written.
+- **Main is one RTL change ahead of c18.** The four-state netlist run
+  failed on c18's synthesized partition (unwritten entries of the merger's
+  order FIFO read through the synthesized memory), so the FIFO's entries
+  are now cleared by reset (a72531d), and the run passes on that RTL.
+  Both levels must be built again from main, and the partition's views
+  committed again, before sign-off. The committed views are c18's.
+- **Throughput mixes.** At `LANES` 10 every mix meets the bound. At
+  `LANES` 6 the mixes of 800- and 300-byte messages reach 5,010 and
+  4,932 bytes per 1,000 cycles against 5,100 (Specification, section 3.3).
+- **Last signed-off layouts.** c16s1 (partition, SIGNOFF PASS) and c17
+  (top, SIGNOFF OPEN on the IR `tool:` row alone), shipped as release 1.4
+  (tag `v1.4`, a0eef1c), are of the RTL before these repairs. Their
+  figures fill the table below where c18 has none.
 
-Left in `signoff/pending`: the top's IR drop (the `tool:` row) and the SCAN
-test-mode check `make tap-static`, which the bench's `reset_tap` test
+Left in `signoff/pending`: the partition's port skew on c18, the
+throughput mixes at `LANES` 6, the top's IR drop (the `tool:` row) and the
+SCAN test-mode check `make tap-static`, which the bench's `reset_tap` test
 fails.
 
 ## Targets and results
@@ -70,31 +73,32 @@ top built at 414350d against c15a's views. Earlier runs: c14
 (`runs/2026-12-23-b1-release.rst`), p2 and v2
 (`runs/2026-12-24-v2-port-fence.rst`), and v3
 (`runs/2026-12-24-v3-port-fence-alone.rst`). The partition's figures are
-from c16s1's whole sign-off run, the top's from c17's whole sign-off run
-(`--record`) unless a script or another run is named. Every timing and
+from c18's whole sign-off run (`--record` at 219571d), the top's from
+c17's whole sign-off run (`--record`) unless a script or another run is
+named. c18's top has no final figures yet (Status). Every timing and
 power figure rests on the fakeram macros' typical-only views (with a 10%
 derate) and is an estimate.
 
-| Target | Specification | Partition (c16s1) | Top or block (c17 unless named) |
+| Target | Specification | Partition (c18 unless named) | Top or block (c17 unless named) |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +22.0 ps (c15a +17.1 ps) | +20.6 ps (c15 +21.5 ps) |
-| Hold, every corner | >= 0 | +3.0 ps at FF (c15a +4.9 ps) | +6.0 ps at FF (c15 +2.7 ps) |
-| Clock-pin slew at TT | <= 60 ps | 40.9 ps | 45.4 ps (sign-off `clocks` passes) |
-| Port register skew at SS | <= 47.05 ps | 39.8 ps (c15b 50.1 ps) | 28.7 ps (sign-off `clocks`) |
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +13.1 ps (c16s1 +22.0 ps) | +20.6 ps (c15 +21.5 ps) |
+| Hold, every corner | >= 0 | +3.5 ps at FF (c16s1 +3.0 ps) | +6.0 ps at FF (c15 +2.7 ps) |
+| Clock-pin slew at TT | <= 60 ps | 44.6 ps | 45.4 ps (sign-off `clocks` passes) |
+| Port register skew at SS | <= 47.05 ps | 48.74 ps, fails (c16s1 39.8 ps) | 28.7 ps (sign-off `clocks`) |
 | Data slew at SS | <= 320 ps | passes | passes (`electrical` 31 of 31) |
-| Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,215 | 28,914 |
-| Cells, buffers and ties aside | <= 54,000 and 34,000 | 34,993 | 24,527 synthesized, 22,361 by sign-off's count (`size` passes) |
+| Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,273 (`test=workload`); mixes with every line parsed at `LANES` 6: 4,932 to 5,336 against 5,100, at `LANES` 10: 7,894 to 8,000 against 7,600 (`make throughput-mix`) | 28,914 |
+| Cells, buffers and ties aside | <= 54,000 and 34,000 | 35,304 | 24,527 synthesized, 22,361 by sign-off's count (`size` passes) |
 | Die area | <= 15,700 and 135,500 um² | 15,676 | 134,138 (260.928 x 514.080 um) |
-| Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 56.1% | no target |
-| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 15.0% | 9.2% (c15 8.7%) |
-| Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 460 to 461 | 8 of 611 to 612 |
+| Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 56.4% | no target |
+| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 16.4% | 9.2% (c15 8.7%) |
+| Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 468 to 469 | 8 of 611 to 612 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.365% | 3.686% VDD and 3.772% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.566% VSS, within the top's share |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.459% | 3.686% VDD and 3.772% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.566% VSS, within the top's share |
 | Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.414% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
-| Workload power | (IR input) | 37.55 mW | 194.04 mW |
+| Workload power | (IR input) | 37.83 mW | 194.04 mW |
 | Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +20.6 ps at SS (the top's table to `g_bank[3]`), hold +12.3 ps at SS and +3.0 ps at FF (inside `u_parser0`) |
-| Coverage, lines and branches | 90% | 97.0% and 97.3% | 93.7% and 93.5% (`coverage` 3 of 3) |
-| Mutants, all and control | 85% and 70% | 30 of 30, 20 of 20 | 96.7% and 100% (29 of 30) |
+| Coverage, lines and branches | 90% | 97.1% and 97.4% (at a72531d) | 93.9% and 93.7% (RTL of 996a447) |
+| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 (a72531d) | 28 of 30, 19 of 20 (17e1507) |
 | BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS; planted fault caught (`make bist-netlist-bad`) |
 
 `LANES` is 6, set after the first synthesis so that four partitions and the
@@ -119,9 +123,11 @@ synthesized netlists, the table-rate power run, and the bad-input tests of
 the floorplan check, the four-state run, the table-rate run, the flat timing
 verdict, the hand-off SDC writer and the throughput mix check. The
 throughput mix check itself fails at `LANES` 6 (see Status) and runs with
-the whole sign-off instead. CI closes with a line `N passed, N failed`, and
-took about 30 minutes on this machine before coverage was added, which adds
-about 5 minutes (37 s at the partition and 282 s at the top).
+the whole sign-off instead. CI closes with a line `N passed, N failed`. It
+took 55 minutes on a fresh clone at 2fef92a, beside two layout runs and a
+sign-off run (record c18, section 7), of which coverage took about 5
+minutes (37 s at the partition and 282 s at the top when run alone); that
+run failed the four-state netlist step, which a72531d repairs.
 
 ## Required tools
 
@@ -242,7 +248,11 @@ flag and a removed port hold buffer.
 - The partition's fix-up repairs setup by sizing, Vt swaps and pin swaps
   only, as the top's does. With buffering it stopped on RSZ-0074 (c15a),
   because the ECO routes every net again and leaves global routes that no
-  longer reach every pin.
+  longer reach every pin. Since c18 it also routes every signal net again
+  (incrementally it stopped on DRT-1231 at a pin of an untouched net), and
+  it repairs to 40 ps (`eco_post_setup_margin`), because that route took
+  27 ps from the worst path on c18 (record c18, section 3). The margin was
+  tried once.
 - The ECO fix-up gives no delay buffer to an endpoint under 40 ps of setup
   slack at SS in the functional or capture holding of the test pins (two on
   c17), since no setup repair follows it.
@@ -275,7 +285,22 @@ flag and a removed port hold buffer.
   partition's straps, which assumes an even load inside the partition.
 - The held-`wdata` mutant of the register relay survives at the top. No
   legal stimulus tells it apart, because the relay holds its write data
-  while the request is high.
+  while the request is high. Two mutants of the dialog table's age scrub
+  survive too (its pace threshold, and bank 0's visits in another lookup's
+  cycles): they change only how often a bank is visited, and every age
+  stays below 4,096 either way. At the partition, `active` held at 1 in the
+  set term of a lane's `waiting` survives, since `parse_last` is high only
+  while the lane parses.
+- The lanes keep store and forward with one single-port buffer each, so
+  at `LANES` 6 lanes wait while the one writer fills another lane, and the
+  mixes of 800- and 300-byte messages whose every line is parsed stay up
+  to 3.3% below the bound (`make throughput-mix`, `signoff/pending`).
+- The age scrub makes a descriptor wait up to two cycles for its table
+  issue when a bank it selects is due for a visit, which happens only when
+  the lookups keep to the same banks for six lookups.
+- The partition's port register skew is not balanced by the clock stage.
+  On c18 the merger's descriptor register came 48.74 ps from the mean,
+  over the 47.05 ps limit.
 - `func` holds `u_tap.scan_held` by case analysis, which rests on its
   asynchronous clear from `trst_n`. In `bist` and `tap` its crossing entry
   is static, which `make tap-static` asserts on the RTL bench's TAP tests
