@@ -181,7 +181,7 @@ partition). The c18 layouts are of the RTL before this change.
 The top was built from an empty top folder at 219571d against the
 committed c18 views (``make gds-spc_top final-timing-spc_top``, 7
 threads). Stage times so far (seconds): synthesis 43, floorplan to
-placement 220, tree 770, route 3,325, ECO setup step 80. The flow's own
+placement 220, tree 770, route 3,325, ECO setup step 80, ECO 1,921. The flow's own
 figures, in its ``flow`` mode:
 
 .. code-block:: text
@@ -191,6 +191,7 @@ figures, in its ``flow`` mode:
    route, global          -90.1                 -26.4
    route, repaired        -71.2                 +4.1
    ECO setup step         -79.5 to -45.3        --
+   ECO                    --                    -15.2 to -11.5 at FF (c17 -35.9 to +2.5)
 
 The worst paths of the ``flow`` mode start at ``test_mode``: to
 ``u_reg_relay.reg_rdata`` through the reset bypass (-65.1 ps at the tree,
@@ -198,9 +199,11 @@ under the 941 ps bound of the ``clk`` to ``reg_clk`` crossing, counted from
 the mean ``clk`` arrival of 481.3 ps) and to ``u_parser0/test_mode`` after
 the ECO's setup step (-45.3 ps). No sign-off mode times these paths, since
 every mode holds ``test_mode`` by case analysis; the ECO round and the
-fix-up repair with the test pins held. The ECO round was still running
-when this record was written, so the top has no final timing, flat timing
-or sign-off run in c18.
+fix-up repair with the test pins held. The ECO round (1,921 s, 264 cells
+changed, 518 nets routed again, no router violation) left hold at -11.5 ps
+at FF for the fix-up's delay buffers. The fix-up was still running when
+this record was written, so the top has no final timing, flat timing or
+sign-off run in c18.
 
 7 CI
 ====

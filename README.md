@@ -34,7 +34,7 @@ timing of sign-off).
   996a447, views committed at 219571d) ended its whole sign-off run in
   SIGNOFF FAIL on `clocks` alone: port register skew 48.74 ps against
   47.05 ps (29 checks passed, setup +13.1 ps at SS, hold +3.5 ps at FF).
-  The top of c18 was still in its ECO round when this was written.
+  The top of c18 was still in its fix-up when this was written.
 - **Main is one RTL change ahead of c18.** The four-state netlist run
   failed on c18's synthesized partition (unwritten entries of the merger's
   order FIFO read through the synthesized memory), so the FIFO's entries
