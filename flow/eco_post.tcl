@@ -256,13 +256,30 @@ if {[info exists eco_setup_case_test] && [llength $eco_setup_case_test] > 0} {
   lappend guard_held_sets $eco_setup_case_test
 }
 
+# Port paths take the ECO's extra margin (eco_port_hold_extra) as well:
+# with both corners loaded, the reference pin of the port budgets is the
+# register nearest the mean at both corners, and at FF alone it is another.
+# Run c19's partition read +4.4 ps here and -0.5 ps at FF in func from
+# s_axis_tlast to u_writer.current_lane[4].
+set port_margin $eco_post_margin
+if {[info exists eco_port_hold_extra]} {
+  set port_margin [expr {$eco_post_margin + $eco_port_hold_extra}]
+}
 set count 0
 set guarded [dict create]
 for {set pass 0} {$pass < 3} {incr pass} {
   set found {}
+  set found_names [dict create]
   foreach end [find_timing_paths -path_delay min -slack_max $eco_post_margin \
                  -group_path_count 10000 -endpoint_path_count 1] {
     lappend found [$end pin]
+    dict set found_names [get_full_name [$end pin]] 1
+  }
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
+                 -slack_max $port_margin -group_path_count 10000 -endpoint_path_count 1] {
+    if {[dict exists $found_names [get_full_name [$end pin]]]} continue
+    lappend found [$end pin]
+    dict set found_names [get_full_name [$end pin]] 1
   }
   # Setup slack is read once the path ends are no longer used, since a new
   # search frees them
