@@ -1,18 +1,18 @@
 name,figure,value
 spc_parser,bench_bytes_per_kcycle,7273
 spc_parser,bench_cycles,27826
-spc_parser,cell_area_um2,5767.18
+spc_parser,cell_area_um2,5758.55
 spc_parser,core_area_um2,14612.7
 spc_parser,die_area_um2,15676.4
 spc_parser,excepted_endpoints,0
 spc_parser,exceptions,7
-spc_parser,hold_slack_ns,0.003463
+spc_parser,hold_slack_ns,0.004105
 spc_parser,period_ns,0.941
-spc_parser,power_mw,37.828
-spc_parser,setup_slack_ns,0.013146
-spc_parser,synth_cells,38963
-spc_parser,timed_endpoints,53629
-spc_parser,wire_length_um,280510
+spc_parser,power_mw,37.5137
+spc_parser,setup_slack_ns,0.039126
+spc_parser,synth_cells,39221
+spc_parser,timed_endpoints,54007
+spc_parser,wire_length_um,284061
 spc_top,bench_bytes_per_kcycle,28914
 spc_top,bench_cycles,17768
 spc_top,cell_area_um2,4373.01
