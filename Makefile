@@ -31,8 +31,8 @@ PICTURE_WIDTH ?= 700
 
 spc_parser_THREADS := $(THREADS)
 spc_top_THREADS    := $(TOP_THREADS)
-# The top's final database comes after the block clock ECO
-spc_top_FINISH_INPUT := 9_eco_clock
+# The top's final database comes after the block clock ECO and its Vt swaps
+spc_top_FINISH_INPUT := 9_eco_vt
 
 .PHONY: help
 help:

@@ -62,6 +62,15 @@ $$($(1)_DIR)/stamps/eco_clock: $$($(1)_DIR)/9_eco_post.odb FORCE
 $$($(1)_DIR)/9_eco_clock.odb: $$($(1)_DIR)/stamps/eco_clock
 	$$(call run,$(1),9_eco_clock,env $$($(1)_ROUTED_ENV) $(OPENROAD) flow/eco_clock.tcl)
 
+# ---- setup by Vt swaps on the routed database -------------------------
+# Only where the level's finish input is 9_eco_vt (the top)
+$$($(1)_DIR)/stamps/eco_vt: $$($(1)_DIR)/9_eco_clock.odb FORCE
+	$$(call stamp,$$< $$($(1)_DIR)/9_eco_clock.spef $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl \
+	  flow/eco_vt.tcl flow/threads.tcl,$(1),synthesis floorplan placement fix-up Vt)
+
+$$($(1)_DIR)/9_eco_vt.odb: $$($(1)_DIR)/stamps/eco_vt
+	$$(call run,$(1),9_eco_vt,env $$($(1)_ROUTED_ENV) $(OPENROAD) flow/eco_vt.tcl)
+
 # ---- final database and parasitics -----------------------------------
 # The final database is the routed one after its ECO round, its fix-up and,
 # at the top, the block clock ECO

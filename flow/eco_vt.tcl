@@ -1,0 +1,86 @@
+# ======================================================================
+# eco_vt.tcl
+# Setup repair by Vt swaps on the routed database
+# ======================================================================
+# The fix-up's delay buffers and the clock ECO can leave a few setup
+# endpoints just short at SS (run c19's top: -1.7 ps at a bank address
+# behind a fix-up delay buffer). Only Vt swaps are made here, because the
+# flavours share one layout, so the routing stays as it is.
+
+source flow/setup.tcl
+source flow/threads.tcl
+source flow/reports.tcl
+set ::clock_tree_built 1
+load_stage 9_eco_clock {slow fast}
+set_propagated_clock [all_clocks]
+set_route_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/9_eco_clock.spef
+}
+set block [ord::get_db_block]
+set start_hold [slack_ps min]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# ---- swaps with the test pins held -----------------------------------
+set held_sets [list $eco_setup_case]
+if {[info exists eco_setup_case_test] && [llength $eco_setup_case_test] > 0} {
+  lappend held_sets $eco_setup_case_test
+}
+set setup_start {}
+set setup_end {}
+foreach held $held_sets {
+  set held_ports {}
+  foreach {port value} $held {
+    set_case_analysis $value [get_ports $port]
+    lappend held_ports $port
+  }
+  lappend setup_start [slack_ps max]
+  repair_timing -setup -sequence vt_swap -setup_margin $eco_vt_margin -skip_last_gasp
+  lappend setup_end [slack_ps max]
+  puts "ECO Vt: setup with {$held} held, [lindex $setup_start end] to [lindex $setup_end end] ps"
+  unset_case_analysis [get_ports $held_ports]
+}
+set end_hold [slack_ps min]
+
+# ---- swapped cells ---------------------------------------------------
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    utl::error FLW 941 "the Vt repair added $name"
+  }
+  set old [dict get $before $name]
+  set new [[$inst getMaster] getName]
+  if {$old eq $new} continue
+  set width_old [[[ord::get_db] findMaster $old] getWidth]
+  if {$width_old != [[$inst getMaster] getWidth]} {
+    utl::error FLW 942 "$name changed width from $old to $new"
+  }
+  puts "ECO Vt: $name $old to $new"
+  incr swapped
+}
+if {[dict size $before] != [llength [$block getInsts]]} {
+  utl::error FLW 943 "the Vt repair changed the number of cells"
+}
+if {$end_hold < 0 && $end_hold < $start_hold} {
+  utl::error FLW 944 "hold fell from $start_hold ps to $end_hold ps"
+}
+global_connect
+check_supply_pins
+
+# ---- reports ---------------------------------------------------------
+write_stage 9_eco_vt
+file copy -force $out/9_eco_clock.spef $out/9_eco_vt.spef
+set report [open $out/reports/eco_vt.txt w]
+puts $report [format "%-34s %10s %10s" "" "clock ECO" "Vt swaps"]
+foreach held $held_sets start $setup_start end $setup_end {
+  puts $report [format "%-34s %10s %10s" "setup WNS, [join $held { }] (ps)" $start $end]
+}
+puts $report [format "%-34s %10s %10s" "hold WNS (ps)" $start_hold $end_hold]
+puts $report [format "%-34s %10d" "cells swapped" $swapped]
+close $report
