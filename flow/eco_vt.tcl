@@ -26,6 +26,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The resizer reports each swap to the global router, which must be loaded.
+# No net changes, so the incremental route is never ended.
+global_route -start_incremental
+
 # ---- swaps with the test pins held -----------------------------------
 set held_sets [list $eco_setup_case]
 if {[info exists eco_setup_case_test] && [llength $eco_setup_case_test] > 0} {

@@ -63,3 +63,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-26-c18-repairs,2026-12-26,spc_parser,9_eco_post,-11.4,,4.5,0,0,5861.2,de65e9b,c18 partition with the RTL repairs of 996a447: first fix-up stopped on DRT-1231 (SE pin of an untouched net); second (fix-up routes every net) ended at -11.4 ps at SS on u_merger.desc_data[244]
 2026-12-26-c18-repairs,2026-12-26,spc_parser,final,13.1,0.0,3.5,0,0,5861.4,2fef92a,c18 partition: fix-up repair margin 40 ps; views at 219571d; view-compare PASS; check-floorplan 56.4%; sign-off --record SIGNOFF FAIL on clocks alone (port skew 48.74 ps against 47.05 ps; 29 passed)
 2026-12-26-c18-repairs,2026-12-26,spc_top,9_eco_setup,-45.3,,4.1,0,0,4829.8,219571d,c18 top against c18's views: flow-mode setup -87.2 ps at the tree and -45.3 ps after the ECO's setup step, both on test_mode paths that no sign-off mode times; still in the ECO round when the run was recorded
+2026-12-27-c19-main-build,2026-12-27,spc_parser,final,36.0,0.0,-0.5,0,0,5849.9,b132b50,c19 partition at the RTL of a72531d: first fix-up read +4.4 ps of hold in its own two-corner timing and -0.5 ps at FF in func (s_axis_tlast to u_writer.current_lane[4]); not used
+2026-12-27-c19-main-build,2026-12-27,spc_parser,final,39.1,0.0,4.1,0,0,5852.7,58924eb,c19 partition: fix-up gives port paths the ECO's extra hold margin; views at ba1f8ae; view-compare PASS; check-floorplan 56.3%; sign-off --record at ee416fd SIGNOFF PASS (30 passed; port skew 34.28 ps)
+2026-12-27-c19-main-build,2026-12-27,spc_top,final,16.9,0.0,6.6,0,0,4944.7,219571d,c18 top against c18's views restarted from its ECO database and finished: fix-up 356 delay buffers; clock ECO one BUFx4 a partition pin; flow mode -2.6 ps on test_mode paths; no sign-off run (replaced by c19)

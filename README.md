@@ -79,26 +79,26 @@ named. c18's top has no final figures yet (Status). Every timing and
 power figure rests on the fakeram macros' typical-only views (with a 10%
 derate) and is an estimate.
 
-| Target | Specification | Partition (c18 unless named) | Top or block (c17 unless named) |
+| Target | Specification | Partition (c19 unless named) | Top or block (c17 unless named) |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +13.1 ps (c16s1 +22.0 ps) | +20.6 ps (c15 +21.5 ps) |
-| Hold, every corner | >= 0 | +3.5 ps at FF (c16s1 +3.0 ps) | +6.0 ps at FF (c15 +2.7 ps) |
-| Clock-pin slew at TT | <= 60 ps | 44.6 ps | 45.4 ps (sign-off `clocks` passes) |
-| Port register skew at SS | <= 47.05 ps | 48.74 ps, fails (c16s1 39.8 ps) | 28.7 ps (sign-off `clocks`) |
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +39.1 ps (c18 +13.1 ps) | +20.6 ps (c15 +21.5 ps) |
+| Hold, every corner | >= 0 | +4.1 ps at FF (c18 +3.5 ps) | +6.0 ps at FF (c15 +2.7 ps) |
+| Clock-pin slew at TT | <= 60 ps | 41.8 ps | 45.4 ps (sign-off `clocks` passes) |
+| Port register skew at SS | <= 47.05 ps | 34.3 ps (c18 48.74 ps, failed) | 28.7 ps (sign-off `clocks`) |
 | Data slew at SS | <= 320 ps | passes | passes (`electrical` 31 of 31) |
 | Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,273 (`test=workload`); mixes with every line parsed at `LANES` 6: 4,932 to 5,336 against 5,100, at `LANES` 10: 7,894 to 8,000 against 7,600 (`make throughput-mix`) | 28,914 |
-| Cells, buffers and ties aside | <= 54,000 and 34,000 | 35,304 | 24,527 synthesized, 22,361 by sign-off's count (`size` passes) |
+| Cells, buffers and ties aside | <= 54,000 and 34,000 | 35,527 | 24,527 synthesized, 22,361 by sign-off's count (`size` passes) |
 | Die area | <= 15,700 and 135,500 um² | 15,676 | 134,138 (260.928 x 514.080 um) |
-| Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 56.4% | no target |
-| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 16.4% | 9.2% (c15 8.7%) |
-| Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 468 to 469 | 8 of 611 to 612 |
+| Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 56.3% | no target |
+| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 15.8% | 9.2% (c15 8.7%) |
+| Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 471 to 472 | 8 of 611 to 612 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.459% | 3.686% VDD and 3.772% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.566% VSS, within the top's share |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.374% | 3.686% VDD and 3.772% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.566% VSS, within the top's share |
 | Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.414% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
-| Workload power | (IR input) | 37.83 mW | 194.04 mW |
+| Workload power | (IR input) | 37.51 mW | 194.04 mW |
 | Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +20.6 ps at SS (the top's table to `g_bank[3]`), hold +12.3 ps at SS and +3.0 ps at FF (inside `u_parser0`) |
-| Coverage, lines and branches | 90% | 97.1% and 97.4% (at a72531d) | 93.9% and 93.7% (RTL of 996a447) |
-| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 (a72531d) | 28 of 30, 19 of 20 (17e1507) |
+| Coverage, lines and branches | 90% | 97.1% and 97.4% | 93.9% and 93.7% (RTL of 996a447) |
+| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 (17e1507) |
 | BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS; planted fault caught (`make bist-netlist-bad`) |
 
 `LANES` is 6, set after the first synthesis so that four partitions and the
@@ -300,7 +300,7 @@ flag and a removed port hold buffer.
   the lookups keep to the same banks for six lookups.
 - The partition's port register skew is not balanced by the clock stage.
   On c18 the merger's descriptor register came 48.74 ps from the mean,
-  over the 47.05 ps limit.
+  over the 47.05 ps limit, and on c19, built by the same scripts, 34.28 ps.
 - `func` holds `u_tap.scan_held` by case analysis, which rests on its
   asynchronous clear from `trst_n`. In `bist` and `tap` its crossing entry
   is static, which `make tap-static` asserts on the RTL bench's TAP tests
