@@ -30,6 +30,51 @@ foreach inst [$block getInsts] {
 # No net changes, so the incremental route is never ended.
 global_route -start_incremental
 
+# ---- cells held as they are -------------------------------------------
+# Delay buffers, and the last three cells ahead of each macro input, which
+# carry the short paths that need the macros' 50 ps of hold. The flow's
+# two-corner hold reads those pins up to 18 ps better than FF alone: on
+# run c19's top, SLVT delay buffers at bank 0's addresses left +7.3 ps here
+# and -11.0 ps at FF in func.
+set held_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[string match eco*hold* [$inst getName]]} {
+    dict set held_cells [$inst getName] 1
+  }
+}
+set pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+}
+set walked [dict create]
+for {set level 0} {$level < 3} {incr level} {
+  set next {}
+  foreach iterm $pins {
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set cell [$driver getInst]
+      if {[[$cell getMaster] isBlock] || [dict exists $walked [$cell getName]]} continue
+      dict set walked [$cell getName] 1
+      dict set held_cells [$cell getName] 1
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next $input
+        }
+      }
+    }
+  }
+  set pins $next
+}
+foreach name [dict keys $held_cells] {
+  [$block findInst $name] setDoNotTouch 1
+}
+puts "ECO Vt: [dict size $held_cells] cells held"
+
 # ---- swaps with the test pins held -----------------------------------
 set held_sets [list $eco_setup_case]
 if {[info exists eco_setup_case_test] && [llength $eco_setup_case_test] > 0} {
@@ -73,6 +118,9 @@ if {[dict size $before] != [llength [$block getInsts]]} {
 }
 if {$end_hold < 0 && $end_hold < $start_hold} {
   utl::error FLW 944 "hold fell from $start_hold ps to $end_hold ps"
+}
+foreach name [dict keys $held_cells] {
+  [$block findInst $name] setDoNotTouch 0
 }
 global_connect
 check_supply_pins
