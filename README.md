@@ -13,50 +13,54 @@ at the slow corner.
 
 ![top plan](runs/spc_top_plan.png)
 
-The picture is the final top of run c17 (`make plan-picture-spc_top`): the
+The picture is the final top of run c19 (`make plan-picture-spc_top`): the
 four partitions, the five SRAM macros with their instance names, the
 channel straps on M6 and M7, and the standard cells coloured by unit. The
-routed partition of run r1 is `runs/spc_parser_routed.png`.
+routed partition of run c19 is `runs/spc_parser_routed.png` (`make
+picture-final-spc_parser`).
 
 ## Status
 
 Four repairs went into the RTL and constraints after c17 (record
-`runs/2026-12-26-c18-repairs.rst`, run c18): the dialog table's ages now
-saturate at 2,048 lookups with an age scrub so that none wraps, a lane
-takes its next message while it waits with a finished result,
-`LANE_BUSY` no longer drops for the cycle in which a result is captured,
-and `scan_en` is timed in shift at both levels with its setup check in the
-partition's views. Each has a test that failed before and passes now
-(`test=evict_age`, `test=lane_busy`, `make throughput-mix`, the shift
-timing of sign-off).
+`runs/2026-12-26-c18-repairs.rst`): the dialog table's ages saturate at
+2,048 lookups with an age scrub so that none wraps, a lane takes its next
+message while it waits with a finished result, `LANE_BUSY` no longer drops
+for the cycle in which a result is captured, and `scan_en` is timed in
+shift at both levels with its setup check in the partition's views. Each
+has a test that failed before and passes now (`test=evict_age`,
+`test=lane_busy`, `make throughput-mix`, the shift timing of sign-off).
+Run c19 (record `runs/2026-12-27-c19-main-build.rst`) laid out main's RTL
+(a72531d) at both levels.
 
-- **Not signed off at either level.** The partition of c18 (built at
-  996a447, views committed at 219571d) ended its whole sign-off run in
-  SIGNOFF FAIL on `clocks` alone: port register skew 48.74 ps against
-  47.05 ps (29 checks passed, setup +13.1 ps at SS, hold +3.5 ps at FF).
-  The top of c18 was still in its fix-up when this was written.
-- **Main is one RTL change ahead of c18.** The four-state netlist run
-  failed on c18's synthesized partition (unwritten entries of the merger's
-  order FIFO read through the synthesized memory), so the FIFO's entries
-  are now cleared by reset (a72531d), and the run passes on that RTL.
-  Both levels must be built again from main, and the partition's views
-  committed again, before sign-off. The committed views are c18's.
+- **Partition: signed off.** c19's partition ended its whole sign-off run
+  (`--record` at ee416fd) in SIGNOFF PASS, 30 checks passed. Setup is
+  +39.1 ps at SS, hold +4.1 ps at FF, and port register skew 34.28 ps
+  against 47.05 ps. Its views are committed (ba1f8ae).
+- **Top: built, sign-off run not finished.** c19's top ended at +16.9 ps
+  of setup at SS and +7.3 ps of hold at FF in every mode (the flow's
+  final timing). It first ended at -1.7 ps of setup at SS behind a
+  fix-up delay buffer, and a stage of Vt swaps on the routed database
+  (`flow/eco_vt.tcl`) was added for it (record c19, section 5). Its whole
+  sign-off run (`--record` at e1395da) was running when this was written.
 - **Throughput mixes.** At `LANES` 10 every mix meets the bound. At
   `LANES` 6 the mixes of 800- and 300-byte messages reach 5,010 and
-  4,932 bytes per 1,000 cycles against 5,100 (Specification, section 3.3).
-- **Last signed-off layouts.** c16s1 (partition, SIGNOFF PASS) and c17
-  (top, SIGNOFF OPEN on the IR `tool:` row alone), shipped as release 1.4
-  (tag `v1.4`, a0eef1c), are of the RTL before these repairs. Their
-  figures fill the table below where c18 has none.
+  4,932 bytes per 1,000 cycles against 5,100 (Specification, section
+  3.3). A repair that lets a lane's buffer take the next message while the
+  lane parses is on branch `lane-buffer-overlap` (RTL and benches only,
+  not laid out). There every mix meets the bound at `LANES` 6 and 10.
+- **Last signed-off top.** c17 (SIGNOFF OPEN on the IR `tool:` row alone),
+  shipped as release 1.4 (tag `v1.4`, a0eef1c), is of the RTL before
+  these repairs. Its figures fill the top's column below.
 
-Left in `signoff/pending`: the partition's port skew on c18, the
-throughput mixes at `LANES` 6, the top's IR drop (the `tool:` row) and the
-SCAN test-mode check `make tap-static`, which the bench's `reset_tap` test
-fails.
+Left in `signoff/pending`: the throughput mixes at `LANES` 6, the top's
+IR drop (the `tool:` row) and the SCAN test-mode check `make tap-static`,
+which the bench's `reset_tap` test fails.
 
 ## Targets and results
 
-Each figure names its run. "c16s1" is the partition built at e57a715
+Each figure names its run. "c19" is the partition built at a72531d with
+the fix-up of 58924eb (`runs/2026-12-27-c19-main-build.rst`), "c18" the
+run before it (`runs/2026-12-26-c18-repairs.rst`), "c16s1" the partition built at e57a715
 (`runs/2026-12-26-c16-rebuild.rst`, section 4) and signed off in run c17,
 and "c17" the top built at aa79eb0 against its views
 (`runs/2026-12-26-c17-main-build.rst`). "c15" is run c15 of 2026-12-25
@@ -73,9 +77,9 @@ top built at 414350d against c15a's views. Earlier runs: c14
 (`runs/2026-12-23-b1-release.rst`), p2 and v2
 (`runs/2026-12-24-v2-port-fence.rst`), and v3
 (`runs/2026-12-24-v3-port-fence-alone.rst`). The partition's figures are
-from c18's whole sign-off run (`--record` at 219571d), the top's from
+from c19's whole sign-off run (`--record` at ee416fd), the top's from
 c17's whole sign-off run (`--record`) unless a script or another run is
-named. c18's top has no final figures yet (Status). Every timing and
+named. c19's top has no sign-off figures yet (Status). Every timing and
 power figure rests on the fakeram macros' typical-only views (with a 10%
 derate) and is an estimate.
 
@@ -146,7 +150,9 @@ back-end stages in `make/backend.mk` follow: clock tree, routing, an ECO in
 two steps (setup at the slow corner, then hold and routing), a fix-up stage
 on the ECO's own extraction (setup with the test pins held as in `func`,
 then delay buffers at endpoints under the level's hold margin, 5 ps at the
-partition and 10 ps at the top), extraction, GDS, and
+partition and 10 ps at the top, with 10 ps more on port paths), at the
+top a clock ECO on the partitions' pins and Vt swaps for setup that
+leave the routing as it is, extraction, GDS, and
 the partition's views at SS, TT and FF, each written in a session of its
 own. `make gds-spc_top` builds both levels to GDS, `make handoff` collects
 the hand-off views with a manifest, and `make signoff` adds the sign-off
@@ -264,6 +270,14 @@ flag and a removed port hold buffer.
   `make view-compare-bad` fails a view written without them (-22.67 ps at
   FF). The views' output arcs and clock insertion carry no derate, since
   the top derates them as cell delays of the view.
+- The flow's repairs after routing read hold with both corners loaded,
+  and that reading differs from FF alone. Port paths read a few
+  picoseconds better, since the port budgets' reference register is
+  chosen over both corners, so the ECO and its fix-up give them 10 ps more
+  margin. On c19's top, bank 0's address pins read 18 ps better than at FF
+  alone after SLVT swaps. The Vt ECO (`flow/eco_vt.tcl`) therefore holds
+  the delay buffers and the last three cells ahead of every macro input,
+  and its own report does not show hold at FF; the final timing does.
 - A routed database with router violations goes to a mend stage
   (`flow/route_mend.tcl`), which routes the named nets again once in a
   session of its own; it was first needed on run w3's top. Routed again in
