@@ -4,8 +4,10 @@
 # ======================================================================
 # The fix-up's delay buffers and the clock ECO can leave a few setup
 # endpoints just short at SS (run c19's top: -1.7 ps at a bank address
-# behind a fix-up delay buffer). Only Vt swaps are made here, because the
-# flavours share one layout, so the routing stays as it is.
+# behind a fix-up delay buffer). Only Vt swaps are made here. The flavours
+# share one footprint and pin shapes, but with the old wires kept, sign-off
+# traced 23 nets around seven swapped cells as open on c19's top, so the
+# nets of every swapped cell are routed again.
 
 source flow/setup.tcl
 source flow/threads.tcl
@@ -26,8 +28,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# The resizer reports each swap to the global router, which must be loaded.
-# No net changes, so the incremental route is never ended.
+remove_fillers
 global_route -start_incremental
 
 # ---- cells held as they are -------------------------------------------
@@ -98,36 +99,75 @@ set end_hold [slack_ps min]
 
 # ---- swapped cells ---------------------------------------------------
 set swapped 0
+set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    utl::error FLW 941 "the Vt repair added $name"
+    utl::error FLW 950 "the Vt repair added $name"
   }
   set old [dict get $before $name]
   set new [[$inst getMaster] getName]
   if {$old eq $new} continue
   set width_old [[[ord::get_db] findMaster $old] getWidth]
   if {$width_old != [[$inst getMaster] getWidth]} {
-    utl::error FLW 942 "$name changed width from $old to $new"
+    utl::error FLW 951 "$name changed width from $old to $new"
   }
   puts "ECO Vt: $name $old to $new"
   incr swapped
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
 }
 if {[dict size $before] != [llength [$block getInsts]]} {
-  utl::error FLW 943 "the Vt repair changed the number of cells"
+  utl::error FLW 952 "the Vt repair changed the number of cells"
 }
 if {$end_hold < 0 && $end_hold < $start_hold} {
-  utl::error FLW 944 "hold fell from $start_hold ps to $end_hold ps"
+  utl::error FLW 953 "hold fell from $start_hold ps to $end_hold ps"
 }
 foreach name [dict keys $held_cells] {
   [$block findInst $name] setDoNotTouch 0
 }
 global_connect
+
+# ---- route the swapped cells' nets again -----------------------------
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion_9_eco_vt.rpt
+
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach size {10 6 4 2 1} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement -prefix FILL_ $fill_cells
+global_connect
+detailed_route -output_drc $out/reports/eco_vt_drc.rpt -verbose 1
+global_connect
 check_supply_pins
+if {![file exists $out/reports/eco_vt_drc.rpt]} {
+  utl::error FLW 954 "the router wrote no violation report"
+}
+set handle [open $out/reports/eco_vt_drc.rpt]
+set router_violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+if {$router_violations > 0} {
+  utl::error FLW 955 "$router_violations router violations after the Vt swaps"
+}
 
 # ---- reports ---------------------------------------------------------
 write_stage 9_eco_vt
-file copy -force $out/9_eco_clock.spef $out/9_eco_vt.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/9_eco_vt.spef
 set report [open $out/reports/eco_vt.txt w]
 puts $report [format "%-34s %10s %10s" "" "clock ECO" "Vt swaps"]
 foreach held $held_sets start $setup_start end $setup_end {
@@ -135,4 +175,6 @@ foreach held $held_sets start $setup_start end $setup_end {
 }
 puts $report [format "%-34s %10s %10s" "hold WNS (ps)" $start_hold $end_hold]
 puts $report [format "%-34s %10d" "cells swapped" $swapped]
+puts $report [format "%-34s %10d" "nets routed again" [dict size $touched]]
+puts $report [format "%-34s %10d" "router violations" $router_violations]
 close $report
