@@ -23,13 +23,13 @@ foreach corner {slow fast} {
 set block [ord::get_db_block]
 set start_hold [slack_ps min]
 
+remove_fillers
+global_route -start_incremental
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-
-remove_fillers
-global_route -start_incremental
 
 # ---- cells held as they are -------------------------------------------
 # Delay buffers, and the last three cells ahead of each macro input, which
