@@ -191,9 +191,24 @@ first run's miss; only the final timing at FF alone did.
 6 Top Sign-off
 ==============
 
-``signoff run signoff/spc_top.toml --record -j 8`` at e1395da was started
-on the final database of section 5 and had not finished when this record
-was written.
+``signoff run signoff/spc_top.toml --record -j 8`` at e1395da on the final
+database of section 5 failed ``lvs``:
+
+.. code-block:: text
+
+   FAIL  lvs   6 of 7 items passed, 756 s
+         fail opens: 23 of 34867 nets open: _00041_ (_27388_/A2 on M1 at 200.853 294.723 um
+         does not reach _27167_/A), _00050_ (_27335_/B on M1 at 204.093 297.387 um does not
+         reach _27230_/A), ... and 18 more
+
+Every open net lies within about 3 um of one of the seven swapped cells,
+whose wires the stage had kept. The flavours' LEF pins are the same, and
+why the traced layout opened was not found. The stage now destroys the
+wires of every net on a swapped cell and routes them again (dc99f68), as
+the clock ECO does for its nets. Of that run, ``size``, ``placement``,
+``structure``, ``design``, ``grid`` and ``equiv`` had passed before the run
+was left, since its database was then rebuilt. The rebuilt top and its
+whole sign-off run were still running when this record was written.
 
 7 The Project's Own Checks
 ==========================
@@ -219,9 +234,10 @@ beside the top's route.
 9 What Is Open
 ==============
 
-- The top's whole sign-off run, and the flat timing, scan shift and BIST
-  netlist runs on c19's final top, had not finished when this record was
-  written.
+- The top is not signed off on c19. Its database with the rerouted Vt
+  swaps, its views, its whole sign-off run and the own checks on it were
+  still running when this record was written. Flat timing passed on the
+  database before the reroute (setup +16.9 ps at SS, hold +4.1 ps at FF).
 - ``make throughput-mix`` misses the bound at ``LANES`` 6 on main. A
   repair is on branch ``lane-buffer-overlap`` (``signoff/pending``), where
   every mix meets the bound, and it has not been laid out.

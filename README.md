@@ -36,12 +36,14 @@ Run c19 (record `runs/2026-12-27-c19-main-build.rst`) laid out main's RTL
   (`--record` at ee416fd) in SIGNOFF PASS, 30 checks passed. Setup is
   +39.1 ps at SS, hold +4.1 ps at FF, and port register skew 34.28 ps
   against 47.05 ps. Its views are committed (ba1f8ae).
-- **Top: built, sign-off run not finished.** c19's top ended at +16.9 ps
-  of setup at SS and +7.3 ps of hold at FF in every mode (the flow's
-  final timing). It first ended at -1.7 ps of setup at SS behind a
-  fix-up delay buffer, and a stage of Vt swaps on the routed database
-  (`flow/eco_vt.tcl`) was added for it (record c19, section 5). Its whole
-  sign-off run (`--record` at e1395da) was running when this was written.
+- **Top: built, not signed off.** c19's top first ended at -1.7 ps of
+  setup at SS behind a fix-up delay buffer. A stage of Vt swaps on the
+  routed database (`flow/eco_vt.tcl`) took it to +16.9 ps of setup at SS
+  and +7.3 ps of hold at FF in every mode, and flat timing passed. Its
+  whole sign-off run failed LVS on 23 nets around the seven swapped cells,
+  whose old wires were kept, so the stage now routes the swapped cells'
+  nets again. That build, its views and its whole sign-off run were still
+  running when this was written (record c19, sections 5 and 6).
 - **Throughput mixes.** At `LANES` 10 every mix meets the bound. At
   `LANES` 6 the mixes of 800- and 300-byte messages reach 5,010 and
   4,932 bytes per 1,000 cycles against 5,100 (Specification, section
