@@ -202,13 +202,33 @@ database of section 5 failed ``lvs``:
          reach _27230_/A), ... and 18 more
 
 Every open net lies within about 3 um of one of the seven swapped cells,
-whose wires the stage had kept. The flavours' LEF pins are the same, and
-why the traced layout opened was not found. The stage now destroys the
-wires of every net on a swapped cell and routes them again (dc99f68), as
-the clock ECO does for its nets. Of that run, ``size``, ``placement``,
-``structure``, ``design``, ``grid`` and ``equiv`` had passed before the run
-was left, since its database was then rebuilt. The rebuilt top and its
-whole sign-off run were still running when this record was written.
+and the ``parasitics`` check of the same run found the same 23 nets with
+partial parasitics, so their wires were cut in the database itself (the
+swaps were made with the global router loaded, as the resizer requires).
+The flavours' LEF pins are the same. The stage now destroys the wires of
+every net on a swapped cell and routes them again (dc99f68), as the clock
+ECO does for its nets.
+
+The same run failed ``crossings`` on the scan stitch:
+
+.. code-block:: text
+
+   FAIL  crossings   19 of 21 items passed
+         fail unlisted/shift: u_bist_seq.u_status_sync.sync_out[0] (tck) to scan_out[7] (clk)
+         fail synchroniser/u_reg_relay.request_level: stage 1 of 2
+              (u_reg_relay.u_acknowledge_sync.meta) must feed one flip-flop of its own clock
+              and nothing else, and feeds scan_lockup_7_2, u_reg_relay.u_acknowledge_sync.sync_out
+
+``flow/scan_stitch.tcl`` keeps a chain's last flop off a synchronizer's
+first stage, but not the last flop of a clock segment inside a chain, and
+it ends chain 7 on the smallest clock domain. c17 passed with the same
+scripts and another placement. The stitch belongs to the scan stage, so
+the top must be built again from there, which did not fit in this
+session. The item is listed in ``signoff/pending``.
+
+``size``, ``placement``, ``structure``, ``design``, ``grid``, ``equiv``,
+``electrical``, ``slack`` (102 of 102) and ``corners`` passed in that
+run.
 
 7 The Project's Own Checks
 ==========================

@@ -40,10 +40,12 @@ Run c19 (record `runs/2026-12-27-c19-main-build.rst`) laid out main's RTL
   setup at SS behind a fix-up delay buffer. A stage of Vt swaps on the
   routed database (`flow/eco_vt.tcl`) took it to +16.9 ps of setup at SS
   and +7.3 ps of hold at FF in every mode, and flat timing passed. Its
-  whole sign-off run failed LVS on 23 nets around the seven swapped cells,
-  whose old wires were kept, so the stage now routes the swapped cells'
-  nets again. That build, its views and its whole sign-off run were still
-  running when this was written (record c19, sections 5 and 6).
+  whole sign-off run failed `lvs` and `parasitics` on 23 nets of the
+  swapped cells, which the stage now routes again, and `crossings` on the
+  scan stitch: chain 7 ends on a `tck` synchronizer flop, and a
+  synchronizer's first stage feeds a lockup latch. The stitch belongs to
+  the scan stage, so the top must be built again from there (record c19,
+  section 6, and `signoff/pending`).
 - **Throughput mixes.** At `LANES` 10 every mix meets the bound. At
   `LANES` 6 the mixes of 800- and 300-byte messages reach 5,010 and
   4,932 bytes per 1,000 cycles against 5,100 (Specification, section
@@ -54,9 +56,10 @@ Run c19 (record `runs/2026-12-27-c19-main-build.rst`) laid out main's RTL
   shipped as release 1.4 (tag `v1.4`, a0eef1c), is of the RTL before
   these repairs. Its figures fill the top's column below.
 
-Left in `signoff/pending`: the throughput mixes at `LANES` 6, the top's
-IR drop (the `tool:` row) and the SCAN test-mode check `make tap-static`,
-which the bench's `reset_tap` test fails.
+Left in `signoff/pending`: the top's scan stitch (`crossings`), the
+throughput mixes at `LANES` 6, the top's IR drop (the `tool:` row) and the
+SCAN test-mode check `make tap-static`, which the bench's `reset_tap` test
+fails.
 
 ## Targets and results
 
