@@ -230,6 +230,23 @@ session. The item is listed in ``signoff/pending``.
 ``electrical``, ``slack`` (102 of 102) and ``corners`` passed in that
 run.
 
+The stage was built again with the reroute (f525452, 1,041 s): the same
+seven swaps, 23 nets routed again, no router violation. Final timing on
+that database:
+
+.. code-block:: text
+
+   setup at SS (func, capture, bist, tap)   +13.0 ps
+   setup at SS (shift)                      +28.6 ps
+   hold at SS                               +24.5 ps
+   hold at FF (every mode)                   +7.3 ps
+
+``signoff run signoff/spc_top.toml --only
+lvs,parasitics,routing,drc,clocks,ir,power -j 8`` on the rebuilt database
+(no sign-off, since ``--only`` leaves checks out) passed ``parasitics``,
+``lvs``, ``routing``, ``power`` and ``clocks`` (55 of 55). Its ``ir`` and
+``drc`` had not ended when this record was written.
+
 7 The Project's Own Checks
 ==========================
 
@@ -241,6 +258,12 @@ Run on c19's final databases, or on the RTL of a72531d where noted:
                             widest 8.64 um, 8 chains of 617 to 618 flops)
    make four-state          PASS at RTL and on the synthesized netlists
    make view-compare        PASS (section 2)
+   make flat-timing         PASS in every mode on the rebuilt top (f525452): setup +13.0 ps at SS,
+                            hold +8.6 ps at SS and +4.1 ps at FF; PASS on the first Vt database
+                            too (+16.9 ps, +8.6 ps and +4.1 ps)
+   make scan-shift          PASS at both levels (the top on the first Vt database)
+   make bist-netlist        PASS on the first Vt database (every controller done, no fail,
+                            IDCODE read)
    make throughput-mix      FAIL at LANES 6 as on c18: 5,319, 5,336, 5,010 and 4,932 against
                             5,100; LANES 10 7,894 to 8,000 against 7,600, PASS
 

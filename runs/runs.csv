@@ -69,3 +69,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-27-c19-main-build,2026-12-27,spc_top,9_eco_clock,-1.7,-1.9,7.3,0,0,4964.0,ba1f8ae,c19 top against c19's views after fix-up (432 delay buffers) and clock ECO: func setup at SS -1.7 ps on u_dialog_table.s6_sequence[1] to g_bank[0] addr_in[5] behind a fix-up delay buffer
 2026-12-27-c19-main-build,2026-12-27,spc_top,final,18.7,0.0,-11.0,0,0,4964.0,d8e048a,c19 top: Vt ECO swapped the four delay buffers on bank 0's addresses to SLVT; flow's two-corner hold read +7.3 ps and final hold at FF -11.0 ps (s6_row_a[2] to addr_in[2]); not used
 2026-12-27-c19-main-build,2026-12-27,spc_top,final,16.9,0.0,7.3,0,0,4964.0,f6c2e10,c19 top: Vt ECO with delay buffers and the last three cells ahead of each macro input held (7 cells swapped); every mode; views at e1395da; flat timing PASS; sign-off at e1395da failed lvs (23 nets open around the swapped cells, wires kept)
+2026-12-27-c19-main-build,2026-12-27,spc_top,final,13.0,0.0,7.3,0,0,4964.0,f525452,c19 top: Vt ECO routes the 23 nets of the swapped cells again (no router violation); sign-off parasitics PASS; scan stitch fails crossings (pending)

@@ -38,11 +38,12 @@ Run c19 (record `runs/2026-12-27-c19-main-build.rst`) laid out main's RTL
   against 47.05 ps. Its views are committed (ba1f8ae).
 - **Top: built, not signed off.** c19's top first ended at -1.7 ps of
   setup at SS behind a fix-up delay buffer. A stage of Vt swaps on the
-  routed database (`flow/eco_vt.tcl`) took it to +16.9 ps of setup at SS
-  and +7.3 ps of hold at FF in every mode, and flat timing passed. Its
-  whole sign-off run failed `lvs` and `parasitics` on 23 nets of the
-  swapped cells, which the stage now routes again, and `crossings` on the
-  scan stitch: chain 7 ends on a `tck` synchronizer flop, and a
+  routed database (`flow/eco_vt.tcl`) took it to +13.0 ps of setup at SS
+  and +7.3 ps of hold at FF in every mode. A whole sign-off run on the
+  stage's first database failed `lvs` and `parasitics` on the 23 nets of
+  the swapped cells, which the stage now routes again (both pass on the
+  rebuilt database), and `crossings` on the scan stitch: chain 7 ends on
+  a `tck` synchronizer flop that reaches `scan_out[7]` in shift, and a
   synchronizer's first stage feeds a lockup latch. The stitch belongs to
   the scan stage, so the top must be built again from there (record c19,
   section 6, and `signoff/pending`).
@@ -90,8 +91,8 @@ derate) and is an estimate.
 
 | Target | Specification | Partition (c19 unless named) | Top or block (c17 unless named) |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +39.1 ps (c18 +13.1 ps) | +20.6 ps (c15 +21.5 ps) |
-| Hold, every corner | >= 0 | +4.1 ps at FF (c18 +3.5 ps) | +6.0 ps at FF (c15 +2.7 ps) |
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +39.1 ps (c18 +13.1 ps) | +20.6 ps (c19 +13.0 ps, flow's final timing, not signed off) |
+| Hold, every corner | >= 0 | +4.1 ps at FF (c18 +3.5 ps) | +6.0 ps at FF (c19 +7.3 ps, flow's final timing) |
 | Clock-pin slew at TT | <= 60 ps | 41.8 ps | 45.4 ps (sign-off `clocks` passes) |
 | Port register skew at SS | <= 47.05 ps | 34.3 ps (c18 48.74 ps, failed) | 28.7 ps (sign-off `clocks`) |
 | Data slew at SS | <= 320 ps | passes | passes (`electrical` 31 of 31) |
@@ -105,7 +106,7 @@ derate) and is an estimate.
 | Static IR drop at workload power | 0.8% and 1.6% | 0.374% | 3.686% VDD and 3.772% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.566% VSS, within the top's share |
 | Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.414% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
 | Workload power | (IR input) | 37.51 mW | 194.04 mW |
-| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +20.6 ps at SS (the top's table to `g_bank[3]`), hold +12.3 ps at SS and +3.0 ps at FF (inside `u_parser0`) |
+| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +20.6 ps at SS (the top's table to `g_bank[3]`), hold +12.3 ps at SS and +3.0 ps at FF (inside `u_parser0`); c19 passes: setup +13.0 ps at SS, hold +8.6 ps at SS and +4.1 ps at FF |
 | Coverage, lines and branches | 90% | 97.1% and 97.4% | 93.9% and 93.7% (RTL of 996a447) |
 | Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 (17e1507) |
 | BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS; planted fault caught (`make bist-netlist-bad`) |
