@@ -5,9 +5,9 @@
 # The fix-up's delay buffers and the clock ECO can leave a few setup
 # endpoints just short at SS (run c19's top: -1.7 ps at a bank address
 # behind a fix-up delay buffer). Only Vt swaps are made here. The flavours
-# share one footprint and pin shapes, but with the old wires kept, sign-off
-# traced 23 nets around seven swapped cells as open on c19's top, so the
-# nets of every swapped cell are routed again.
+# share one footprint and pin shapes, but with the global router loaded the
+# swaps left the 23 nets of the seven swapped cells of c19's top partly
+# unrouted (sign-off's lvs and parasitics), so those nets are routed again.
 
 source flow/setup.tcl
 source flow/threads.tcl
