@@ -284,6 +284,11 @@ flag and a removed port hold buffer.
   alone after SLVT swaps. The Vt ECO (`flow/eco_vt.tcl`) therefore holds
   the delay buffers and the last three cells ahead of every macro input,
   and its own report does not show hold at FF; the final timing does.
+- The scan stitch (`flow/scan_stitch.tcl`) keeps a chain's last flop off a
+  synchronizer's first stage, but not the last flop of a clock segment
+  inside a chain, where the next element is a lockup latch, and it ends
+  the last chain on the smallest clock domain. On c19's top both failed
+  sign-off's `crossings` (`signoff/pending`).
 - A routed database with router violations goes to a mend stage
   (`flow/route_mend.tcl`), which routes the named nets again once in a
   session of its own; it was first needed on run w3's top. Routed again in
