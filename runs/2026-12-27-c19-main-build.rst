@@ -244,8 +244,12 @@ that database:
 ``signoff run signoff/spc_top.toml --only
 lvs,parasitics,routing,drc,clocks,ir,power -j 8`` on the rebuilt database
 (no sign-off, since ``--only`` leaves checks out) passed ``parasitics``,
-``lvs``, ``routing``, ``power`` and ``clocks`` (55 of 55). Its ``ir`` and
-``drc`` had not ended when this record was written.
+``lvs``, ``routing``, ``power`` and ``clocks`` (55 of 55). Its ``ir``
+failed as on every earlier top, at the partitions' single nodes (3.6829%
+VDD at ``u_parser2``, 3.7686% VSS at ``u_parser3``, the ``tool:`` row of
+``signoff/pending``), and ``make ir-spread`` on the same inputs read
+1.472% VDD and 1.562% VSS against 1.6%, ``make ir-combined`` 2.421%
+against 3%. Its ``drc`` had not ended when this record was written.
 
 7 The Project's Own Checks
 ==========================

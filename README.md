@@ -103,8 +103,8 @@ derate) and is an estimate.
 | SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 15.8% | 9.2% (c15 8.7%) |
 | Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 471 to 472 | 8 of 611 to 612 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.374% | 3.686% VDD and 3.772% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.566% VSS, within the top's share |
-| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.414% on VSS with `make ir-spread`; 5.34% with sign-off's single node (m1) |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.374% | 3.686% VDD and 3.772% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.566% VSS, within the top's share (c19: 3.683% and 3.769% single node, 1.472% and 1.562% spread) |
+| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.414% on VSS with `make ir-spread` (c19 2.421%); 5.34% with sign-off's single node (m1) |
 | Workload power | (IR input) | 37.51 mW | 194.04 mW |
 | Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +20.6 ps at SS (the top's table to `g_bank[3]`), hold +12.3 ps at SS and +3.0 ps at FF (inside `u_parser0`); c19 passes: setup +13.0 ps at SS, hold +8.6 ps at SS and +4.1 ps at FF |
 | Coverage, lines and branches | 90% | 97.1% and 97.4% | 93.9% and 93.7% (RTL of 996a447) |
