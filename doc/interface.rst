@@ -393,14 +393,20 @@ The key is ``call_id_hash``. With ``m`` the XOR of its two 32-bit halves,
 the candidate in half A is bank ``m[0]`` at row ``m[8:1]``, and the candidate
 in half B is bank ``2 + m[16]`` at row ``m[24:17]``. A candidate hits if it is
 valid and its signature equals the key. Each looked-up descriptor gets a
-12-bit sequence number ``s``, counting from 0 after reset and wrapping. The
-age of an entry is the number of lookups from its latest hit or insert to
-the present one, counted up to 2,048: an entry idle for 2,048 lookups or
-more has age 2,048, whatever its idle time. The table keeps this exact
-with ``last_seen`` alone, because it rewrites ``last_seen`` of a valid
-entry found 2,048 or more lookups old to ``s - 2048``, visiting each row at
-least once in 1,792 lookups, so that no stored age wraps. The rewrite
-changes no age as defined here.
+sequence number ``s``, counting from 0 after reset.
+
+The age of an entry is the number of lookups from its latest hit or insert
+to the present one. An age below 524,288 lookups (2^19) is exact. A greater
+age may be counted in steps of a power of two of at most 1/8,191 of the age,
+and an age of 2^43 lookups or more counts as 2^43. At the table's full rate
+of one lookup every two cycles, 2^19 lookups last 0.99 ms and 2^43 lookups
+4.6 hours.
+
+Each entry holds its age as a stamp of 21 bits, made of ``last_seen`` and
+the nine signature bits that the entry's row implies (section 7.2). A hit or
+an insert sets the stamp to ``s``. The table visits each row at least once in
+512,512 lookups and moves a stamp to the next coarser step once its age
+reaches 2^19 lookups, or 2^16 steps, so that no stamp wraps.
 
 7.2 Entry
 ---------
@@ -410,7 +416,9 @@ The entry layout is given in the following table.
 ==========  ===================  ==============================================
 Bits        Field                Content
 ==========  ===================  ==============================================
-63:0        ``signature``        ``call_id_hash`` of the dialog
+63:0        ``signature``        ``call_id_hash`` of the dialog, except the
+                                 low stamp bits in 8:0 (half A) or 24:16
+                                 (half B)
 95:64       ``invite_cseq``      CSeq number of the inserting INVITE
 119:96      ``from_tag``         From tag hash of the inserting INVITE
 143:120     ``to_tag``           To tag hash of the first 2xx with a To tag
@@ -418,8 +426,7 @@ Bits        Field                Content
 191:176     ``caller_port``      ``m_port`` of the inserting INVITE
 223:192     ``callee_addr``      ``c_addr`` of the latest answer with one
 239:224     ``callee_port``      ``m_port`` of the latest answer with one
-251:240     ``last_seen``        sequence number of the latest hit or insert,
-                                 at most 2,048 lookups old (section 7.1)
+251:240     ``last_seen``        upper stamp bits (section 7.1)
 253:252     ``stream``           stream of the inserting INVITE
 254         ``answered``         a 2xx to the INVITE was seen
 255         ``valid``            the entry holds a dialog
@@ -428,7 +435,7 @@ Bits        Field                Content
 7.3 Hit
 -------
 
-On a hit, ``last_seen`` is set to ``s`` and the descriptor acts by the
+On a hit, the stamp is set to ``s`` and the descriptor acts by the
 first matching row of the following table. Half A is taken if both
 candidates hit.
 
@@ -454,13 +461,14 @@ written to the export queue and its entry is cleared to zero.
 
 On a miss, a request with method INVITE and ``has_to_tag`` 0 inserts a
 dialog: ``valid``, ``signature``, ``invite_cseq``, ``from_tag``, the caller
-media (each field zero unless ``sdp`` and its present bit are 1),
-``last_seen`` = ``s`` and ``stream``, with every other field zero. It goes
-into the half A candidate if that is free, else into the half B candidate if
-that is free. If both are valid, the one with the greater age is evicted to
-the export queue and the new dialog takes its place. On equal ages, two
-candidates idle for 2,048 lookups or more included, the half A candidate is
-evicted.
+media (each field zero unless ``sdp`` and its present bit are 1), the stamp
+``s`` and ``stream``, with every other field zero. It goes into the half A
+candidate if that is free, else into the half B candidate if that is free.
+If both are valid, the one with the greater age (section 7.1) is evicted to
+the export queue and the new dialog takes its place. On equal ages the half
+A candidate is evicted. The older candidate is therefore evicted whenever
+both ages are below 524,288 lookups, and otherwise whenever they differ by at
+least 1/4,000 of the greater.
 Any other miss is counted and changes nothing.
 
 7.5 Ordering
@@ -484,8 +492,8 @@ when every partition is offering.
 8 Export
 ========
 
-The export record is the dialog's entry with bits 255:240 replaced as listed
-in the following table. One record is sent per transfer, with ``m_axis_tlast``
+The export record is the dialog's entry with its whole signature and with
+bits 255:240 replaced as listed in the following table. One record is sent per transfer, with ``m_axis_tlast``
 high. Records leave in the order in which the table produced them. The queue
 holds 64 records, and the table stalls while it is full.
 

@@ -60,6 +60,96 @@ module spc_dialog_table (
   localparam int         QUEUE_DEPTH   = 64;
 
   // ==========================================================================
+  // Age stamps
+  // ==========================================================================
+
+  // A stamp has 21 bits: last_seen above the nine signature bits that the
+  // row's place implies (8:0 in half A, 24:16 in half B). Its bit 20 clear,
+  // it holds s of the latest hit or insert. The scrub then moves it to steps
+  // of 2^(6 + 3c) lookups (c in bits 19:17), so an age keeps at least 13
+  // significant bits, and holds it at 2^43 lookups in the last scale.
+
+  function automatic logic [20:0] stamp_of(input logic [255:0] row, input logic half_b);
+    return {row[251:240], half_b ? row[24:16] : row[8:0]};
+  endfunction
+
+  function automatic logic [255:0] with_stamp(input logic [255:0] row, input logic half_b,
+                                              input logic [20:0] stamp);
+    logic [255:0] word;
+
+    word            = row;
+    word[251:240]   = stamp[20:9];
+    if (half_b)
+      word[24:16]   = stamp[8:0];
+    else
+      word[8:0]     = stamp[8:0];
+    return word;
+  endfunction
+
+  // sequence number in the stamp's steps
+  function automatic logic [19:0] scaled(input logic [43:0] count, input logic [20:0] stamp);
+    if (!stamp[20])
+      return count[19:0];
+    case (stamp[19:17])
+      3'd0:    return count[25:6];
+      3'd1:    return count[28:9];
+      3'd2:    return count[31:12];
+      3'd3:    return count[34:15];
+      3'd4:    return count[37:18];
+      3'd5:    return count[40:21];
+      3'd6:    return count[43:24];
+      default: return {3'd0, count[43:27]};
+    endcase
+  endfunction
+
+  function automatic logic [19:0] steps_of(input logic [43:0] count, input logic [20:0] stamp);
+    logic [19:0] now;
+
+    now = scaled(count, stamp);
+    if (!stamp[20])
+      return now - stamp[19:0];
+    return {3'd0, now[16:0] - stamp[16:0]};
+  endfunction
+
+  // age in lookups, held at 2^43
+  function automatic logic [43:0] age_of(input logic [20:0] stamp, input logic [19:0] steps);
+    if (!stamp[20])
+      return {24'd0, steps};
+    case (stamp[19:17])
+      3'd0:    return {21'd0, steps[16:0], 6'd0};
+      3'd1:    return {18'd0, steps[16:0], 9'd0};
+      3'd2:    return {15'd0, steps[16:0], 12'd0};
+      3'd3:    return {12'd0, steps[16:0], 15'd0};
+      3'd4:    return {9'd0, steps[16:0], 18'd0};
+      3'd5:    return {6'd0, steps[16:0], 21'd0};
+      3'd6:    return {3'd0, steps[16:0], 24'd0};
+      default: return steps[16] ? {1'b1, 43'd0} : {1'b0, steps[15:0], 27'd0};
+    endcase
+  endfunction
+
+  // A stamp is moved on once its age reaches 2^19 lookups or 2^16 steps.
+  // The bits above the stored ones come from the sequence number less the
+  // borrow of the age, so no full subtraction lies on the write path.
+  function automatic logic needs_move(input logic [20:0] stamp, input logic [19:0] steps);
+    return stamp[20] ? steps[16] : steps[19];
+  endfunction
+
+  function automatic logic [20:0] moved(input logic [43:0] count, input logic [20:0] stamp);
+    logic [19:0] now;
+    logic [2:0]  upper;
+
+    now = scaled(count, stamp);
+    if (!stamp[20]) begin
+      upper = count[22:20] - {2'd0, (stamp[19:0] > now)};
+      return {1'b1, 3'd0, upper, stamp[19:6]};
+    end
+    if (stamp[19:17] == 3'd7)
+      return {1'b1, 3'd7, ~now[16], now[15:0]};
+    upper = now[19:17] - {2'd0, (stamp[16:0] > now[16:0])};
+    return {1'b1, stamp[19:17] + 3'd1, upper, stamp[16:3]};
+  endfunction
+
+  // ==========================================================================
   // Valid-bit sweep
   // ==========================================================================
 
@@ -87,21 +177,21 @@ module spc_dialog_table (
   logic        retire;
   logic [7:0]  reserved;
   logic        queue_room;
-  logic [11:0] sequence_number;
+  logic [43:0] sequence_number;
 
   // age scrub, below
-  logic            scrub_block;
-  logic [3:0][2:0] scrub_pace;
-  logic [3:0][7:0] scrub_row;
-  logic [3:0]      scrub_due;
-  logic [3:0]      scrub_overdue;
-  logic [3:0]      scrub_free;
-  logic [3:0]      scrub_read;
-  logic [3:0]      scrub_write;
-  logic [3:0]      scrub_stale;
-  logic [3:0]      issue_use;
-  logic            lookup_issue;
-  logic [11:0]     scrub_seen;
+  logic             scrub_block;
+  logic [3:0][10:0] scrub_pace;
+  logic [3:0][7:0]  scrub_row;
+  logic [3:0]       scrub_due;
+  logic [3:0]       scrub_overdue;
+  logic [3:0]       scrub_free;
+  logic [3:0]       scrub_read;
+  logic [3:0]       scrub_write;
+  logic [3:0]       scrub_stale;
+  logic [3:0][20:0] scrub_stamp;
+  logic [3:0]       issue_use;
+  logic             lookup_issue;
 
   // A descriptor may close or evict one dialog, so it is issued only while
   // the queue can hold a record for it and for every descriptor still in
@@ -117,7 +207,7 @@ module spc_dialog_table (
     end else begin
       in_flight <= in_flight + {1'b0, desc_issue} - {1'b0, retire};
       if (desc_issue && desc_lookup) begin
-        sequence_number <= sequence_number + 12'd1;
+        sequence_number <= sequence_number + 44'd1;
       end
     end
   end
@@ -146,7 +236,7 @@ module spc_dialog_table (
   logic [7:0]  s6_row_a;
   logic        s6_bank_b;
   logic [7:0]  s6_row_b;
-  logic [11:0] s6_sequence;
+  logic [43:0] s6_sequence;
   logic        s6_insertable;
   logic        s6_answer;
   logic        s6_take_to_tag;
@@ -222,7 +312,7 @@ module spc_dialog_table (
   logic [3:0]        stage_select;
   logic [3:0]        close_write;
 
-  assign insert_word = {1'b1, 1'b0, s6_stream, s6_sequence, 16'd0, 32'd0,
+  assign insert_word = {1'b1, 1'b0, s6_stream, 12'd0, 16'd0, 32'd0,
                         s6_caller_port, s6_caller_addr, 24'd0, s6_from_tag,
                         s6_cseq_number, s6_key};
 
@@ -232,39 +322,56 @@ module spc_dialog_table (
   assign issue_select = {desc_bank_b, ~desc_bank_b, desc_bank_a, ~desc_bank_a};
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
+    localparam logic HalfB = (b >= 2);
+
     logic [255:0] row;
     logic         cseq_match;
     logic         to_tag_empty;
     logic         fill;
     logic [255:0] update_word;
+    logic [20:0]  stamp;
+    logic [255:0] scrub_word;
 
     assign row          = bank_rdata[b];
     assign row_entry[b] = row[254:0];
     assign row_valid[b] = row[255];
-    assign row_match[b] = (row[63:0] == s6_key);
+    assign stamp        = stamp_of(row, HalfB);
+
+    // The signature bits under the stamp follow from the row's place and
+    // the bits that are kept
+    if (HalfB) begin : g_match_b
+      assign row_match[b] = ({row[63:25], row[15:0]} == {s6_key[63:25], s6_key[15:0]});
+    end else begin : g_match_a
+      assign row_match[b] = (row[63:9] == s6_key[63:9]);
+    end
     assign cseq_match   = (row[95:64] == s6_cseq_number);
     assign to_tag_empty = (row[143:120] == 24'd0);
     assign row_close[b] = s6_bye_final | (s6_fail_invite & ~row[254] & cseq_match);
 
     // updated entry of a hit
-    assign update_word = {1'b1,
-                          row[254] | s6_answer,
-                          row[253:252],
-                          s6_sequence,
-                          s6_take_callee_port ? s6_m_port : row[239:224],
-                          s6_take_callee_addr ? s6_c_addr : row[223:192],
-                          row[191:144],
-                          (s6_take_to_tag & to_tag_empty) ? s6_to_tag : row[143:120],
-                          row[119:64],
-                          s6_key};
+    assign update_word = with_stamp({1'b1,
+                                     row[254] | s6_answer,
+                                     row[253:252],
+                                     12'd0,
+                                     s6_take_callee_port ? s6_m_port : row[239:224],
+                                     s6_take_callee_addr ? s6_c_addr : row[223:192],
+                                     row[191:144],
+                                     (s6_take_to_tag & to_tag_empty) ? s6_to_tag : row[143:120],
+                                     row[119:64],
+                                     s6_key},
+                                    HalfB, {1'b0, s6_sequence[19:0]});
+
+    // scrub
+    assign scrub_word     = with_stamp(row, HalfB, moved(sequence_number, stamp));
+    assign scrub_stamp[b] = stamp;
 
     // A valid row is written only on a hit and a free row only by an
     // insert. The valid bit of the row therefore chooses between the words.
     assign fill = evict_pending | ~row[255];
 
     assign bank_wdata[b] = (sweeping | close_write[b]) ? 256'd0
-                         : scrub_write[b] ? {row[255:252], scrub_seen, row[239:0]}
-                         : (fill ? insert_word : update_word);
+                         : scrub_write[b] ? scrub_word
+                         : (fill ? with_stamp(insert_word, HalfB, {1'b0, s6_sequence[19:0]}) : update_word);
   end
 
   // hit and way choice
@@ -322,6 +429,14 @@ module spc_dialog_table (
   logic [9:0]   s7_status_code;
   logic [254:0] s7_entry_a;
   logic [254:0] s7_entry_b;
+  logic [43:0]  s7_age_a;
+  logic [43:0]  s7_age_b;
+  logic [20:0]  stamp_a;
+  logic [20:0]  stamp_b;
+
+  // ages are formed here, off the write path, and compared in cycle 7
+  assign stamp_a = s6_bank_a ? stamp_of(bank_rdata[1], 1'b0) : stamp_of(bank_rdata[0], 1'b0);
+  assign stamp_b = s6_bank_b ? stamp_of(bank_rdata[3], 1'b1) : stamp_of(bank_rdata[2], 1'b1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -347,6 +462,8 @@ module spc_dialog_table (
       s7_status_code <= s6_status_code;
       s7_entry_a     <= s6_bank_a ? row_entry[1] : row_entry[0];
       s7_entry_b     <= s6_bank_b ? row_entry[3] : row_entry[2];
+      s7_age_a       <= age_of(stamp_a, steps_of(s6_sequence, stamp_a));
+      s7_age_b       <= age_of(stamp_b, steps_of(s6_sequence, stamp_b));
     end
   end
 
@@ -354,9 +471,9 @@ module spc_dialog_table (
   // Close, eviction and record formation (cycle 7)
   // ==========================================================================
 
-  logic [11:0]  age_a;
-  logic [11:0]  age_b;
   logic         victim_b;
+  logic [239:0] fields_a;
+  logic [239:0] fields_b;
   logic [3:0]   evict_write;
   logic         source_b;
   logic [2:0]   source_state;
@@ -364,12 +481,8 @@ module spc_dialog_table (
   logic [1:0]   reason;
   logic [9:0]   record_status;
 
-  // The older candidate is evicted, half A on equal ages. Ages of 2,048
-  // lookups and more are equal, and the scrub keeps every stored age below
-  // 4,096 so that none wraps.
-  assign age_a    = s6_sequence - s7_entry_a[251:240];
-  assign age_b    = s6_sequence - s7_entry_b[251:240];
-  assign victim_b = age_b[11] ? ~age_a[11] : (~age_a[11] & (age_b[10:0] > age_a[10:0]));
+  // older candidate, half A on equal ages
+  assign victim_b = (s7_age_b > s7_age_a);
 
   assign evict_write = {4{evict_pending}} & stage_select
                      & {victim_b, victim_b, ~victim_b, ~victim_b};
@@ -382,7 +495,11 @@ module spc_dialog_table (
 
   assign source_b      = s7_close ? s7_hit_b : victim_b;
   assign source_state  = source_b ? s7_entry_b[254:252] : s7_entry_a[254:252];
-  assign source_fields = source_b ? s7_entry_b[239:0] : s7_entry_a[239:0];
+  assign source_fields = source_b ? fields_b : fields_a;
+
+  // signature bits under the stamp, from the row's place
+  assign fields_a = {s7_entry_a[239:9], {s6_row_a, s6_bank_a} ^ s7_entry_a[40:32]};
+  assign fields_b = {s7_entry_b[239:25], {s6_row_b, s6_bank_b} ^ s7_entry_b[56:48], s7_entry_b[15:0]};
   assign reason        = s7_close ? (s7_bye ? 2'd1 : 2'd2) : 2'd3;
   assign record_status = s7_close ? s7_status_code : 10'd0;
 
@@ -420,25 +537,24 @@ module spc_dialog_table (
   // Age scrub
   // ==========================================================================
 
-  // Each bank visits one row at least once in seven lookups, so a row is
-  // visited at least once in 1,792 lookups. A valid entry found 2,048
-  // lookups old or more is written back exactly 2,048 old, so that no age
-  // reaches 4,096. A lookup leaves the banks it does not select free in its
-  // issue cycle and the next, and the scrub reads and writes them then. A
-  // bank that waits six lookups holds the next issue that selects it.
+  // Each bank visits its rows in turn and moves a valid stamp to the next
+  // scale once its age needs it. A bank is visited when it is free and due
+  // (1,024 lookups since its last visit), or when some bank stalls the issue.
+  // A bank that has waited 2,000 lookups holds the next issue that selects
+  // it, so that each row is visited within 512,512 lookups and no stamp of
+  // 20 bits wraps before it is moved.
   assign lookup_issue = desc_issue & desc_lookup;
   assign issue_use    = {4{lookup_issue}} & issue_select;
 
   for (genvar b = 0; b < 4; b++) begin : g_scrub
-    logic [11:0] age;
-
-    assign scrub_due[b]     = (scrub_pace[b] >= 3'd4);
-    assign scrub_overdue[b] = (scrub_pace[b] >= 3'd6);
+    assign scrub_due[b]     = scrub_pace[b][10];
+    assign scrub_overdue[b] = (scrub_pace[b] >= 11'd2000);
     assign scrub_free[b]    = ~sweeping & ~bank_lookup[b] & ~evict_write[b] & ~close_write[b] & ~scrub_write[b];
-    assign scrub_read[b]    = scrub_free[b] & ~issue_use[b] & (scrub_overdue[b] | (scrub_due[b] & lookup_issue));
+    assign scrub_read[b]    = scrub_free[b] & ~issue_use[b]
+                            & (scrub_overdue[b] | (scrub_due[b] & (lookup_issue | scrub_block)));
 
-    assign age            = sequence_number - bank_rdata[b][251:240];
-    assign scrub_stale[b] = scrub_write[b] & bank_rdata[b][255] & age[11];
+    assign scrub_stale[b] = scrub_write[b] & bank_rdata[b][255]
+                          & needs_move(scrub_stamp[b], steps_of(sequence_number, scrub_stamp[b]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -450,8 +566,8 @@ module spc_dialog_table (
 
         if (scrub_read[b]) begin
           scrub_pace[b] <= '0;
-        end else if (lookup_issue && scrub_pace[b] != 3'd7) begin
-          scrub_pace[b] <= scrub_pace[b] + 3'd1;
+        end else if (lookup_issue && !scrub_overdue[b]) begin
+          scrub_pace[b] <= scrub_pace[b] + 11'd1;
         end
 
         if (scrub_write[b]) begin
@@ -461,7 +577,6 @@ module spc_dialog_table (
     end
   end
 
-  assign scrub_seen  = {~sequence_number[11], sequence_number[10:0]};
   assign scrub_block = desc_lookup & |(issue_select & (scrub_overdue | scrub_write));
 
   // ==========================================================================
