@@ -167,47 +167,58 @@ for {set chain 0} {$spare != 0} {set chain [expr {($chain + 1) % $scan_chains}]}
 }
 
 # ---- chain order -----------------------------------------------------
-# Falling-edge flops lead each clock segment, and no chain ends on a
-# synchronizer's first stage
+# A chain's clock segments follow its head's domain first and the largest
+# domain last, so that every chain ends on the main clock. Falling-edge
+# flops lead each segment, and no segment ends on a synchronizer's first
+# stage, because its last flop also feeds a lockup latch or scan_out.
+set rank [dict create]
+foreach entry $sizes {
+  dict set rank [lindex $entry 0] [lindex $entry 1]
+}
 set chains {}
 set start 0
-foreach length $lengths {
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set length [lindex $lengths $chain]
   set members [lrange $order $start [expr {$start + $length - 1}]]
   incr start $length
+  set head_domain [expr {[dict exists $heads $chain] ? [lindex [dict get $heads $chain] 1] : ""}]
+  set groups [dict create]
+  foreach flop $members {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set keys {}
+  foreach domain [dict keys $groups] {
+    lappend keys [list $domain [expr {$domain eq $head_domain ? -1 : [dict get $rank $domain]}]]
+  }
+
   set ordered {}
-  set segment {}
-  foreach flop [concat $members [list {{} {} {} END 0}]] {
-    if {[llength $segment] > 0 && [lindex $flop 3] ne [lindex $segment 0 3]} {
-      set falling {}
-      set rising {}
-      foreach member $segment {
-        if {[lindex $member 2] eq "L"} {
-          lappend falling $member
-        } else {
-          lappend rising $member
+  foreach entry [lsort -integer -index 1 $keys] {
+    set falling {}
+    set rising {}
+    foreach member [dict get $groups [lindex $entry 0]] {
+      if {[lindex $member 2] eq "L"} {
+        lappend falling $member
+      } else {
+        lappend rising $member
+      }
+    }
+    set segment [concat $falling $rising]
+    set last [expr {[llength $segment] - 1}]
+    if {[lindex $segment $last 4]} {
+      set edge [lindex $segment $last 2]
+      for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+        set member [lindex $segment $index]
+        if {[lindex $member 2] eq $edge && ![lindex $member 4]} {
+          lset segment $index [lindex $segment $last]
+          lset segment $last $member
+          break
         }
       }
-      lappend ordered {*}$falling {*}$rising
-      set segment {}
-    }
-    lappend segment $flop
-  }
-  set last [expr {[llength $ordered] - 1}]
-  if {$last >= 0 && [lindex $ordered $last 4]} {
-    set edge [lindex $ordered $last 2]
-    set domain [lindex $ordered $last 3]
-    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-      set member [lindex $ordered $index]
-      if {[lindex $member 3] ne $domain} break
-      if {[lindex $member 2] eq $edge && ![lindex $member 4]} {
-        lset ordered $index [lindex $ordered $last]
-        lset ordered $last $member
-        break
+      if {[lindex $segment $last 4]} {
+        utl::error FLW 302 "chain $chain: the [lindex $entry 0] segment can only end on a synchronizer"
       }
     }
-    if {[lindex $ordered $last 4]} {
-      utl::error FLW 302 "chain [llength $chains] can only end on a synchronizer"
-    }
+    lappend ordered {*}$segment
   }
   lappend chains $ordered
 }

@@ -120,14 +120,6 @@ from   = ["u_tap.scan_held"]
 modes  = ["bist", "tap"]
 reason = "test mode from the SCAN instruction changes only on the tck edge that leaves Update-IR, or with trst_n or Test-Logic-Reset, and may change only while the logic is idle (Integration Notes, section 8.2); it selects the reset bypass and deselects the BIST multiplexers. make tap-static asserts both rules on the bench TAP tests of the RTL, and the reset_tap test breaks the idle rule (an open item, tap_static)"
 
-# Chain 7 ends on the TAP side's BIST status synchronizer
-[[crossing]]
-scheme = "other"
-from   = ["u_bist_seq.u_status_sync.sync_out"]
-to     = ["scan_out"]
-modes  = ["func", "capture", "bist", "tap"]
-reason = "the last flop of chain 7 is a tck register that also drives scan_out[7]; the tester reads the chain outputs only while shifting, so outside shift the port carries no data that is sampled"
-
 # Chain inputs into the partitions outside shift
 [[crossing]]
 scheme = "static"
