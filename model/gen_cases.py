@@ -1104,8 +1104,8 @@ def top_evict():
     expected.append((model.REASON_EVICTED, 0, eighth))
 
     # The 12-bit sequence number wraps between the two inserts, so both
-    # entries hold the same last_seen. Half A is 4,097 lookups old, which
-    # counts as the full age of 2,048 against half B's 1, and is evicted.
+    # entries hold the same last_seen. Half A is 4,097 lookups old against
+    # half B's 1, and is evicted.
     eleventh, twelfth, thirteenth = (new_dialog(rng, call_id) for call_id in groups[3])
     thirteenth["cseq"] = 3_000_000_000
     messages.append(invite(eleventh))

@@ -15,7 +15,9 @@ LENGTH_MAX    = 1023
 CSEQ_MAX      = 0xFFFFFFFF
 PORT_MAX      = 0xFFFF
 SEQUENCE_MASK = 0xFFF
-AGE_LIMIT     = 2048
+AGE_LIMIT     = 1 << 43
+AGE_EXACT     = 1 << 19
+AGE_TOLERANCE = 4000
 BANKS         = 4
 BANK_ROWS     = 256
 
@@ -486,6 +488,15 @@ def entry_age(entry, sequence):
     return min(sequence - entry["last_seen"], AGE_LIMIT)
 
 
+# The table may count ages from AGE_EXACT up in coarse steps, so two
+# unequal ages closer than 1/AGE_TOLERANCE of the greater have no single
+# victim. The model counts exactly and refuses such an eviction rather
+# than guess.
+def victim_is_defined(age_a, age_b):
+    older = max(age_a, age_b)
+    return age_a == age_b or older < AGE_EXACT or abs(age_a - age_b) * AGE_TOLERANCE >= older
+
+
 def table_step(table, descriptor, stream):
     counters = table["counters"]
     if not (descriptor["start_valid"] and descriptor["has_call_id"]):
@@ -527,6 +538,7 @@ def table_step(table, descriptor, stream):
         bank, row = free[0]
     else:
         ages = [entry_age(entries[bank][row], sequence) for bank, row in slots]
+        assert victim_is_defined(*ages), ages
         bank, row = slots[0] if ages[0] >= ages[1] else slots[1]
         counters["evictions"] += 1
         records.append(export_record(entries[bank][row], 0, REASON_EVICTED))

@@ -184,17 +184,7 @@ def same_slot_keys(count):
     return [(high << 32) | (high ^ mix) for high in range(1, count + 1)]
 
 
-@pytest.mark.parametrize("hit, before_hit, after_hit, evicted", [
-    (1, 10, 10, 0),
-    (0, 10, 10, 1),
-    (0, 0, 2045, 1),
-    (0, 0, 2100, 0),
-    (1, 4048, 49, 0),
-    (1, 4048 + 8192, 49, 0),
-    (1, 4048 + 8192, 49 + 8192, 0),
-    (0, 4048 + 8192, 49 + 8192, 0),
-])
-def test_eviction_age(hit, before_hit, after_hit, evicted):
+def age_sequence(hit, before_hit, after_hit):
     # Inserts at s = 0 and 1, one entry hit in between, the third key at
     # s = before_hit + after_hit + 3
     keys = same_slot_keys(3)
@@ -210,8 +200,62 @@ def test_eviction_age(hit, before_hit, after_hit, evicted):
     assert model.table_step(table, dict(options, call_id_hash=keys[hit]), 2) == []
     for _ in range(after_hit):
         assert model.table_step(table, filler, 1) == []
-    (record,) = model.table_step(table, dict(invite, call_id_hash=keys[2]), 3)
+    return table, keys, dict(invite, call_id_hash=keys[2])
+
+
+@pytest.mark.parametrize("hit, before_hit, after_hit, evicted", [
+    (1, 10, 10, 0),
+    (0, 10, 10, 1),
+    (0, 0, 2045, 1),
+    (0, 0, 2100, 1),
+    (0, 2100, 2100, 1),
+    (0, 5000, 4000, 1),
+    (1, 2100, 2100, 0),
+    (1, 4048, 49, 0),
+    (1, 4048 + 8192, 49, 0),
+    (1, 4048 + 8192, 49 + 8192, 0),
+    (0, 4048 + 8192, 49 + 8192, 1),
+])
+def test_eviction_age(hit, before_hit, after_hit, evicted):
+    table, keys, third = age_sequence(hit, before_hit, after_hit)
+    (record,) = model.table_step(table, third, 3)
 
     fields = model.unpack(record, model.RECORD_LAYOUT)
     assert (fields["signature"], fields["reason"]) == (keys[evicted], model.REASON_EVICTED)
     assert table["counters"]["evictions"] == 1
+
+
+# Ages are moved by rewriting last_seen, so that no test steps through
+# 2^19 or 2^43 lookups
+@pytest.mark.parametrize("ages, evicted", [
+    ((100, 100), 0),
+    ((2**19 - 1, 2**19 - 2), 0),
+    ((2**19 - 2, 2**19 - 1), 1),
+    ((2**21 + 4, 2**21 + 4 - 525), 0),
+    ((2**21 + 4 - 525, 2**21 + 4), 1),
+    ((2**43, 2**43 - 2**32), 0),
+    ((2**43 - 2**32, 2**43), 1),
+    ((2**43 + 5, 2**44), 0),
+    ((2**44, 2**43 + 5), 0),
+])
+def test_eviction_long_age(ages, evicted):
+    table, keys, third = age_sequence(0, 0, 0)
+    sequence = table["sequence"]
+    for (bank, row), age in zip(model.candidates(keys[0]), ages):
+        table["entries"][bank][row]["last_seen"] = sequence - age
+    (record,) = model.table_step(table, third, 3)
+    assert model.unpack(record, model.RECORD_LAYOUT)["signature"] == keys[evicted]
+
+
+@pytest.mark.parametrize("ages", [
+    (2**19, 2**19 - 1),
+    (2**21, 2**21 - 524),
+    (2**21 - 524, 2**21),
+])
+def test_eviction_without_single_victim(ages):
+    table, keys, third = age_sequence(0, 0, 0)
+    sequence = table["sequence"]
+    for (bank, row), age in zip(model.candidates(keys[0]), ages):
+        table["entries"][bank][row]["last_seen"] = sequence - age
+    with pytest.raises(AssertionError):
+        model.table_step(table, third, 3)
