@@ -71,6 +71,7 @@ module spc_top_tb;
   longint tck_edge = 0;
   longint cycle = 0;
   bit     failed = 1'b0;
+  longint watchdog_cycles = 600000;
 
   initial begin : main_clock
     int high_ps;
@@ -1303,6 +1304,15 @@ module spc_top_tb;
   };
   localparam int    AgeBanks   [2][2] = '{'{0, 3}, '{1, 2}};
 
+  // Ages count exactly below AgeExact lookups and saturate at AgeLimit.
+  // In between the table may count in coarse steps, so two unequal ages
+  // have a defined victim only if they differ by 1/AgeTolerance of the
+  // greater.
+  localparam longint AgeExact     = 64'd1 << 19;
+  localparam longint AgeLimit     = 64'd1 << 43;
+  localparam longint AgeTolerance = 4000;
+  localparam int     MissBatch    = 8192;
+
   function automatic logic [17:0] candidate_slots(input string call_id);
     logic [63:0] key = crc64(call_id);
     logic [31:0] mix = key[63:32] ^ key[31:0];
@@ -1322,22 +1332,40 @@ module spc_top_tb;
     wait_table_done();
   endtask
 
-  function automatic int capped_age(input int lookups);
-    return (lookups < 2048) ? lookups : 2048;
+  // in batches, to keep the beat queues short on long runs
+  task automatic run_misses(input int count);
+    for (int done = 0; done < count; done += MissBatch) begin
+      push_misses((count - done < MissBatch) ? count - done : MissBatch);
+      wait_streams_empty(100000);
+    end
+    wait_table_done();
+  endtask
+
+  function automatic longint capped_age(input longint lookups);
+    return (lookups < AgeLimit) ? lookups : AgeLimit;
+  endfunction
+
+  // 0 for half A, 1 for half B, -1 where the ages leave it open
+  function automatic int age_victim(input longint age_a, input longint age_b);
+    longint older      = (age_a > age_b) ? age_a : age_b;
+    longint difference = (age_a > age_b) ? age_a - age_b : age_b - age_a;
+
+    if (age_a != age_b && older >= AgeExact && difference * AgeTolerance < older) return -1;
+    return (age_b > age_a) ? 1 : 0;
   endfunction
 
   // K0 and K1 of a triple are inserted at s = 0 and 1, one of them is hit
   // after before_hit more lookups, and K2 evicts after after_hit more. The
-  // older is expected out, K0 on equal ages. With K2 at s = 4,100, 12,292 or
-  // 20,484, the difference of the 12-bit sequence numbers alone would give
-  // the idle key an age of 3 or 4, so only the scrub of its bank keeps it
-  // the older.
+  // older is expected out. With K2 at s = 4,100, 12,292 or 20,484, the
+  // difference of the 12-bit sequence numbers alone would give the idle
+  // key an age of 3 or 4, so it stays the older only if the table keeps
+  // ages across the wrap.
   task automatic evict_age_sequence(input int triple, input int hit_key, input int before_hit,
                                     input int after_hit);
-    string addresses [3] = '{"192.0.2.20", "192.0.2.21", "192.0.2.22"};
-    int    evict_at      = before_hit + after_hit + 3;
-    int    ages      [2];
-    int    victim;
+    string  addresses [3] = '{"192.0.2.20", "192.0.2.21", "192.0.2.22"};
+    int     evict_at      = before_hit + after_hit + 3;
+    longint ages      [2];
+    int     victim;
 
     main_reset(10, -1);
     clear_records(1'b1);
@@ -1348,29 +1376,28 @@ module spc_top_tb;
       wait_looked_up();
     end
 
-    push_misses(before_hit);
-    wait_looked_up();
+    run_misses(before_hit);
     push_text(0, sip_request("OPTIONS", AgeCallIds[triple][hit_key], 2, $sformatf("a%0d", hit_key), "", "", 0));
     add_top(1, 1, 0, 0, 0, 0, 0);
     wait_looked_up();
-    push_misses(after_hit);
-    wait_looked_up();
+    run_misses(after_hit);
 
     // expected victim
     for (int key = 0; key < 2; key++)
       ages[key] = capped_age((key == hit_key) ? after_hit + 1 : evict_at - key);
-    victim = (ages[1] > ages[0]) ? 1 : 0;
+    victim = age_victim(ages[0], ages[1]);
+    if (victim < 0) fail($sformatf("ages %0d and %0d have no defined victim", ages[0], ages[1]));
 
     push_text(0, sip_request("INVITE", AgeCallIds[triple][2], 1, "a2", "", sdp_body(addresses[2], 5024), 0));
     add_top(1, 0, 1, 0, 1, 0, 0);
     expect_record(make_record(AgeCallIds[triple][victim], 1, $sformatf("a%0d", victim), "",
                               ipv4(192, 0, 2, 20 + victim), 5020 + 2 * victim, 0, 0, 0, ReasonEvicted, 0, 1'b0));
-    $display("evict_age: banks %0d and %0d, K2 at s = %0d, K%0d hit at s = %0d, K%0d evicted",
-             AgeBanks[triple][0], AgeBanks[triple][1], evict_at, hit_key, before_hit + 2, victim);
+    $display("evict_age: banks %0d and %0d, K2 at s = %0d, K%0d hit at s = %0d, ages %0d and %0d, K%0d evicted",
+             AgeBanks[triple][0], AgeBanks[triple][1], evict_at, hit_key, before_hit + 2, ages[0], ages[1], victim);
     finish_phase(1'b0);
   endtask
 
-  task automatic test_evict_age();
+  task automatic check_age_triples();
     for (int triple = 0; triple < 2; triple++) begin
       logic [17:0] slots = candidate_slots(AgeCallIds[triple][0]);
 
@@ -1382,12 +1409,22 @@ module spc_top_tb;
           fail($sformatf("Call-ID %s does not share both candidates with %s", AgeCallIds[triple][key],
                          AgeCallIds[triple][0]));
     end
+  endtask
+
+  task automatic test_evict_age();
+    check_age_triples();
+
+    // both idle past 2,048 lookups, K0 hit since, so K1 is the older
+    evict_age_sequence(0, 0, 2100, 2100);
+    evict_age_sequence(1, 0, 2100, 2100);
+    evict_age_sequence(0, 0, 5000, 4000);
+    evict_age_sequence(1, 0, 5000, 4000);
 
     // banks 0 and 3, K1 hit recently
     evict_age_sequence(0, 1, 4048, 49);
     evict_age_sequence(0, 1, 4048 + 8192, 49);
 
-    // K1 idle as long, so both ages are 2,048 and half A is evicted
+    // K1 hit 8,242 lookups before K2, K0 idle for 20,484
     evict_age_sequence(0, 1, 4048 + 8192, 49 + 8192);
 
     // banks 1 and 2, K1 hit recently
@@ -1397,6 +1434,118 @@ module spc_top_tb;
     // K0 hit instead, so the idle entry is in half B
     evict_age_sequence(0, 0, 4048 + 8192, 49);
     evict_age_sequence(1, 0, 4048 + 8192, 49);
+  endtask
+
+  // K1 is 2^21 + 4 lookups old and K0 530 fewer, just over 1/4,000 of K1's
+  // age. A count that wraps at 2^19, 2^20 or 2^21 lookups leaves K1 4 old
+  // and evicts K0. The run takes about five million cycles.
+  task automatic test_evict_age_long();
+    watchdog_cycles = 12000000;
+    check_age_triples();
+    evict_age_sequence(0, 0, 529, (1 << 21) - 527);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Dialog table rate
+  // --------------------------------------------------------------------------
+
+  // A lane is busy for L/8 + L + 10 cycles with a message of L bytes, so the
+  // messages are kept to 26 bytes or less. With six lanes in each partition
+  // the streams then deliver about 0.61 descriptors a cycle, ahead of the
+  // table's 0.5. At 35 bytes they would deliver only 0.49.
+  localparam string RateMiss    = {"OPTIONS a SIP/2.0", Crlf, "i:m", Crlf, Crlf};
+  localparam string RateInvite  = {"INVITE a SIP/2.0", Crlf, "i:d", Crlf, Crlf};
+  localparam string RateHit     = {"ACK a SIP/2.0", Crlf, "i:d", Crlf, Crlf};
+  localparam int    FeedBeats   = 64;
+  localparam int    RateWarmup  = 2000;
+  localparam int    RateWindow  = 4000;
+  localparam int    RateLong    = 40000;
+
+  bit    feed_on = 1'b0;
+  bit    feed_hits;
+  string feed_text;
+
+  // Keeps every stream valid while feed_on is set.
+  initial begin : stream_feeder
+    forever begin
+      wait (feed_on);
+      while (feed_on) begin
+        for (int stream = 0; stream < Streams; stream++)
+          while (beat_queue[stream].size() < FeedBeats) begin
+            push_text(stream, feed_text);
+            add_top(1, int'(feed_hits), 0, 0, 0, int'(!feed_hits), 0);
+          end
+        next_cycle();
+      end
+    end
+  end
+
+  task automatic read_lookups(output logic [31:0] lookups, output longint raised);
+    reg_edge();
+    raised = cycle;
+    reg_raise(1'b0, RegLookups, '0);
+    reg_wait_ack(lookups, RegLookups);
+    reg_release();
+  endtask
+
+  // The clk side takes LOOKUPS a fixed number of clk edges after reg_req is
+  // raised, give or take one edge for the phase of reg_clk, and a window at
+  // one lookup every two cycles gains or loses one more cycle by its own
+  // phase. A window of W cycles between the two raises must therefore hold
+  // between (W - 2) / 2 and (W + 2) / 2 lookups.
+  task automatic measure_rate(input string phase, inout string failures);
+    logic [31:0] counts [3];
+    longint      raised [3];
+    int          windows [3] = '{0, RateWindow, RateLong};
+    string       names [3] = '{"", "", "_long"};
+
+    feed_on = 1'b1;
+    wait_cycles(RateWarmup);
+    for (int read = 0; read < 3; read++) begin
+      while (read > 0 && cycle < raised[0] + windows[read]) next_cycle();
+      read_lookups(counts[read], raised[read]);
+    end
+
+    for (int read = 1; read < 3; read++) begin
+      longint lookups = longint'(counts[read] - counts[0]);
+      longint width   = raised[read] - raised[0];
+      real    rate    = real'(lookups) / real'(width);
+
+      $display("FIGURE lookups_per_cycle_%s%s %0.4f", phase, names[read], rate);
+      $display("lookup_rate %s: %0d lookups in %0d cycles", phase, lookups, width);
+      if (2 * lookups < width - 2 || 2 * lookups > width + 2)
+        failures = {failures, $sformatf(" %s %0d lookups in %0d cycles (%0.4f a cycle, 0.5 expected);", phase,
+                                        lookups, width, rate)};
+    end
+    feed_on = 1'b0;
+    wait_looked_up();
+  endtask
+
+  task automatic test_lookup_rate();
+    string failures = "";
+    real   capacity;
+
+    relay_timed = 1'b1;
+    clear_records(1'b1);
+    capacity = real'(Streams * lanes) / (RateMiss.len() / 8.0 + RateMiss.len() + 10.0);
+    if (capacity < 0.55)
+      fail($sformatf("lanes deliver %0.3f descriptors a cycle, too few to keep the table busy", capacity));
+
+    // misses that change nothing
+    feed_text = RateMiss;
+    feed_hits = 1'b0;
+    measure_rate("miss", failures);
+
+    // hits on one dialog
+    push_text(0, RateInvite);
+    add_top(1, 0, 1, 0, 0, 0, 0);
+    wait_looked_up();
+    feed_text = RateHit;
+    feed_hits = 1'b1;
+    measure_rate("hit", failures);
+
+    finish_phase(1'b0);
+    if (failures != "") fail({"table rate:", failures});
   endtask
 
   task automatic test_reset_main();
@@ -2004,19 +2153,21 @@ module spc_top_tb;
   initial begin : main
     start_up();
     case (test_name)
-      "workload":     test_workload();
-      "dialogs":      test_dialogs();
-      "backpressure": test_backpressure();
-      "reset_main":   test_reset_main();
-      "reset_reg":    test_reset_reg();
-      "reset_tap":    test_reset_tap();
-      "registers":    test_registers();
-      "tap":          test_tap();
-      "bist":         test_bist();
-      "arbitration":  test_arbitration();
-      "bist_fault":   test_bist_fault();
-      "evict_age":    test_evict_age();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":       test_workload();
+      "dialogs":        test_dialogs();
+      "backpressure":   test_backpressure();
+      "reset_main":     test_reset_main();
+      "reset_reg":      test_reset_reg();
+      "reset_tap":      test_reset_tap();
+      "registers":      test_registers();
+      "tap":            test_tap();
+      "bist":           test_bist();
+      "arbitration":    test_arbitration();
+      "bist_fault":     test_bist_fault();
+      "evict_age":      test_evict_age();
+      "evict_age_long": test_evict_age_long();
+      "lookup_rate":    test_lookup_rate();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
     if (records_outstanding != 0 && !record_subset) fail($sformatf("%0d records missing", records_outstanding));
@@ -2028,8 +2179,10 @@ module spc_top_tb;
 
   initial begin : watchdog
     #2.0;
-    #(600000.0 * period_ns);
-    fail("watchdog");
+    forever begin
+      #(1000.0 * period_ns);
+      if (cycle > watchdog_cycles) fail("watchdog");
+    end
   end
 
 endmodule
