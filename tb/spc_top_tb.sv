@@ -1436,13 +1436,19 @@ module spc_top_tb;
     evict_age_sequence(1, 0, 4048 + 8192, 49);
   endtask
 
-  // K1 is 2^21 + 4 lookups old and K0 530 fewer, just over 1/4,000 of K1's
-  // age. A count that wraps at 2^19, 2^20 or 2^21 lookups leaves K1 4 old
-  // and evicts K0. The run takes about five million cycles.
+  // The idle key is 2^21 + 4 lookups old and the hit key 530 fewer, just
+  // over 1/4,000 of the greater age. A count that wraps at 2^19, 2^20 or
+  // 2^21 lookups leaves the idle key 4 old and evicts the other. Each
+  // sequence takes about four million cycles.
   task automatic test_evict_age_long();
-    watchdog_cycles = 12000000;
+    watchdog_cycles = 16000000;
     check_age_triples();
+
+    // K1 idle in half B
     evict_age_sequence(0, 0, 529, (1 << 21) - 527);
+
+    // K0 idle in half A
+    evict_age_sequence(1, 1, 528, (1 << 21) - 527);
   endtask
 
   // --------------------------------------------------------------------------
