@@ -112,10 +112,10 @@ module spc_dialog_table (
   endfunction
 
   // age in lookups, held at 2^43
-  function automatic logic [43:0] age_of(input logic [20:0] stamp, input logic [19:0] steps);
-    if (!stamp[20])
+  function automatic logic [43:0] age_of(input logic [3:0] scale, input logic [19:0] steps);
+    if (!scale[3])
       return {24'd0, steps};
-    case (stamp[19:17])
+    case (scale[2:0])
       3'd0:    return {21'd0, steps[16:0], 6'd0};
       3'd1:    return {18'd0, steps[16:0], 9'd0};
       3'd2:    return {15'd0, steps[16:0], 12'd0};
@@ -187,8 +187,12 @@ module spc_dialog_table (
   logic [3:0]       scrub_overdue;
   logic [3:0]       scrub_free;
   logic [3:0]       scrub_read;
-  logic [3:0]       scrub_write;
-  logic [3:0]       scrub_stale;
+  logic [3:0]       scrub_check;
+  logic [3:0]       scrub_checked;
+  logic [3:0]       scrub_move;
+  logic [3:0]       scrub_fix;
+  logic [3:0]       scrub_pending;
+  logic [3:0][20:0] scrub_moved;
   logic [3:0][20:0] scrub_stamp;
   logic [3:0]       issue_use;
   logic             lookup_issue;
@@ -362,7 +366,7 @@ module spc_dialog_table (
                                     HalfB, {1'b0, s6_sequence[19:0]});
 
     // scrub
-    assign scrub_word     = with_stamp(row, HalfB, moved(sequence_number, stamp));
+    assign scrub_word     = with_stamp(row, HalfB, scrub_moved[b]);
     assign scrub_stamp[b] = stamp;
 
     // A valid row is written only on a hit and a free row only by an
@@ -370,7 +374,7 @@ module spc_dialog_table (
     assign fill = evict_pending | ~row[255];
 
     assign bank_wdata[b] = (sweeping | close_write[b]) ? 256'd0
-                         : scrub_write[b] ? scrub_word
+                         : scrub_fix[b] ? scrub_word
                          : (fill ? with_stamp(insert_word, HalfB, {1'b0, s6_sequence[19:0]}) : update_word);
   end
 
@@ -429,12 +433,14 @@ module spc_dialog_table (
   logic [9:0]   s7_status_code;
   logic [254:0] s7_entry_a;
   logic [254:0] s7_entry_b;
-  logic [43:0]  s7_age_a;
-  logic [43:0]  s7_age_b;
+  logic [19:0]  s7_steps_a;
+  logic [19:0]  s7_steps_b;
+  logic [3:0]   s7_scale_a;
+  logic [3:0]   s7_scale_b;
   logic [20:0]  stamp_a;
   logic [20:0]  stamp_b;
 
-  // ages are formed here, off the write path, and compared in cycle 7
+  // ages are counted here, off the write path, and compared in cycle 7
   assign stamp_a = s6_bank_a ? stamp_of(bank_rdata[1], 1'b0) : stamp_of(bank_rdata[0], 1'b0);
   assign stamp_b = s6_bank_b ? stamp_of(bank_rdata[3], 1'b1) : stamp_of(bank_rdata[2], 1'b1);
 
@@ -462,8 +468,10 @@ module spc_dialog_table (
       s7_status_code <= s6_status_code;
       s7_entry_a     <= s6_bank_a ? row_entry[1] : row_entry[0];
       s7_entry_b     <= s6_bank_b ? row_entry[3] : row_entry[2];
-      s7_age_a       <= age_of(stamp_a, steps_of(s6_sequence, stamp_a));
-      s7_age_b       <= age_of(stamp_b, steps_of(s6_sequence, stamp_b));
+      s7_steps_a     <= steps_of(s6_sequence, stamp_a);
+      s7_steps_b     <= steps_of(s6_sequence, stamp_b);
+      s7_scale_a     <= stamp_a[20:17];
+      s7_scale_b     <= stamp_b[20:17];
     end
   end
 
@@ -482,7 +490,7 @@ module spc_dialog_table (
   logic [9:0]   record_status;
 
   // older candidate, half A on equal ages
-  assign victim_b = (s7_age_b > s7_age_a);
+  assign victim_b = (age_of(s7_scale_b, s7_steps_b) > age_of(s7_scale_a, s7_steps_a));
 
   assign evict_write = {4{evict_pending}} & stage_select
                      & {victim_b, victim_b, ~victim_b, ~victim_b};
@@ -537,47 +545,67 @@ module spc_dialog_table (
   // Age scrub
   // ==========================================================================
 
-  // Each bank visits its rows in turn and moves a valid stamp to the next
-  // scale once its age needs it. A bank is visited when it is free and due
-  // (1,024 lookups since its last visit), or when some bank stalls the issue.
-  // A bank that has waited 2,000 lookups holds the next issue that selects
-  // it, so that each row is visited within 512,512 lookups and no stamp of
-  // 20 bits wraps before it is moved.
+  // Each bank reads its rows in turn, one read a visit, and registers
+  // whether the stamp must move to the next scale. A move reads the row
+  // again and writes it in the next cycle, unless a lookup writes the row
+  // first; a lookup write in the cycle after the check also cancels it. A bank is visited when it is free and due (1,024 lookups since
+  // its last visit), or when some bank stalls the issue. A bank that has
+  // waited 2,000 lookups, or has a move pending, holds the next issue that
+  // selects it, so that each row is checked within 512,512 lookups and no
+  // stamp of 20 bits wraps before it is moved.
   assign lookup_issue = desc_issue & desc_lookup;
   assign issue_use    = {4{lookup_issue}} & issue_select;
 
   for (genvar b = 0; b < 4; b++) begin : g_scrub
-    assign scrub_due[b]     = scrub_pace[b][10];
-    assign scrub_overdue[b] = (scrub_pace[b] >= 11'd2000);
-    assign scrub_free[b]    = ~sweeping & ~bank_lookup[b] & ~evict_write[b] & ~close_write[b] & ~scrub_write[b];
+    logic [19:0] steps;
+    logic        written;
+
+    assign scrub_due[b]     = scrub_pace[b][10] | scrub_pending[b];
+    assign scrub_overdue[b] = (scrub_pace[b] >= 11'd2000) | scrub_pending[b];
+    assign scrub_free[b]    = ~sweeping & ~bank_lookup[b] & ~evict_write[b] & ~close_write[b] & ~scrub_fix[b];
     assign scrub_read[b]    = scrub_free[b] & ~issue_use[b]
                             & (scrub_overdue[b] | (scrub_due[b] & (lookup_issue | scrub_block)));
 
-    assign scrub_stale[b] = scrub_write[b] & bank_rdata[b][255]
-                          & needs_move(scrub_stamp[b], steps_of(sequence_number, scrub_stamp[b]));
+    assign steps   = steps_of(sequence_number, scrub_stamp[b]);
+    assign written = (write[b] | evict_write[b] | close_write[b]) & (stage_row[b] == scrub_row[b]);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        scrub_pace[b]  <= '0;
-        scrub_row[b]   <= '0;
-        scrub_write[b] <= 1'b0;
+      if (!rst_n || sweeping) begin
+        scrub_pace[b]    <= '0;
+        scrub_row[b]     <= '0;
+        scrub_check[b]   <= 1'b0;
+        scrub_checked[b] <= 1'b0;
+        scrub_fix[b]     <= 1'b0;
+        scrub_pending[b] <= 1'b0;
       end else begin
-        scrub_write[b] <= scrub_read[b];
+        scrub_check[b]   <= scrub_read[b] & ~scrub_pending[b];
+        scrub_checked[b] <= scrub_check[b];
+        scrub_fix[b]     <= scrub_read[b] & scrub_pending[b];
 
-        if (scrub_read[b]) begin
+        if (scrub_read[b] && !scrub_pending[b]) begin
           scrub_pace[b] <= '0;
-        end else if (lookup_issue && !scrub_overdue[b]) begin
+        end else if (lookup_issue && scrub_pace[b] < 11'd2000) begin
           scrub_pace[b] <= scrub_pace[b] + 11'd1;
         end
 
-        if (scrub_write[b]) begin
-          scrub_row[b] <= scrub_row[b] + 8'd1;
+        if (scrub_checked[b] && scrub_move[b] && !written) begin
+          scrub_pending[b] <= 1'b1;
+        end else if (scrub_checked[b] || scrub_fix[b] || (scrub_pending[b] && written)) begin
+          scrub_pending[b] <= 1'b0;
+          scrub_row[b]     <= scrub_row[b] + 8'd1;
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (scrub_check[b]) begin
+        scrub_move[b]  <= bank_rdata[b][255] & needs_move(scrub_stamp[b], steps);
+        scrub_moved[b] <= moved(sequence_number, scrub_stamp[b]);
       end
     end
   end
 
-  assign scrub_block = desc_lookup & |(issue_select & (scrub_overdue | scrub_write));
+  assign scrub_block = desc_lookup & |(issue_select & (scrub_overdue | scrub_fix));
 
   // ==========================================================================
   // Bank controls
@@ -591,9 +619,9 @@ module spc_dialog_table (
                  | evict_write
                  | close_write
                  | scrub_read
-                 | scrub_write;
+                 | scrub_fix;
 
-  assign bank_we = {4{sweeping}} | write | evict_write | close_write | scrub_stale;
+  assign bank_we = {4{sweeping}} | write | evict_write | close_write | scrub_fix;
 
   // The scrub's row is on the address whenever the bank is free of the
   // pipeline, so that the address does not wait for the issue decision
@@ -601,9 +629,9 @@ module spc_dialog_table (
     always_comb begin
       if (sweeping) begin
         bank_addr[b] = sweep_row;
-      end else if (desc_issue && issue_select[b]) begin
+      end else if (issue_use[b]) begin
         bank_addr[b] = issue_row[b];
-      end else if (scrub_free[b] || scrub_write[b]) begin
+      end else if (scrub_free[b] || scrub_fix[b]) begin
         bank_addr[b] = scrub_row[b];
       end else begin
         bank_addr[b] = stage_row[b];
