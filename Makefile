@@ -228,4 +228,5 @@ signoff: gds final-timing final-views
 	signoff run signoff/spc_parser.toml --out $(BUILD_ROOT)/signoff/spc_parser
 	signoff run signoff/spc_top.toml --out $(BUILD_ROOT)/signoff/spc_top
 	$(MAKE) four-state scan-shift check-floorplan flat-timing ir-spread ir-spread-bad ir-combined bist-netlist \
-	  bist-netlist-bad tap-static tap-static-bad throughput-mix throughput-mix-bad CHECK_STAGE=final
+	  bist-netlist-bad tap-static tap-static-bad throughput-mix throughput-mix-bad table-tests table-tests-bad \
+	  CHECK_STAGE=final

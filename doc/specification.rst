@@ -846,10 +846,17 @@ Module                     Change                                             Re
                            from the clk reset synchronizer as                 (the partition's setup check there is
                            ``reset_held_n`` is; same cycle as before          169.7 ps), and -40.4 ps flat: one flop drove
                                                                               all four partitions' resets across the spine
-``spc_dialog_table``       ages saturate at 2,048 lookups, and an age scrub   top ``test=evict_age``: the 12-bit age
-                           rewrites ``last_seen`` of entries idle that long   wrapped after 4,096 lookups, and a dialog
-                           so that no age wraps (Interface Specification,     hit 50 lookups before was evicted in place
-                           section 7.1)                                       of one idle for 4,100
+``spc_dialog_table``       each entry keeps a 21-bit age stamp whose step     top ``test=evict_age``: the 12-bit age
+                           grows with the age, moved by an age scrub, so      wrapped after 4,096 lookups (a dialog hit
+                           the older candidate is evicted at any idle time    50 lookups before was evicted in place of
+                           (Interface Specification, section 7.1)             one idle 4,100), and with ages saturated at
+                                                                              2,048 a dialog hit 2,101 lookups before was
+                                                                              evicted in place of one idle 4,202
+``spc_dialog_table``       the age scrub checks a row with one read and       ``make table-tests`` (``test=lookup_rate``):
+                           holds an issue only after 2,000 lookups without    6 lookups in 14 cycles for a stream that
+                           a visit, and the bank address follows only a       keeps to one bank; a scrub read in the cycle
+                           looked-up descriptor                               of an ignored descriptor read that
+                                                                              descriptor's row
 ``spc_lane``               ``LANE_BUSY`` includes the cycle in which the      partition ``test=lane_busy``: the bit read
                            result moves into the result register              0 for that cycle with the message still in
                                                                               the lane

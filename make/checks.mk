@@ -146,6 +146,17 @@ throughput-mix:
 throughput-mix-bad:
 	BUILD_ROOT=$(BUILD_ROOT) THROUGHPUT_MIX_BAD_WORK=$(CHECK_WORK)/throughput_mix_bad tests/throughput_mix_bad.sh
 
+# ---- long dialog-table tests ------------------------------------------
+# The top bench's long age and table rate tests, outside sign-off's bench
+# list because each runs millions of cycles
+.PHONY: table-tests table-tests-bad
+
+table-tests:
+	BUILD_ROOT=$(BUILD_ROOT) TABLE_TESTS_WORK=$(CHECK_WORK)/table_tests scripts/table_tests.sh
+
+table-tests-bad:
+	BUILD_ROOT=$(BUILD_ROOT) TABLE_TESTS_BAD_WORK=$(CHECK_WORK)/table_tests_bad tests/table_tests_bad.sh
+
 # ---- release checks on the final netlists -----------------------------
 .PHONY: bist-netlist bist-netlist-bad chain-description chain-description-bad
 
