@@ -404,9 +404,26 @@ of one lookup every two cycles, 2^19 lookups last 0.99 ms and 2^43 lookups
 
 Each entry holds its age as a stamp of 21 bits, made of ``last_seen`` and
 the nine signature bits that the entry's row implies (section 7.2). A hit or
-an insert sets the stamp to ``s``. The table visits each row at least once in
-512,512 lookups and moves a stamp to the next coarser step once its age
-reaches 2^19 lookups, or 2^16 steps, so that no stamp wraps.
+an insert sets the stamp to ``s``. The stamp's encoding is given in the
+following table, where ``t`` is the sequence number of the latest hit or
+insert and c is a scale from 0 to 7.
+
+=========  ===============  ==============================================
+Bit 20     Bits 19:0        Age counted at sequence number ``s``
+=========  ===============  ==============================================
+0          ``t`` mod 2^20   (``s`` - ``t``) mod 2^20, exact
+1          c (19:17) and    ((``s`` >> k) - ``f``) mod 2^17 steps of 2^k
+           ``f`` (16:0)     lookups, with k = 6 + 3c; at c = 7, 2^16 steps
+                            or more count as 2^43 lookups
+=========  ===============  ==============================================
+
+After the sweep, each bank's age scrub checks its rows in order from row 0,
+one row at least every 2,000 lookups, so every row at least once in 512,512
+lookups. A valid stamp found 2^19 lookups old (bit 20 clear), or 2^16 steps
+old (bit 20 set), is moved to the next scale (c = 0 from bit 20 clear), with
+``f`` = ``t`` >> k of the new scale, and at c = 7 it is set to 2^16 steps.
+The move is written within eight cycles of the check, unless a hit or an
+insert writes the row first. No stamp wraps.
 
 7.2 Entry
 ---------

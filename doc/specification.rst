@@ -44,7 +44,8 @@ sends one descriptor per message to the top. The top registers the four
 descriptor streams, arbitrates them onto one path and looks each descriptor up
 in a two-choice table of four banks. A hit updates the dialog or closes it,
 and an INVITE that misses is inserted, evicting the older candidate when both
-are taken. Closed and evicted dialogs are queued for export. The register port
+are taken, with ages counted as the Interface Specification, section 7.1,
+gives. Closed and evicted dialogs are queued for export. The register port
 runs on a separate clock and reaches the counters and configuration of the
 partitions and the top through the relay. The TAP gives access to scan and
 memory BIST.
