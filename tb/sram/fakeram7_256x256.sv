@@ -12,6 +12,11 @@ module fakeram7_256x256 (
   input  logic               ce_in
 );
 
+  // The plant time is given in ns, so the unit is fixed here rather than
+  // left to the compile order.
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int Words = 256;
   localparam int Width = 256;
 
@@ -73,6 +78,94 @@ module fakeram7_256x256 (
   end
 
   // ==========================================================================
+  // Backdoor plant
+  // ==========================================================================
+
+  // +plant_sram lists words as site:row:word items separated by commas
+  // (g_bank[1]:0:<64 hex digits>), with each site matched as for +stuck_sram.
+  // A listed model writes its words at the first clock edge at or after
+  // +plant_ns, over any functional write in that edge.
+  int           plant_count = 0;
+  int           plant_rows  [Words];
+  logic [255:0] plant_words [Words];
+  real          plant_ns    = 0.0;
+  bit           planted     = 1'b0;
+
+  function automatic int hex_value(input byte character);
+    if (character >= "0" && character <= "9") return character - "0";
+    if (character >= "a" && character <= "f") return character - "a" + 10;
+    if (character >= "A" && character <= "F") return character - "A" + 10;
+    return -1;
+  endfunction
+
+  initial begin : plant_setup
+    string path;
+    string items;
+    int    from;
+
+    path = $sformatf("%m");
+    from = 0;
+    if ($value$plusargs("plant_sram=%s", items)) begin
+      if (!$value$plusargs("plant_ns=%f", plant_ns) || plant_ns < 0.0)
+        $error("%s: +plant_sram needs +plant_ns, a time in ns", path);
+
+      for (int index = 0; index <= items.len(); index++) begin
+        if (index == items.len() || items.substr(index, index) == ",") begin
+          string        item;
+          int           colons;
+          int           first;
+          int           second;
+          int           row;
+          logic [255:0] word;
+          bit           good;
+
+          // The block's variables are static, so they are set here, not where declared.
+          item   = items.substr(from, index - 1);
+          colons = 0;
+          first  = 0;
+          second = 0;
+          row    = 0;
+          word   = '0;
+          from   = index + 1;
+          for (int position = 0; position < item.len(); position++)
+            if (item.substr(position, position) == ":") begin
+              colons++;
+              if (colons == 1) first = position;
+              if (colons == 2) second = position;
+            end
+
+          // site, then a decimal row, then exactly 64 hex digits
+          good = colons == 2 && first > 0 && second > first + 1 && second - first <= 4 &&
+                 item.len() - second - 1 == Width / 4;
+          if (good)
+            for (int position = first + 1; position < second; position++) begin
+              if (item[position] < "0" || item[position] > "9") good = 1'b0;
+              row = 10 * row + (item[position] - "0");
+            end
+          if (good && row >= Words) good = 1'b0;
+          if (good)
+            for (int position = second + 1; position < item.len(); position++) begin
+              if (hex_value(item[position]) < 0) good = 1'b0;
+              word = {word[251:0], 4'(hex_value(item[position]))};
+            end
+
+          if (!good)
+            $error("%s: +plant_sram item '%s' is not site:row:<%0d hex digits> with a row below %0d", path, item,
+                   Width / 4, Words);
+          else if (plant_count == Words)
+            $error("%s: +plant_sram lists more than %0d words for one model", path, Words);
+          else if (path_names(path, item.substr(0, first - 1))) begin
+            plant_rows[plant_count]  = row;
+            plant_words[plant_count] = word;
+            plant_count++;
+            $display("%s: word %0d to be planted at %0.3f ns", path, row, plant_ns);
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Array
   // ==========================================================================
 
@@ -86,6 +179,12 @@ module fakeram7_256x256 (
       if (stuck && addr_in == stuck_address) begin
         rd_out[stuck_bit] <= stuck_value[0];
       end
+    end
+
+    if (plant_count > 0 && !planted && $realtime >= plant_ns) begin
+      for (int index = 0; index < Words; index++)
+        if (index < plant_count) mem[plant_rows[index]] <= plant_words[index];
+      planted <= 1'b1;
     end
   end
 
