@@ -89,7 +89,8 @@
       "+test=bist",
       "+test=arbitration",
       "+test=bist_fault +stuck_sram=g_bank[2],u_queue,u_parser1.g_lane[3] +stuck_address=9 +stuck_bit=37 +stuck_value=1",
-      "+test=evict_age"
+      "+test=evict_age",
+      "+test=age_move +plant_sram=g_bank[1]:0:83fe00000000000013a6c000021e000000bc1adb000000011d0d402d314ff018,g_bank[3]:1:c0181790c633641f13a8c000021fd60c65b0832d00000007c9bf8c796d20bfa7 +plant_ns=1500"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1452,6 +1452,87 @@ module spc_top_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Age stamp moves
+  // --------------------------------------------------------------------------
+
+  // K2 has its half A candidate at bank 1 row 0 and its half B candidate at
+  // bank 3 row 1, which the scrub checks within 2,000 and 4,000 lookups of
+  // the sweep. The bank models plant a dialog of another Call-ID in each
+  // (+plant_sram) after the sweep, 2^19 + 1,000 and 1,036,000 lookups old at
+  // s = 0. The second is kept below 2^19 + 512,512, because an older stamp
+  // with bit 20 clear would already have been moved. After the misses the
+  // half B dialog is past 2^20 lookups old, so it is the older only if the
+  // scrub moved its stamp.
+  localparam string  AgeMoveCallIds [3] = '{"age-move-a1210@sbc1.voice.example.net",
+                                            "age-move-b4@sbc1.voice.example.net",
+                                            "age-move-215818@sbc1.voice.example.net"};
+  localparam int     AgeMoveBanks   [2] = '{1, 3};
+  localparam int     AgeMoveRows    [2] = '{0, 1};
+  localparam longint AgeMoveAges    [2] = '{(64'd1 << 19) + 1000, 1036000};
+  localparam int     AgeMoveMisses      = 14000;
+  localparam real    AgeMovePlantNs     = 1500.0;
+
+  function automatic logic [255:0] age_move_record(input int half, input int reason);
+    if (half == 0)
+      return make_record(AgeMoveCallIds[0], 1, "pa", "", ipv4(192, 0, 2, 30), 5030, 0, 0, 0, reason, 0, 1'b0);
+    return make_record(AgeMoveCallIds[1], 7, "pb", "qb", ipv4(192, 0, 2, 31), 5032, ipv4(198, 51, 100, 31), 6032,
+                       0, reason, 0, 1'b1);
+  endfunction
+
+  // A planted entry carries its stamp in last_seen and in the signature bits that its row implies.
+  function automatic logic [255:0] age_move_entry(input int half);
+    logic [255:0] word  = age_move_record(half, 0);
+    logic [20:0]  stamp = {1'b0, 20'(-AgeMoveAges[half])};
+
+    word[251:240] = stamp[20:9];
+    if (half == 0) word[8:0] = stamp[8:0];
+    else word[24:16] = stamp[8:0];
+    return word;
+  endfunction
+
+  task automatic test_age_move();
+    string       expected = $sformatf("g_bank[%0d]:%0d:%064h,g_bank[%0d]:%0d:%064h", AgeMoveBanks[0],
+                                      AgeMoveRows[0], age_move_entry(0), AgeMoveBanks[1], AgeMoveRows[1],
+                                      age_move_entry(1));
+    string       planted;
+    real         plant_ns;
+    logic [17:0] slots    = candidate_slots(AgeMoveCallIds[2]);
+    logic [17:0] slots_a  = candidate_slots(AgeMoveCallIds[0]);
+    logic [17:0] slots_b  = candidate_slots(AgeMoveCallIds[1]);
+    longint      ages [2] = '{AgeMoveAges[0] + AgeMoveMisses, AgeMoveAges[1] + AgeMoveMisses};
+
+    // plusargs, candidates and ages
+    if (!$value$plusargs("plant_sram=%s", planted) || planted != expected)
+      fail($sformatf("age_move needs +plant_sram=%s", expected));
+    if (!$value$plusargs("plant_ns=%f", plant_ns) || plant_ns != AgeMovePlantNs)
+      fail($sformatf("age_move needs +plant_ns=%0.0f", AgeMovePlantNs));
+    if (slots != {1'(AgeMoveBanks[1] - 2), 8'(AgeMoveRows[1]), 1'(AgeMoveBanks[0]), 8'(AgeMoveRows[0])})
+      fail($sformatf("Call-ID %s is not on bank %0d row %0d and bank %0d row %0d", AgeMoveCallIds[2],
+                     AgeMoveBanks[0], AgeMoveRows[0], AgeMoveBanks[1], AgeMoveRows[1]));
+    if (slots_a[8:0] != slots[8:0] || slots_b[17:9] != slots[17:9])
+      fail($sformatf("Call-IDs %s and %s do not share the candidates of %s", AgeMoveCallIds[0], AgeMoveCallIds[1],
+                     AgeMoveCallIds[2]));
+    if (ages[1] <= 64'd1 << 20 || age_victim(ages[0], ages[1]) != 1)
+      fail($sformatf("ages %0d and %0d do not evict a half B dialog past 2^20 lookups", ages[0], ages[1]));
+
+    // plant after the sweep
+    wait_cycles(300);
+    if ($realtime + 2.0 * period_ns > plant_ns)
+      fail($sformatf("plant at %0.1f ns, but the sweep may run until %0.1f ns", plant_ns, $realtime));
+    while ($realtime < plant_ns) next_cycle();
+    wait_cycles(4);
+
+    // misses, then K2
+    clear_records(1'b1);
+    run_misses(AgeMoveMisses);
+    push_text(0, sip_request("INVITE", AgeMoveCallIds[2], 1, "k2", "", "", 0));
+    add_top(1, 0, 1, 0, 1, 0, 0);
+    expect_record(age_move_record(1, ReasonEvicted));
+    $display("age_move: K2 at s = %0d, ages %0d and %0d, half B expected out", AgeMoveMisses, ages[0], ages[1]);
+    finish_phase(1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Dialog table rate
   // --------------------------------------------------------------------------
 
@@ -2173,6 +2254,7 @@ module spc_top_tb;
       "evict_age":      test_evict_age();
       "evict_age_long": test_evict_age_long();
       "lookup_rate":    test_lookup_rate();
+      "age_move":       test_age_move();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
