@@ -1455,34 +1455,53 @@ module spc_top_tb;
   // Age stamp moves
   // --------------------------------------------------------------------------
 
-  // K2 has its half A candidate at bank 1 row 0 and its half B candidate at
-  // bank 3 row 1, which the scrub checks within 2,000 and 4,000 lookups of
-  // the sweep. The bank models plant a dialog of another Call-ID in each
-  // (+plant_sram) after the sweep, 2^19 + 1,000 and 1,036,000 lookups old at
-  // s = 0. The second is kept below 2^19 + 512,512, because an older stamp
-  // with bit 20 clear would already have been moved. After the misses the
-  // half B dialog is past 2^20 lookups old, so it is the older only if the
-  // scrub moved its stamp.
-  localparam string  AgeMoveCallIds [3] = '{"age-move-a1210@sbc1.voice.example.net",
-                                            "age-move-b4@sbc1.voice.example.net",
-                                            "age-move-215818@sbc1.voice.example.net"};
-  localparam int     AgeMoveBanks   [2] = '{1, 3};
-  localparam int     AgeMoveRows    [2] = '{0, 1};
-  localparam longint AgeMoveAges    [2] = '{(64'd1 << 19) + 1000, 1036000};
-  localparam int     AgeMoveMisses      = 14000;
-  localparam real    AgeMovePlantNs     = 1500.0;
+  // Each K2 has both candidates in rows 0 to 3, which the scrub checks within
+  // about 4,100 lookups of the sweep, and no bank row is a candidate of two
+  // K2. The bank models plant a dialog of another Call-ID in each candidate
+  // (+plant_sram) after the sweep. The one in bank AgeMoveOlderBanks[key] is 1,036,000
+  // lookups old at s = 0 and the other 2^19 + 1,000. The first is kept below
+  // 2^19 + 512,512, because an older stamp with bit 20 clear would already
+  // have been moved. At the evictions it is past 2^20 lookups old, so it is
+  // the older only if the scrub of that bank moved its stamp.
+  localparam int     AgeMoveKeys       = 4;
+  localparam string  AgeMoveCallIds [AgeMoveKeys][3] = '{
+    '{"age-move-a354@sbc1.voice.example.net", "age-move-b319@sbc1.voice.example.net",
+      "age-move-126561@sbc1.voice.example.net"},
+    '{"age-move-a138@sbc1.voice.example.net", "age-move-b907@sbc1.voice.example.net",
+      "age-move-27120@sbc1.voice.example.net"},
+    '{"age-move-a202@sbc1.voice.example.net", "age-move-b831@sbc1.voice.example.net",
+      "age-move-22404@sbc1.voice.example.net"},
+    '{"age-move-a1210@sbc1.voice.example.net", "age-move-b4@sbc1.voice.example.net",
+      "age-move-215818@sbc1.voice.example.net"}
+  };
+  localparam int     AgeMoveBanks      [AgeMoveKeys][2] = '{'{0, 3}, '{1, 2}, '{1, 2}, '{1, 3}};
+  localparam int     AgeMoveRows       [AgeMoveKeys][2] = '{'{1, 0}, '{2, 1}, '{1, 0}, '{0, 1}};
+  localparam int     AgeMoveOlderBanks [AgeMoveKeys]    = '{0, 1, 2, 3};
+  localparam longint AgeMoveOlderAge   = 1036000;
+  localparam longint AgeMoveYoungerAge = (64'd1 << 19) + 1000;
+  localparam int     AgeMoveMisses     = 14000;
+  localparam real    AgeMovePlantNs    = 1500.0;
 
-  function automatic logic [255:0] age_move_record(input int half, input int reason);
+  function automatic int age_move_older_half(input int key);
+    return AgeMoveOlderBanks[key] / 2;
+  endfunction
+
+  function automatic logic [255:0] age_move_record(input int key, input int half, input int reason);
     if (half == 0)
-      return make_record(AgeMoveCallIds[0], 1, "pa", "", ipv4(192, 0, 2, 30), 5030, 0, 0, 0, reason, 0, 1'b0);
-    return make_record(AgeMoveCallIds[1], 7, "pb", "qb", ipv4(192, 0, 2, 31), 5032, ipv4(198, 51, 100, 31), 6032,
-                       0, reason, 0, 1'b1);
+      return make_record(AgeMoveCallIds[key][0], 1, "pa", "", ipv4(192, 0, 2, 30 + 2 * key), 5030 + 4 * key,
+                         0, 0, 0, reason, 0, 1'b0);
+    return make_record(AgeMoveCallIds[key][1], 7, "pb", "qb", ipv4(192, 0, 2, 31 + 2 * key), 5032 + 4 * key,
+                       ipv4(198, 51, 100, 31 + 2 * key), 6032 + 4 * key, 0, reason, 0, 1'b1);
+  endfunction
+
+  function automatic longint age_move_age(input int key, input int half);
+    return (half == age_move_older_half(key)) ? AgeMoveOlderAge : AgeMoveYoungerAge;
   endfunction
 
   // A planted entry carries its stamp in last_seen and in the signature bits that its row implies.
-  function automatic logic [255:0] age_move_entry(input int half);
-    logic [255:0] word  = age_move_record(half, 0);
-    logic [20:0]  stamp = {1'b0, 20'(-AgeMoveAges[half])};
+  function automatic logic [255:0] age_move_entry(input int key, input int half);
+    logic [255:0] word  = age_move_record(key, half, 0);
+    logic [20:0]  stamp = {1'b0, 20'(-age_move_age(key, half))};
 
     word[251:240] = stamp[20:9];
     if (half == 0) word[8:0] = stamp[8:0];
@@ -1490,30 +1509,57 @@ module spc_top_tb;
     return word;
   endfunction
 
+  function automatic string age_move_plants();
+    string items = "";
+
+    for (int key = 0; key < AgeMoveKeys; key++)
+      for (int half = 0; half < 2; half++)
+        items = {items, (items.len() > 0) ? "," : "", $sformatf("g_bank[%0d]:%0d:%064h", AgeMoveBanks[key][half],
+                                                                AgeMoveRows[key][half], age_move_entry(key, half))};
+    return items;
+  endfunction
+
   task automatic test_age_move();
-    string       expected = $sformatf("g_bank[%0d]:%0d:%064h,g_bank[%0d]:%0d:%064h", AgeMoveBanks[0],
-                                      AgeMoveRows[0], age_move_entry(0), AgeMoveBanks[1], AgeMoveRows[1],
-                                      age_move_entry(1));
+    string       expected = age_move_plants();
     string       planted;
     real         plant_ns;
-    logic [17:0] slots    = candidate_slots(AgeMoveCallIds[2]);
-    logic [17:0] slots_a  = candidate_slots(AgeMoveCallIds[0]);
-    logic [17:0] slots_b  = candidate_slots(AgeMoveCallIds[1]);
-    longint      ages [2] = '{AgeMoveAges[0] + AgeMoveMisses, AgeMoveAges[1] + AgeMoveMisses};
+    bit          used [string];
+    logic [17:0] slots;
+    longint      ages [2];
 
-    // plusargs, candidates and ages
+    // plusargs
     if (!$value$plusargs("plant_sram=%s", planted) || planted != expected)
       fail($sformatf("age_move needs +plant_sram=%s", expected));
     if (!$value$plusargs("plant_ns=%f", plant_ns) || plant_ns != AgeMovePlantNs)
       fail($sformatf("age_move needs +plant_ns=%0.0f", AgeMovePlantNs));
-    if (slots != {1'(AgeMoveBanks[1] - 2), 8'(AgeMoveRows[1]), 1'(AgeMoveBanks[0]), 8'(AgeMoveRows[0])})
-      fail($sformatf("Call-ID %s is not on bank %0d row %0d and bank %0d row %0d", AgeMoveCallIds[2],
-                     AgeMoveBanks[0], AgeMoveRows[0], AgeMoveBanks[1], AgeMoveRows[1]));
-    if (slots_a[8:0] != slots[8:0] || slots_b[17:9] != slots[17:9])
-      fail($sformatf("Call-IDs %s and %s do not share the candidates of %s", AgeMoveCallIds[0], AgeMoveCallIds[1],
-                     AgeMoveCallIds[2]));
-    if (ages[1] <= 64'd1 << 20 || age_victim(ages[0], ages[1]) != 1)
-      fail($sformatf("ages %0d and %0d do not evict a half B dialog past 2^20 lookups", ages[0], ages[1]));
+
+    // candidates and ages
+    for (int key = 0; key < AgeMoveKeys; key++) begin
+      slots = candidate_slots(AgeMoveCallIds[key][2]);
+      if (slots != {1'(AgeMoveBanks[key][1] - 2), 8'(AgeMoveRows[key][1]), 1'(AgeMoveBanks[key][0]),
+                    8'(AgeMoveRows[key][0])})
+        fail($sformatf("Call-ID %s is not on bank %0d row %0d and bank %0d row %0d", AgeMoveCallIds[key][2],
+                       AgeMoveBanks[key][0], AgeMoveRows[key][0], AgeMoveBanks[key][1], AgeMoveRows[key][1]));
+      if (candidate_slots(AgeMoveCallIds[key][0]) % 512 != slots % 512 ||
+          candidate_slots(AgeMoveCallIds[key][1]) / 512 != slots / 512)
+        fail($sformatf("Call-IDs %s and %s do not share the candidates of %s", AgeMoveCallIds[key][0],
+                       AgeMoveCallIds[key][1], AgeMoveCallIds[key][2]));
+      if (AgeMoveBanks[key][age_move_older_half(key)] != AgeMoveOlderBanks[key])
+        fail($sformatf("Call-ID %s has no candidate in bank %0d", AgeMoveCallIds[key][2], AgeMoveOlderBanks[key]));
+
+      for (int half = 0; half < 2; half++) begin
+        string place = $sformatf("%0d:%0d", AgeMoveBanks[key][half], AgeMoveRows[key][half]);
+
+        if (AgeMoveRows[key][half] > 3)
+          fail($sformatf("Call-ID %s has a candidate past row 3", AgeMoveCallIds[key][2]));
+        if (used.exists(place)) fail($sformatf("bank and row %s planted twice", place));
+        used[place] = 1'b1;
+        ages[half]  = age_move_age(key, half) + AgeMoveMisses + key;
+      end
+      if (ages[age_move_older_half(key)] <= 64'd1 << 20 || age_victim(ages[0], ages[1]) != age_move_older_half(key))
+        fail($sformatf("ages %0d and %0d of %s do not evict a dialog past 2^20 lookups in bank %0d", ages[0], ages[1],
+                       AgeMoveCallIds[key][2], AgeMoveOlderBanks[key]));
+    end
 
     // plant after the sweep
     wait_cycles(300);
@@ -1522,13 +1568,19 @@ module spc_top_tb;
     while ($realtime < plant_ns) next_cycle();
     wait_cycles(4);
 
-    // misses, then K2
+    // misses, then one K2 for each bank
     clear_records(1'b1);
     run_misses(AgeMoveMisses);
-    push_text(0, sip_request("INVITE", AgeMoveCallIds[2], 1, "k2", "", "", 0));
-    add_top(1, 0, 1, 0, 1, 0, 0);
-    expect_record(age_move_record(1, ReasonEvicted));
-    $display("age_move: K2 at s = %0d, ages %0d and %0d, half B expected out", AgeMoveMisses, ages[0], ages[1]);
+    for (int key = 0; key < AgeMoveKeys; key++) begin
+      int older = age_move_older_half(key);
+
+      push_text(0, sip_request("INVITE", AgeMoveCallIds[key][2], 1, "k2", "", "", 0));
+      add_top(1, 0, 1, 0, 1, 0, 0);
+      expect_record(age_move_record(key, older, ReasonEvicted));
+      $display("age_move: %s at s = %0d, ages %0d and %0d, half %s expected out of bank %0d", AgeMoveCallIds[key][2],
+               AgeMoveMisses + key, age_move_age(key, 0) + AgeMoveMisses + key,
+               age_move_age(key, 1) + AgeMoveMisses + key, older ? "B" : "A", AgeMoveOlderBanks[key]);
+    end
     finish_phase(1'b0);
   endtask
 
