@@ -2303,7 +2303,10 @@ module spc_top_tb;
       "bist":           test_bist();
       "arbitration":    test_arbitration();
       "bist_fault":     test_bist_fault();
-      "evict_age":      test_evict_age();
+      "evict_age":      begin
+                          test_age_move();
+                          test_evict_age();
+                        end
       "evict_age_long": test_evict_age_long();
       "lookup_rate":    test_lookup_rate();
       "age_move":       test_age_move();
