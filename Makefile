@@ -31,8 +31,9 @@ PICTURE_WIDTH ?= 700
 
 spc_parser_THREADS := $(THREADS)
 spc_top_THREADS    := $(TOP_THREADS)
-# The top's final database comes after the block clock ECO and its Vt swaps
-spc_top_FINISH_INPUT := 9_eco_vt
+# The top's final database comes after the block clock ECO, its Vt swaps and
+# the skew ECO
+spc_top_FINISH_INPUT := 9_eco_skew
 
 .PHONY: help
 help:

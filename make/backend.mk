@@ -71,6 +71,14 @@ $$($(1)_DIR)/stamps/eco_vt: $$($(1)_DIR)/9_eco_clock.odb FORCE
 $$($(1)_DIR)/9_eco_vt.odb: $$($(1)_DIR)/stamps/eco_vt
 	$$(call run,$(1),9_eco_vt,env $$($(1)_ROUTED_ENV) $(OPENROAD) flow/eco_vt.tcl)
 
+# Only where the level's finish input is 9_eco_skew (the top)
+$$($(1)_DIR)/stamps/eco_skew: $$($(1)_DIR)/9_eco_vt.odb FORCE
+	$$(call stamp,$$< $$($(1)_DIR)/9_eco_vt.spef $$($(1)_TCL) $$($(1)_SDC_FILES) flow/reports.tcl \
+	  flow/eco_skew.tcl flow/threads.tcl,$(1),synthesis floorplan placement fix-up skew)
+
+$$($(1)_DIR)/9_eco_skew.odb: $$($(1)_DIR)/stamps/eco_skew
+	$$(call run,$(1),9_eco_skew,env $$($(1)_ROUTED_ENV) $(OPENROAD) flow/eco_skew.tcl)
+
 # ---- final database and parasitics -----------------------------------
 # The final database is the routed one after its ECO round, its fix-up and,
 # at the top, the block clock ECO
