@@ -534,14 +534,14 @@ length within 3 flip-flops.
 ===================  ============  =============  ===================================
 Chains               Level         Length         Notes
 ===================  ============  =============  ===================================
-0 to 7               top           611 to 612     chain 7 starts with the TAP segment
-8 + 12p to 19 + 12p  partition p   460 to 461     ``scan_in[c]`` of partition p is
+0 to 7               top           642 to 643     chain 7 starts with the TAP segment
+8 + 12p to 19 + 12p  partition p   471 to 472     ``scan_in[c]`` of partition p is
                                                    chain 8 + 12p + c
 ===================  ============  =============  ===================================
 
 The lengths are those of the chain description of the final netlists of run
-c17 (``make chain-description``, ``views/spc_top_chains.txt``). Under the
-SCAN instruction chain 7 holds 532 flip-flops, because the TAP segment is
+c20 (``make chain-description``, ``views/spc_top_chains.txt``). Under the
+SCAN instruction chain 7 holds 563 flip-flops, because the TAP segment is
 skipped.
 
 Test mode is entered in one of two ways.
