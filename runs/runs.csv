@@ -70,3 +70,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-27-c19-main-build,2026-12-27,spc_top,final,18.7,0.0,-11.0,0,0,4964.0,d8e048a,c19 top: Vt ECO swapped the four delay buffers on bank 0's addresses to SLVT; flow's two-corner hold read +7.3 ps and final hold at FF -11.0 ps (s6_row_a[2] to addr_in[2]); not used
 2026-12-27-c19-main-build,2026-12-27,spc_top,final,16.9,0.0,7.3,0,0,4964.0,f6c2e10,c19 top: Vt ECO with delay buffers and the last three cells ahead of each macro input held (7 cells swapped); every mode; views at e1395da; flat timing PASS; sign-off at e1395da failed lvs (23 nets open around the swapped cells, wires kept)
 2026-12-27-c19-main-build,2026-12-27,spc_top,final,13.0,0.0,7.3,0,0,4964.0,f525452,c19 top: Vt ECO routes the 23 nets of the swapped cells again (no router violation); sign-off parasitics PASS; scan stitch fails crossings (pending)
+2026-12-27-c20-table-age,2026-12-27,spc_top,6_place,0.0,0.0,5.7,,,,6bbc6bc,c20 top (two-pass age scrub) placed against c19's views; first RTL of 6f4ef34 placed at -28.2 ps on the scrub's bank write enable
+2026-12-27-c20-table-age,2026-12-27,spc_top,final,-21.9,-57.2,8.4,0,0,5364.1,6bbc6bc,c20 top after fix-up (434 delay buffers); clock ECO and Vt ECO (3 swaps): s7_steps_a[16..19] from bank 1 read data at -21.9 ps; whole sign-off at fd4915b stopped after lvs PASS (design failed on 13 bench runs)
+2026-12-27-c20-table-age,2026-12-27,spc_top,final,5.4,0.0,-3.4,0,0,5364.2,5db79ab,c20 top after the skew ECO (one RVT BUFx2 stage for s7_steps_a[16..19] and sequence_number[42]); hold at FF -3.4 ps on the scan path s7_scale_a[2] to s7_steps_a[16]/SI
