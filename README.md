@@ -13,7 +13,7 @@ at the slow corner.
 
 ![top plan](runs/spc_top_plan.png)
 
-The picture is the final top of run c19 (`make plan-picture-spc_top`): the
+The picture is the final top of run c20 (`make plan-picture-spc_top`): the
 four partitions, the five SRAM macros with their instance names, the
 channel straps on M6 and M7, and the standard cells coloured by unit. The
 routed partition of run c19 is `runs/spc_parser_routed.png` (`make
@@ -21,46 +21,53 @@ picture-final-spc_parser`).
 
 ## Status
 
-Four repairs went into the RTL and constraints after c17 (record
-`runs/2026-12-26-c18-repairs.rst`): the dialog table's ages saturate at
-2,048 lookups with an age scrub so that none wraps, a lane takes its next
-message while it waits with a finished result, `LANE_BUSY` no longer drops
-for the cycle in which a result is captured, and `scan_en` is timed in
-shift at both levels with its setup check in the partition's views. Each
-has a test that failed before and passes now (`test=evict_age`,
-`test=lane_busy`, `make throughput-mix`, the shift timing of sign-off).
-Run c19 (record `runs/2026-12-27-c19-main-build.rst`) laid out main's RTL
-(a72531d) at both levels.
+Two faults of the dialog table were repaired after run c19 (record
+`runs/2026-12-27-c20-table-age.rst`). Each entry now keeps a 21-bit age
+stamp whose step grows with the age, so the older candidate is evicted at
+any idle time (Interface Specification, section 7.1), and the age scrub
+checks a row with one read and holds an issue only after 2,000 lookups
+without a free cycle. The scan stitch now ends every clock segment off a
+synchronizer's first stage and every chain on the main clock. New tests
+failed before and pass now (`test=evict_age`, `test=age_move`,
+`test=evict_age_long`), and `test=lookup_rate` improved but still misses
+(below). Run c20 built the top again from this RTL against c19's partition
+views. The partition's RTL did not change, and make gave the same
+partition database.
 
-- **Partition: signed off.** c19's partition ended its whole sign-off run
-  (`--record` at ee416fd) in SIGNOFF PASS, 30 checks passed. Setup is
-  +39.1 ps at SS, hold +4.1 ps at FF, and port register skew 34.28 ps
-  against 47.05 ps. Its views are committed (ba1f8ae).
-- **Top: built, not signed off.** c19's top first ended at -1.7 ps of
-  setup at SS behind a fix-up delay buffer. A stage of Vt swaps on the
-  routed database (`flow/eco_vt.tcl`) took it to +13.0 ps of setup at SS
-  and +7.3 ps of hold at FF in every mode. A whole sign-off run on the
-  stage's first database failed `lvs` and `parasitics` on the 23 nets of
-  the swapped cells, which the stage now routes again (both pass on the
-  rebuilt database), and `crossings` on the scan stitch: chain 7 ends on
-  a `tck` synchronizer flop that reaches `scan_out[7]` in shift, and a
-  synchronizer's first stage feeds a lockup latch. The stitch belongs to
-  the scan stage, so the top must be built again from there (record c19,
-  section 6, and `signoff/pending`).
+- **Partition: signed off.** c19's partition ended a whole sign-off run
+  again at 6bbc6bc (run c20) in SIGNOFF PASS, 30 checks passed, with the
+  figures of c19 (setup +39.1 ps at SS, hold +4.1 ps at FF, port register
+  skew 34.3 ps against 47.05 ps). Its views are those of c19 (ba1f8ae).
+- **Top: built, not signed off.** Run c20's top ended the Vt ECO at
+  -21.9 ps of setup at SS on the table's age steps, where every cell was
+  already SLVT. A new skew ECO stage (`flow/eco_skew.tcl`) gave those
+  registers a later clock branch: setup is now +5.4 ps at SS in every mode,
+  and hold misses by 3.4 ps at FF on one scan path whose capture clock the
+  stage delayed (`s7_scale_a[2]` to `s7_steps_a[16]/SI`). Its whole
+  sign-off run at a65d97e had passed 13 checks and failed `slack` on that
+  path when this was written; it had not ended. `crossings` has no failing item now, so
+  the stitch row left `signoff/pending`. `make flat-timing` fails on the
+  same hold path, and `make scan-shift`, `bist-netlist`, `bist-netlist-bad`,
+  `four-state` and `check-floorplan` pass.
+- **Table rate.** A stream that keeps to one bank reaches 0.4999 lookups a
+  cycle over 40,000 cycles (before: 0.4286 with misses, 0.375 with hits),
+  against one every two cycles (Specification, section 4.2). The scrub
+  must check every row within 512,512 lookups, and such a bank has no free
+  cycle (`make table-tests`, `signoff/pending`).
 - **Throughput mixes.** At `LANES` 10 every mix meets the bound. At
   `LANES` 6 the mixes of 800- and 300-byte messages reach 5,010 and
   4,932 bytes per 1,000 cycles against 5,100 (Specification, section
-  3.3). A repair that lets a lane's buffer take the next message while the
-  lane parses is on branch `lane-buffer-overlap` (RTL and benches only,
-  not laid out). There every mix meets the bound at `LANES` 6 and 10.
+  3.3). A lane buffer that takes the next message while the lane parses
+  meets every mix but needs 9.8% more synthesized cells than the
+  partition's die area can take, so it is not on main (`signoff/pending`).
 - **Last signed-off top.** c17 (SIGNOFF OPEN on the IR `tool:` row alone),
   shipped as release 1.4 (tag `v1.4`, a0eef1c), is of the RTL before
-  these repairs. Its figures fill the top's column below.
+  the repairs of c18 and c20.
 
-Left in `signoff/pending`: the top's scan stitch (`crossings`), the
-throughput mixes at `LANES` 6, the top's IR drop (the `tool:` row) and the
-SCAN test-mode check `make tap-static`, which the bench's `reset_tap` test
-fails.
+Left in `signoff/pending`: the top's hold miss after the skew ECO
+(`slack`), the table rate (`make table-tests`), the throughput mixes at
+`LANES` 6, the top's IR drop (the `tool:` row) and the SCAN test-mode
+check `make tap-static`, which the bench's `reset_tap` test fails.
 
 ## Targets and results
 
@@ -83,32 +90,34 @@ top built at 414350d against c15a's views. Earlier runs: c14
 (`runs/2026-12-23-b1-release.rst`), p2 and v2
 (`runs/2026-12-24-v2-port-fence.rst`), and v3
 (`runs/2026-12-24-v3-port-fence-alone.rst`). The partition's figures are
-from c19's whole sign-off run (`--record` at ee416fd), the top's from
-c17's whole sign-off run (`--record`) unless a script or another run is
-named. c19's top has no sign-off figures yet (Status). Every timing and
+from c19's whole sign-off run (`--record` at ee416fd, repeated at 6bbc6bc
+with the same figures), the top's from c20's whole sign-off run
+(`--record` at a65d97e, record `runs/2026-12-27-c20-table-age.rst`)
+unless a script or another run is named. "c17" is the last signed-off
+top. Every timing and
 power figure rests on the fakeram macros' typical-only views (with a 10%
 derate) and is an estimate.
 
-| Target | Specification | Partition (c19 unless named) | Top or block (c17 unless named) |
+| Target | Specification | Partition (c19 unless named) | Top or block (c20 unless named) |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +39.1 ps (c18 +13.1 ps) | +20.6 ps (c19 +13.0 ps, flow's final timing, not signed off) |
-| Hold, every corner | >= 0 | +4.1 ps at FF (c18 +3.5 ps) | +6.0 ps at FF (c19 +7.3 ps, flow's final timing) |
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +39.1 ps (c18 +13.1 ps) | +5.4 ps (c17 +20.6 ps) |
+| Hold, every corner | >= 0 | +4.1 ps at FF (c18 +3.5 ps) | -3.4 ps at FF on one scan path after the skew ECO, failed (c17 +6.0 ps) |
 | Clock-pin slew at TT | <= 60 ps | 41.8 ps | 45.4 ps (sign-off `clocks` passes) |
 | Port register skew at SS | <= 47.05 ps | 34.3 ps (c18 48.74 ps, failed) | 28.7 ps (sign-off `clocks`) |
 | Data slew at SS | <= 320 ps | passes | passes (`electrical` 31 of 31) |
-| Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,273 (`test=workload`); mixes with every line parsed at `LANES` 6: 4,932 to 5,336 against 5,100, at `LANES` 10: 7,894 to 8,000 against 7,600 (`make throughput-mix`) | 28,914 |
-| Cells, buffers and ties aside | <= 54,000 and 34,000 | 35,527 | 24,527 synthesized, 22,361 by sign-off's count (`size` passes) |
+| Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,273 (`test=workload`); mixes with every line parsed at `LANES` 6: 4,932 to 5,336 against 5,100, at `LANES` 10: 7,894 to 8,000 against 7,600 (`make throughput-mix`) | 29,134 (c17 28,914) |
+| Cells, buffers and ties aside | <= 54,000 and 34,000 | 35,527 | 29,562 synthesized (`size` passes; c17 24,527) |
 | Die area | <= 15,700 and 135,500 um² | 15,676 | 134,138 (260.928 x 514.080 um) |
 | Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 56.3% | no target |
-| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 15.8% | 9.2% (c15 8.7%) |
-| Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 471 to 472 | 8 of 611 to 612 |
+| SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 15.8% | 13.3% (c17 9.2%) |
+| Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 471 to 472 | 8 of 642 to 643 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions |
 | Static IR drop at workload power | 0.8% and 1.6% | 0.374% | 3.686% VDD and 3.772% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.566% VSS, within the top's share (c19: 3.683% and 3.769% single node, 1.472% and 1.562% spread) |
 | Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.414% on VSS with `make ir-spread` (c19 2.421%); 5.34% with sign-off's single node (m1) |
 | Workload power | (IR input) | 37.51 mW | 194.04 mW |
-| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes in every mode: setup +20.6 ps at SS (the top's table to `g_bank[3]`), hold +12.3 ps at SS and +3.0 ps at FF (inside `u_parser0`); c19 passes: setup +13.0 ps at SS, hold +8.6 ps at SS and +4.1 ps at FF |
-| Coverage, lines and branches | 90% | 97.1% and 97.4% | 93.9% and 93.7% (RTL of 996a447) |
-| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 | 28 of 30, 19 of 20 (17e1507) |
+| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | fails: setup +5.4 ps at SS and hold +1.6 ps at SS in every mode, hold -3.4 ps at FF on the scan path of the hold row (c17 passed: +20.6 ps, hold +3.0 ps at FF) |
+| Coverage, lines and branches | 90% | 97.1% and 97.4% | 93.8% and 92.7% (CI at 2460227, before `test=age_move`) |
+| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 | 25 of 30 and 18 of 20 before `test=age_move` (CI at 2460227, failed); c20's run with it had not reached them |
 | BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS; planted fault caught (`make bist-netlist-bad`) |
 
 `LANES` is 6, set after the first synthesis so that four partitions and the
@@ -199,6 +208,7 @@ The project's own checks are in `make/checks.mk`:
 | `chain-description` | the tester's chain description from the final netlists |
 | `table-rate-power` | the top's logic power at the table's full rate |
 | `throughput-mix` | the partition's bytes per 1,000 cycles on four fixed INVITE and 200 OK mixes at `LANES` 6 and 10, against 850 per lane up to 7,600 (Verilator) |
+| `table-tests` | the top bench's long age test (ages past 2^21 lookups) and table rate test (0.5 lookups a cycle with every stream on one bank), on the RTL (Verilator) |
 | `drop-picture` | the top's static drop map from its sign-off node voltages (a picture, not a check) |
 
 Each check has a bad-input test (`make NAME-bad`), and the `[[fault]]` entries of
@@ -284,11 +294,11 @@ flag and a removed port hold buffer.
   alone after SLVT swaps. The Vt ECO (`flow/eco_vt.tcl`) therefore holds
   the delay buffers and the last three cells ahead of every macro input,
   and its own report does not show hold at FF; the final timing does.
-- The scan stitch (`flow/scan_stitch.tcl`) keeps a chain's last flop off a
-  synchronizer's first stage, but not the last flop of a clock segment
-  inside a chain, where the next element is a lockup latch, and it ends
-  the last chain on the smallest clock domain. On c19's top both failed
-  sign-off's `crossings` (`signoff/pending`).
+- The skew ECO (`flow/eco_skew.tcl`) checks the hold at a delayed
+  register's input with both corners loaded and repairs no hold after
+  its stages. On c20 that reading was about 15 ps above FF alone, and
+  the one scan path into `s7_steps_a[16]` missed hold by 3.4 ps at FF
+  (`signoff/pending`). Its stage delay is an estimate from two runs.
 - A routed database with router violations goes to a mend stage
   (`flow/route_mend.tcl`), which routes the named nets again once in a
   session of its own; it was first needed on run w3's top. Routed again in
@@ -310,19 +320,31 @@ flag and a removed port hold buffer.
   partition's straps, which assumes an even load inside the partition.
 - The held-`wdata` mutant of the register relay survives at the top. No
   legal stimulus tells it apart, because the relay holds its write data
-  while the request is high. Two mutants of the dialog table's age scrub
-  survive too (its pace threshold, and bank 0's visits in another lookup's
-  cycles): they change only how often a bank is visited, and every age
-  stays below 4,096 either way. At the partition, `active` held at 1 in the
+  while the request is high. Before `test=age_move`, CI's mutant run of
+  the top (2460227) caught 25 of 30, under the 85% bar. Besides the relay,
+  the survivors were in the age scrub: a move never set pending, a wrong
+  constant of scale 6, a stuck bit of a moved stamp, and two that change
+  only when a bank is visited. `test=age_move` fails on the first in each
+  bank; the run with it is c20's whole run, which had not reached the
+  mutants when this was written. At the partition, `active` held at 1 in the
   set term of a lane's `waiting` survives, since `parse_last` is high only
   while the lane parses.
 - The lanes keep store and forward with one single-port buffer each, so
   at `LANES` 6 lanes wait while the one writer fills another lane, and the
   mixes of 800- and 300-byte messages whose every line is parsed stay up
-  to 3.3% below the bound (`make throughput-mix`, `signoff/pending`).
-- The age scrub makes a descriptor wait up to two cycles for its table
-  issue when a bank it selects is due for a visit, which happens only when
-  the lookups keep to the same banks for six lookups.
+  to 3.3% below the bound (`make throughput-mix`, `signoff/pending`). A
+  buffer shared between the writer and a parsing lane meets every mix but
+  needs a beat queue in the writer, 9.8% more synthesized cells than the
+  partition's die area can take.
+- The age scrub must check each row within 512,512 lookups, so a bank
+  that every lookup selects gives up one cycle after 2,000 lookups without
+  a free one. A stream that keeps to one bank then reaches 0.4999 lookups
+  a cycle instead of 0.5, and a descriptor can wait 13 cycles instead of
+  12 (`make table-tests`, `signoff/pending`).
+- Ages from 2^19 lookups on are counted in steps of at most 1/8,191 of the
+  age, and ages of 2^43 lookups or more are equal, so two candidates that
+  old and that close in age can lose the younger one (Interface
+  Specification, section 7.1).
 - The partition's port register skew is not balanced by the clock stage.
   On c18 the merger's descriptor register came 48.74 ps from the mean,
   over the 47.05 ps limit, and on c19, built by the same scripts, 34.28 ps.
