@@ -102,8 +102,8 @@ derate) and is an estimate.
 |---|---|---|---|
 | Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +39.1 ps (c18 +13.1 ps) | +5.4 ps (c17 +20.6 ps) |
 | Hold, every corner | >= 0 | +4.1 ps at FF (c18 +3.5 ps) | -3.4 ps at FF on one scan path after the skew ECO, failed (c17 +6.0 ps) |
-| Clock-pin slew at TT | <= 60 ps | 41.8 ps | 45.4 ps (sign-off `clocks` passes) |
-| Port register skew at SS | <= 47.05 ps | 34.3 ps (c18 48.74 ps, failed) | 28.7 ps (sign-off `clocks`) |
+| Clock-pin slew at TT | <= 60 ps | 41.8 ps | c17: 45.4 ps (sign-off `clocks` passes) |
+| Port register skew at SS | <= 47.05 ps | 34.3 ps (c18 48.74 ps, failed) | c17: 28.7 ps (sign-off `clocks`) |
 | Data slew at SS | <= 320 ps | passes | passes (`electrical` 31 of 31) |
 | Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,273 (`test=workload`); mixes with every line parsed at `LANES` 6: 4,932 to 5,336 against 5,100, at `LANES` 10: 7,894 to 8,000 against 7,600 (`make throughput-mix`) | 29,134 (c17 28,914) |
 | Cells, buffers and ties aside | <= 54,000 and 34,000 | 35,527 | 29,562 synthesized (`size` passes; c17 24,527) |
@@ -112,9 +112,9 @@ derate) and is an estimate.
 | SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 15.8% | 13.3% (c17 9.2%) |
 | Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 471 to 472 | 8 of 642 to 643 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.374% | 3.686% VDD and 3.772% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.566% VSS, within the top's share (c19: 3.683% and 3.769% single node, 1.472% and 1.562% spread) |
-| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.414% on VSS with `make ir-spread` (c19 2.421%); 5.34% with sign-off's single node (m1) |
-| Workload power | (IR input) | 37.51 mW | 194.04 mW |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.374% | c17: 3.686% VDD and 3.772% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.566% VSS, within the top's share (c19: 3.683% and 3.769% single node, 1.472% and 1.562% spread) |
+| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | c17: 2.414% on VSS with `make ir-spread` (c19 2.421%); 5.34% with sign-off's single node (m1) |
+| Workload power | (IR input) | 37.51 mW | c17: 194.04 mW |
 | Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | fails: setup +5.4 ps at SS and hold +1.6 ps at SS in every mode, hold -3.4 ps at FF on the scan path of the hold row (c17 passed: +20.6 ps, hold +3.0 ps at FF) |
 | Coverage, lines and branches | 90% | 97.1% and 97.4% | 93.8% and 92.7% (CI at 2460227, before `test=age_move`) |
 | Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 | 25 of 30 and 18 of 20 before `test=age_move` (CI at 2460227, failed); c20's run with it had not reached them |
