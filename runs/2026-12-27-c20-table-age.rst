@@ -230,3 +230,56 @@ The hold miss is the scan path from ``u_dialog_table.s7_scale_a[2]`` into
 ``s7_steps_a[16]/SI``, whose clock now comes later. The stage repairs no
 hold. A delay buffer on that scan input, in the stage or a fix-up after
 it, was not tried in this session.
+
+7 Sign-off
+==========
+
+The partition's whole run at 6bbc6bc (``signoff run
+signoff/spc_parser.toml -j 4 --record``, 62 minutes) ended in SIGNOFF
+PASS, 30 checks passed, with c19's figures (setup +39.1 ps at SS, hold
++4.1 ps at FF, power 37.51 mW). ``runs/signoff.csv`` did not change.
+
+A whole run of the top's Vt-ECO database at fd4915b was stopped after its
+``lvs`` passed, because its ``design`` check failed on 13 bench runs (at
+most 12) once ``test=age_move`` had its own run; ecc44f8 moved it into
+``test=evict_age``.
+
+The whole run of the final top (``signoff run signoff/spc_top.toml -j 8
+--record`` at a65d97e) had reached these checks when this record was
+written:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, placement, structure, design, equiv, grid
+   PASS  lvs           7 of 7, 1,723 s
+   FAIL  crossings     20 of 21: nothing fails under the pending row
+                       spc_top:crossings: remove the row
+   PASS  parasitics, electrical (31 of 31), corners, macros (15 of 15)
+   FAIL  slack         92 of 102: hold/*/FF -0.003443 ns and hold/*/TT
+                       -0.002391 ns, s7_scale_a[2]/QN to s7_steps_a[16]/SI,
+                       1 of 12,017 endpoints
+
+Every crossing item passes, so the stitch's row was removed from
+``signoff/pending``. The hold miss is listed there with its two attempts.
+
+8 The Project's Own Checks
+==========================
+
+On the final top (``make ... CHECK_STAGE=final``): ``check-floorplan``
+passes at both levels (partition 56.3%, SLVT 15.8%; top SLVT 13.3%),
+``four-state`` passes at RTL and on the netlists, ``scan-shift`` passes
+every chain of both levels, ``bist-netlist`` passes and
+``bist-netlist-bad`` fails its planted fault as it must. ``flat-timing``
+fails on the same path as sign-off: setup +5.4 ps at SS and hold +1.6 ps
+at SS in every mode, hold -3.4 ps at FF. ``make table-tests`` fails on
+``lookup_rate`` (section 3), and ``make table-tests-bad`` passes.
+``ir-spread`` and ``ir-combined`` need the top's sign-off IR run and were
+not run.
+
+9 What Is Open
+==============
+
+- The top's hold at FF on one scan path after the skew ECO (-3.4 ps).
+- The table rate of a stream that keeps to one bank (0.4999 a cycle).
+- The partition's throughput mixes at ``LANES`` 6.
+- The top's IR ``tool:`` row and ``make tap-static``, as before.
