@@ -259,6 +259,13 @@ written:
                        -0.002391 ns, s7_scale_a[2]/QN to s7_steps_a[16]/SI,
                        1 of 12,017 endpoints
 
+After that, ``power``, ``clocks`` (55 of 55), ``constrained``,
+``exceptions``, ``sdc``, ``coverage``, ``gatesim`` (24 of 24, the planted
+rows included), ``bench`` (17 of 17), ``routing`` and ``ir`` passed. The
+``ir`` check noted that nothing fails under the pending row spc_top:ir any
+more, so that ``tool:`` row was removed. ``mutants``, ``rtl`` and ``drc``
+had not ended at landing.
+
 Every crossing item passes, so the stitch's row was removed from
 ``signoff/pending``. The hold miss is listed there with its two attempts.
 
@@ -282,4 +289,4 @@ not run.
 - The top's hold at FF on one scan path after the skew ECO (-3.4 ps).
 - The table rate of a stream that keeps to one bank (0.4999 a cycle).
 - The partition's throughput mixes at ``LANES`` 6.
-- The top's IR ``tool:`` row and ``make tap-static``, as before.
+- ``make tap-static``, as before.

@@ -44,9 +44,11 @@ partition database.
   registers a later clock branch: setup is now +5.4 ps at SS in every mode,
   and hold misses by 3.4 ps at FF on one scan path whose capture clock the
   stage delayed (`s7_scale_a[2]` to `s7_steps_a[16]/SI`). Its whole
-  sign-off run at a65d97e had passed 13 checks and failed `slack` on that
-  path when this was written; it had not ended. `crossings` has no failing item now, so
-  the stitch row left `signoff/pending`. `make flat-timing` fails on the
+  sign-off run at a65d97e had passed 23 checks, `ir` among them, and
+  failed `slack` on that path when this was written, with `mutants`,
+  `rtl` and `drc` still running. `crossings` has no failing item now, so
+  the stitch row left `signoff/pending`, and sign-off's `ir` passes and
+  names the IR `tool:` row as mended, so that row left too. `make flat-timing` fails on the
   same hold path, and `make scan-shift`, `bist-netlist`, `bist-netlist-bad`,
   `four-state` and `check-floorplan` pass.
 - **Table rate.** A stream that keeps to one bank reaches 0.4999 lookups a
@@ -66,8 +68,8 @@ partition database.
 
 Left in `signoff/pending`: the top's hold miss after the skew ECO
 (`slack`), the table rate (`make table-tests`), the throughput mixes at
-`LANES` 6, the top's IR drop (the `tool:` row) and the SCAN test-mode
-check `make tap-static`, which the bench's `reset_tap` test fails.
+`LANES` 6 and the SCAN test-mode check `make tap-static`, which the
+bench's `reset_tap` test fails.
 
 ## Targets and results
 
@@ -112,7 +114,7 @@ derate) and is an estimate.
 | SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 15.8% | 13.3% (c17 9.2%) |
 | Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 471 to 472 | 8 of 642 to 643 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.374% | c17: 3.686% VDD and 3.772% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.566% VSS, within the top's share (c19: 3.683% and 3.769% single node, 1.472% and 1.562% spread) |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.374% | c20: sign-off `ir` passes (figure in its report, not copied here); c17: 3.686% VDD and 3.772% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.566% VSS, within the top's share (c19: 3.683% and 3.769% single node, 1.472% and 1.562% spread) |
 | Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | c17: 2.414% on VSS with `make ir-spread` (c19 2.421%); 5.34% with sign-off's single node (m1) |
 | Workload power | (IR input) | 37.51 mW | c17: 194.04 mW |
 | Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | fails: setup +5.4 ps at SS and hold +1.6 ps at SS in every mode, hold -3.4 ps at FF on the scan path of the hold row (c17 passed: +20.6 ps, hold +3.0 ps at FF) |
