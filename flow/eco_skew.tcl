@@ -77,6 +77,7 @@ unset_case_analysis [get_ports $held_ports]
 remove_fillers
 global_route -start_incremental
 set added {}
+set si_stages 0
 set touched [dict create]
 dict for {net_name entry} $groups {
   lassign $entry stages members
@@ -104,6 +105,35 @@ dict for {net_name entry} $groups {
     $iterm connect $input
   }
   puts "ECO skew: [llength $members] registers on $net_name behind $stages stages"
+
+  # The scan input of a delayed register comes from its chain neighbour on
+  # the earlier clock, and the choice above reads hold at D alone. Each
+  # delayed register's SI therefore gets the same stages as its clock, so
+  # its shift hold keeps the margin that it had before the ECO.
+  foreach iterm $members {
+    set register [$iterm getInst]
+    set scan_in [$register findITerm SI]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} continue
+    set input [$scan_in getNet]
+    dict set touched [$input getName] $input
+    $scan_in disconnect
+    lassign [$register getLocation] rx ry
+    set register_name [string map {. _ [ _ ] _ $ _} [$register getName]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set output [odb::dbNet_create $block ${register_name}_si_skew$stage]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_skew_cell] \
+        sibuf_skew_${register_name}_$stage]
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {$rx + round((1.0 + $stage) * $dbu)}] $ry
+      $buffer setPlacementStatus PLACED
+      lappend added $buffer
+      dict set touched [$output getName] $output
+      set input $output
+    }
+    $scan_in connect $input
+    incr si_stages $stages
+  }
 }
 
 global_connect
@@ -168,6 +198,7 @@ puts $report [format "%-36s %10s %10s" "" "Vt ECO" "skew ECO"]
 puts $report [format "%-36s %10s %10s" "setup WNS, functional pins held (ps)" $start_setup $end_setup]
 puts $report [format "%-36s %10s %10s" "hold WNS (ps)" $start_hold [slack_ps min]]
 puts $report [format "%-36s %10d" "clock nets split" [dict size $groups]]
-puts $report [format "%-36s %10d" "delay stages" [llength $added]]
+puts $report [format "%-36s %10d" "clock delay stages" [expr {[llength $added] - $si_stages}]]
+puts $report [format "%-36s %10d" "scan input delay stages" $si_stages]
 puts $report [format "%-36s %10d" "router violations" $router_violations]
 close $report
