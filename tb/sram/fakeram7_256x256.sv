@@ -88,7 +88,7 @@ module fakeram7_256x256 (
   int           plant_count = 0;
   int           plant_rows  [Words];
   logic [255:0] plant_words [Words];
-  real          plant_ns    = 0.0;
+  longint       plant_ps    = 0;
   bit           planted     = 1'b0;
 
   function automatic int hex_value(input byte character);
@@ -96,6 +96,18 @@ module fakeram7_256x256 (
     if (character >= "a" && character <= "f") return character - "a" + 10;
     if (character >= "A" && character <= "F") return character - "A" + 10;
     return -1;
+  endfunction
+
+  // The plant time is read as a real inside an automatic function, so that
+  // the module keeps no real variable: the power run's VCD reader takes
+  // none (Error: stoll).
+  function automatic longint plant_time();
+    real nanoseconds;
+
+    nanoseconds = 0.0;
+    if (!$value$plusargs("plant_ns=%f", nanoseconds) || nanoseconds < 0.0)
+      return -1;
+    return longint'(nanoseconds * 1000.0);
   endfunction
 
   initial begin : plant_setup
@@ -106,7 +118,8 @@ module fakeram7_256x256 (
     path = $sformatf("%m");
     from = 0;
     if ($value$plusargs("plant_sram=%s", items)) begin
-      if (!$value$plusargs("plant_ns=%f", plant_ns) || plant_ns < 0.0)
+      plant_ps = plant_time();
+      if (plant_ps < 0)
         $error("%s: +plant_sram needs +plant_ns, a time in ns", path);
 
       for (int index = 0; index <= items.len(); index++) begin
@@ -158,7 +171,7 @@ module fakeram7_256x256 (
             plant_rows[plant_count]  = row;
             plant_words[plant_count] = word;
             plant_count++;
-            $display("%s: word %0d to be planted at %0.3f ns", path, row, plant_ns);
+            $display("%s: word %0d to be planted at %0d ps", path, row, plant_ps);
           end
         end
       end
@@ -181,7 +194,7 @@ module fakeram7_256x256 (
       end
     end
 
-    if (plant_count > 0 && !planted && $realtime >= plant_ns) begin
+    if (plant_count > 0 && !planted && $realtime * 1000.0 >= plant_ps) begin
       for (int index = 0; index < Words; index++)
         if (index < plant_count) mem[plant_rows[index]] <= plant_words[index];
       planted <= 1'b1;
