@@ -118,7 +118,7 @@ dict for {net_name entry} $groups {
     dict set touched [$input getName] $input
     $scan_in disconnect
     lassign [$register getLocation] rx ry
-    set register_name [string map {. _ [ _ ] _ $ _} [$register getName]]
+    regsub -all {[^A-Za-z0-9_]} [$register getName] _ register_name
     for {set stage 0} {$stage < $stages} {incr stage} {
       set output [odb::dbNet_create $block ${register_name}_si_skew$stage]
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_skew_cell] \
