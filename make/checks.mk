@@ -87,10 +87,10 @@ view-compare-bad:
 	BUILD_ROOT=$(BUILD_ROOT) CHECK_THREADS=$(CHECK_THREADS) tests/view_compare_bad.sh
 
 # ---- the top's static drop with the partitions' current spread ----------
-# A second model beside sign-off's ir item of the top: it takes the inputs
-# that sign-off's analysis of each net wrote into its script, and spreads
-# each partition's current over the partition's straps. The limit is the
-# top's share in its limits file.
+# Stands in for sign-off's ir item of the top (signoff/pending, a 'tool:'
+# row): it takes the inputs that sign-off's analysis of each net wrote into
+# its script, and spreads each partition's current over the partition's
+# straps. The limit is the top's share in its limits file.
 IR_SPREAD_DIR    := $(BUILD_ROOT)/checks/ir_spread
 IR_SIGNOFF_DIR   ?= $(BUILD_ROOT)/signoff/spc_top/ir
 IR_TOP_LIMIT     := $(shell awk '/^ir_drop_pct/ { print $$3 }' signoff/spc_top.limits.toml)
@@ -123,9 +123,12 @@ ir-spread-bad:
 	fi
 
 # ---- combined static IR drop -------------------------------------------
+# The top's figure is the stand-in's (ir-spread) while sign-off's ir item of
+# the top is a 'tool:' row
 ir-combined:
 	$(CHECK_PYTHON) scripts/ir_combined.py $(BUILD_ROOT)/signoff/spc_parser/report.json \
-	  $(BUILD_ROOT)/signoff/spc_top/report.json
+	  $(BUILD_ROOT)/signoff/spc_top/report.json \
+	  --top-figures $(IR_SPREAD_DIR)/VDD.txt $(IR_SPREAD_DIR)/VSS.txt
 
 # ---- logic power at the dialog table's full rate ----------------------
 .PHONY: table-rate-power

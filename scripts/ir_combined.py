@@ -14,8 +14,8 @@ levels' worst nets differ.
                            [--top-figures FILE ...]
 
 With --top-figures, the top's figure is the worst of the given files, each
-holding one percentage (make ir-spread writes one for each net), in place
-of the top report's ir_drop_pct.
+holding one percentage (the stand-in check ir-spread writes one for each
+net), in place of the top report's ir_drop_pct.
 
 Exit 0 when the combined figure is within the limit, 1 when it is over or
 cannot be read (a missing file, a run that left the ir check out, a figure

@@ -2,11 +2,10 @@
 # ir_spread.tcl
 # Static drop of the top with each partition's current spread over its straps
 # ============================================================================
-# Earlier versions of sign-off's static drop analysis gave each hardened
-# partition its whole current at one node, which the solver joined to the
-# partition's power pins along the line through its centre only. Sign-off's
-# ir item of the top now passes, and this check stays as a second model of
-# the partitions' current. It reads the same inputs as sign-off's
+# Sign-off's static drop analysis gives each hardened partition its whole
+# current at one node, which the solver joins to the partition's power pins
+# along the line through its centre only. This check stands in for that
+# item (signoff/pending, spc_top:ir). It reads the same inputs as sign-off's
 # analysis of one supply net: the instance powers, layer resistances, supply
 # voltage and bump shapes that sign-off wrote into its script for the net.
 # It then replaces each partition by tiles laid on the partition's straps of
