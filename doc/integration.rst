@@ -366,8 +366,8 @@ section 5.3.
 The static drop of the top and that of a partition add at every cell of a
 partition. The limit of 3% per rail at 1.25 times the workload power is
 therefore shared between the levels, as derived in the Merrickhill-SPC
-Specification, section 8.2. The shares and the results of runs c16s1 (the
-partition) and c17 (the top) of 2026-12-26 are given in the following
+Specification, section 8.2. The shares and the results of runs c19 (the
+partition) and c21 (the top) of 2026-12-27 are given in the following
 table. Each drop is that of the worse rail, and the last row is
 1.25 times the sum of the two levels' drops (``make ir-combined``).
 
@@ -375,9 +375,9 @@ table. Each drop is that of the worse rail, and the last row is
 Level                           Workload power (mW)  Limit  Static drop
 ==============================  ===================  =====  ==========================
 partition, at workload power    37.5                 0.8%   0.37% (sign-off)
-top, at workload power          194.0                1.6%   1.57% (``make ir-spread``)
-top, sign-off's single node     194.0                1.6%   3.77%
-both, at 1.25 x workload power                       3.0%   2.41%
+top, at workload power          194.6                1.6%   1.56% (``make ir-spread``)
+top, sign-off's single node     194.6                1.6%   3.77%
+both, at 1.25 x workload power                       3.0%   2.42%
 ==============================  ===================  =====  ==========================
 
 The top's workload power is that of the whole block. Sign-off reads each
@@ -393,9 +393,8 @@ On the placed top of run b1, with each partition's 37.6 mW as the only
 load, the drop read 2.12% on VDD with the single node and 0.48% with each
 partition's current spread evenly over its straps in tiles of about
 10.8 um. ``make ir-spread`` gives the top's figure so, from the inputs of
-sign-off's own analysis (1.469% on VDD at ``g_bank[3].u_bank.u_macro`` and
-1.566% on VSS at ``u_parser3``'s tiles by the south-west corner, runs c13
-to c17),
+sign-off's own analysis (1.480% on VDD at ``u_queue.u_macro`` and 1.562%
+on VSS at ``u_parser3``'s tiles by the south-west corner, run c21),
 and ``make ir-combined`` takes the top's share from it.
 
 6 Partition Abstract

@@ -73,3 +73,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 2026-12-27-c20-table-age,2026-12-27,spc_top,6_place,0.0,0.0,5.7,,,,6bbc6bc,c20 top (two-pass age scrub) placed against c19's views; first RTL of 6f4ef34 placed at -28.2 ps on the scrub's bank write enable
 2026-12-27-c20-table-age,2026-12-27,spc_top,final,-21.9,-57.2,8.4,0,0,5364.1,6bbc6bc,c20 top after fix-up (434 delay buffers); clock ECO and Vt ECO (3 swaps): s7_steps_a[16..19] from bank 1 read data at -21.9 ps; whole sign-off at fd4915b stopped after lvs PASS (design failed on 13 bench runs)
 2026-12-27-c20-table-age,2026-12-27,spc_top,final,5.4,0.0,-3.4,0,0,5364.2,5db79ab,c20 top after the skew ECO (one RVT BUFx2 stage for s7_steps_a[16..19] and sequence_number[42]); hold at FF -3.4 ps on the scan path s7_scale_a[2] to s7_steps_a[16]/SI
+2026-12-27-c21-scan-hold,2026-12-27,spc_top,final,5.8,0.0,8.4,0,0,5364.6,d9b087b,c21 top: c20's Vt-ECO database with the skew ECO again, scan inputs of the delayed registers given the same stages as their clocks (5 RVT BUFx2); whole sign-off at 9ba1b9c: 29 passed, failed ir (single-node partitions, 3.77%) and slack (only the stale hold row)

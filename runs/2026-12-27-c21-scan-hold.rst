@@ -1,0 +1,146 @@
+..
+   ===========================================================================
+   2026-12-27-c21-scan-hold.rst
+   Run c21: scan-input hold after the skew ECO
+   ===========================================================================
+
+=================================================
+Run c21: Scan-Input Hold after the Skew ECO
+=================================================
+
+1 Cause
+=======
+
+Run c20's top missed hold by 3.4 ps at FF on one path after the skew ECO,
+from ``u_dialog_table.s7_scale_a[2]`` to ``s7_steps_a[16]/SI`` (record
+c20, section 6). The stage gave five registers a later clock branch and
+chose them by the hold at D alone. The scan input of a delayed register
+is driven by its chain neighbour on the earlier clock, so its hold lost
+the whole stage delay. CI on c20's landing also failed ``table_rate``: the
+power run's ``read_vcd`` stopped with ``Error: stoll`` on the real
+variable ``plant_ns`` that the bank model had gained for ``+plant_sram``.
+
+2 Fix
+=====
+
+``flow/eco_skew.tcl`` now gives the scan input of every delayed register
+the same stages as its clock (31a5408, d9b087b), so that the shift hold
+keeps the margin it had before the stage. The first run of the new stage
+stopped in its own extraction (``STA-1670``), because the stage names kept
+the backslash of an escaped bus index. The names now keep letters, digits
+and underscores only. The bank model reads the plant time inside an
+automatic function and holds it in picoseconds (04aa70b).
+
+The top was built again from c20's Vt-ECO database in a copy of c20's
+build folder, so only the skew ECO and the stages after it ran (705 s for
+the skew ECO). Its report:
+
+.. code-block:: text
+
+                                            Vt ECO   skew ECO
+   setup WNS, functional pins held (ps)      -21.9        5.8
+   hold WNS (ps)                               8.4        8.4
+   clock nets split                              2
+   clock delay stages                            2
+   scan input delay stages                       5
+   router violations                             0
+
+Final timing (``make final-timing``), before and after:
+
+.. code-block:: text
+
+   mode     corner   c20 setup  c20 hold   c21 setup  c21 hold
+   func     slow          5.4       1.6         5.8      20.5
+   func     fast        229.1      -3.4       229.6       8.4
+   shift    slow         44.4       1.6        44.4      20.5
+   shift    fast        360.7      -3.4       360.7       8.4
+   (bist, capture and tap as func)
+
+The hand-off SDCs were written again (``make views-commit``, 9ba1b9c).
+Their port budgets now name ``u_intake.port_fields[798]`` as reference
+register in place of ``[797]``, and the chain lengths did not change.
+
+3 Sign-off
+==========
+
+The whole run of the final top (``signoff run signoff/spc_top.toml -j 8
+--record`` at 9ba1b9c, 83 minutes beside the project's own checks and a
+partition run) ended in SIGNOFF FAIL with 29 checks passed:
+
+.. code-block:: text
+
+   PASS  lock, rebuilt, size, placement, structure, design, grid, equiv,
+         crossings (20 of 20), lvs, parasitics, electrical (31 of 31),
+         corners, power (194.63 mW), bench (17 of 17), macros, coverage
+         (94.0% lines, 93.0% branches), constrained, clocks (55 of 55),
+         exceptions, sdc, routing, gatesim (24 of 24), rtl, mutants
+         (26 of 30, 19 of 20 in control logic), drc, levels, goals, faults
+   FAIL  slack   102 of 103: nothing fails under the pending row
+                 spc_top:slack: remove the row
+   FAIL  ir      drop/VDD: 3.6827 % (at most 1.6) at u_parser2
+                 drop/VSS: 3.7687 % (at most 1.6) at u_parser3
+
+Every timing item passes: setup +5.8 ps at SS, hold +8.4 ps at FF, clock
+slew 39.0 ps at TT and port register skew 31.8 ps at SS against 47.05 ps.
+The hold row of c20 was removed from ``signoff/pending``.
+
+The ``ir`` item fails at the partitions' single nodes, as on c17 and c19.
+c20's run had passed it at 1.46% because its build folder, a copy of
+c19's without its sign-off output, held no sign-off run of the partition.
+Sign-off then gave each partition 0 W (44.6 mW in all against 194.6) and
+said nothing of it, and c20 took the pass for a mend and removed the
+``tool:`` row. c21's folder held the partition's run of 6bbc6bc, so each
+partition carried its 37.5 mW again. The row is back in
+``signoff/pending`` with c21's figures, and ``make ir-spread`` stands in
+for the item again.
+
+4 The Project's Own Checks
+==========================
+
+On the final top (``make ... CHECK_STAGE=final`` at 9ba1b9c):
+``check-floorplan`` passes (SLVT 13.3%, channels 8.64 um), and
+``flat-timing`` passes in all ten runs, with hold +8.6 ps at SS and
++4.1 ps at FF in every mode and setup +5.8 ps at SS (+44.4 ps in shift).
+The flat hold at FF is 4.3 ps below the figure through the partition's
+views. ``scan-shift`` flushes every chain of both levels, ``four-state`` passes
+at RTL and on the netlists, ``bist-netlist`` passes and
+``bist-netlist-bad`` fails its planted fault as it must. ``ir-spread``
+reads 1.480% on VDD (at ``u_queue.u_macro``) and 1.562% on VSS (at
+``u_parser3``'s tiles) against 1.6%, ``ir-spread-bad`` fails at 3.683%
+with the single node, and ``ir-combined`` reads 2.421% against 3%.
+
+CI (``.ci/run`` with an empty ``HOME``, on a fresh clone at 04aa70b)
+passed all 18 of its steps, ``table_rate`` among them (24.467 mW at 0.450
+lookups a cycle on c20's synthesized top). Its mutant run of the top
+caught 26 of 30 (86.7%) and 19 of 20 in control logic.
+
+5 Table Rate, Third Attempt
+===========================
+
+A lookup on the same bank and row as the lookup just before it can take
+that lookup's written word instead of reading the bank, which frees the
+read cycle for the scrub. This was built on the branch
+``table-rate-elision`` (36a0479) and run on the RTL only:
+
+.. code-block:: text
+
+   stream (40,000-cycle windows)          d9b087b                36a0479
+   misses on one Call-ID                  20,000 in 40,010 FAIL  20,005 in 40,010 PASS
+   ACKs hitting one dialog                20,001 in 40,011 FAIL  20,005 in 40,011 PASS
+   hits on distinct rows of bank 0        20,000 in 40,010 FAIL  20,000 in 40,010 FAIL
+   top synthesis (cells)                  29,385                 34,838
+
+The twelve bench runs, ``make table-tests`` and ``make table-tests-bad``
+pass on the branch. A stream of hits on distinct rows of one bank still
+reads and writes that bank in every cycle, so the fault stays for it. The
+branch adds 18.6% to the top's cells and a multiplexer on the bank's read
+data, on the paths that c20 closed only with the skew ECO, so it was not
+laid out and is not on main.
+
+6 What Is Open
+==============
+
+- The top's IR ``tool:`` row.
+- The table rate of a stream that keeps to one bank (0.4999 a cycle).
+- The partition's throughput mixes at ``LANES`` 6.
+- ``make tap-static``, as before.

@@ -13,7 +13,7 @@ at the slow corner.
 
 ![top plan](runs/spc_top_plan.png)
 
-The picture is the final top of run c20 (`make plan-picture-spc_top`): the
+The picture is the final top of run c21 (`make plan-picture-spc_top`): the
 four partitions, the five SRAM macros with their instance names, the
 channel straps on M6 and M7, and the standard cells coloured by unit. The
 routed partition of run c19 is `runs/spc_parser_routed.png` (`make
@@ -22,54 +22,55 @@ picture-final-spc_parser`).
 ## Status
 
 Two faults of the dialog table were repaired after run c19 (record
-`runs/2026-12-27-c20-table-age.rst`). Each entry now keeps a 21-bit age
-stamp whose step grows with the age, so the older candidate is evicted at
-any idle time (Interface Specification, section 7.1), and the age scrub
+`runs/2026-12-27-c20-table-age.rst`). Each entry keeps a 21-bit age stamp
+whose step grows with the age, so the older candidate is evicted at any
+idle time (Interface Specification, section 7.1), and the age scrub
 checks a row with one read and holds an issue only after 2,000 lookups
-without a free cycle. The scan stitch now ends every clock segment off a
-synchronizer's first stage and every chain on the main clock. New tests
-failed before and pass now (`test=evict_age`, `test=age_move`,
-`test=evict_age_long`), and `test=lookup_rate` improved but still misses
-(below). Run c20 built the top again from this RTL against c19's partition
-views. The partition's RTL did not change, and make gave the same
-partition database.
+without a free cycle. `test=evict_age`, `test=age_move` and
+`test=evict_age_long` failed before and pass now, and `test=lookup_rate`
+improved but still misses (below). Run c20 built the top from this RTL
+against c19's partition views, and run c21 repeated its last ECO stage
+with a hold repair (record `runs/2026-12-27-c21-scan-hold.rst`). The
+partition's RTL did not change.
 
 - **Partition: signed off.** c19's partition ended a whole sign-off run
   again at 6bbc6bc (run c20) in SIGNOFF PASS, 30 checks passed, with the
   figures of c19 (setup +39.1 ps at SS, hold +4.1 ps at FF, port register
   skew 34.3 ps against 47.05 ps). Its views are those of c19 (ba1f8ae).
-- **Top: built, not signed off.** Run c20's top ended the Vt ECO at
-  -21.9 ps of setup at SS on the table's age steps, where every cell was
-  already SLVT. A new skew ECO stage (`flow/eco_skew.tcl`) gave those
-  registers a later clock branch: setup is now +5.4 ps at SS in every mode,
-  and hold misses by 3.4 ps at FF on one scan path whose capture clock the
-  stage delayed (`s7_scale_a[2]` to `s7_steps_a[16]/SI`). Its whole
-  sign-off run at a65d97e had passed 23 checks, `ir` among them, and
-  failed `slack` on that path when this was written, with `mutants`,
-  `rtl` and `drc` still running. `crossings` has no failing item now, so
-  the stitch row left `signoff/pending`, and sign-off's `ir` passes and
-  names the IR `tool:` row as mended, so that row left too. `make flat-timing` fails on the
-  same hold path, and `make scan-shift`, `bist-netlist`, `bist-netlist-bad`,
-  `four-state` and `check-floorplan` pass.
+- **Top: every check passes but IR.** The skew ECO (`flow/eco_skew.tcl`)
+  gives the registers of the table's age steps a later clock branch, and
+  since c21 their scan inputs the same delay. c21's whole sign-off run
+  (`--record` at 9ba1b9c) passed 29 checks, with setup +5.8 ps at SS and
+  hold +8.4 ps at FF. It failed `ir` at 3.77%, sign-off's single-node
+  model of the partitions (the `tool:` row in `signoff/pending`), and
+  `slack` on the hold row of c20 that it had made stale, which has left
+  `signoff/pending`. `make ir-spread` reads 1.56% against 1.6%. c20's run
+  passed `ir` only because its build folder held no partition sign-off
+  run, for which sign-off gave the partitions no power, so the row is
+  back. `make flat-timing`, `scan-shift`, `four-state`, `bist-netlist`,
+  `bist-netlist-bad`, `check-floorplan`, `ir-spread` and `ir-combined`
+  pass on c21.
 - **Table rate.** A stream that keeps to one bank reaches 0.4999 lookups a
   cycle over 40,000 cycles (before: 0.4286 with misses, 0.375 with hits),
   against one every two cycles (Specification, section 4.2). The scrub
   must check every row within 512,512 lookups, and such a bank has no free
-  cycle (`make table-tests`, `signoff/pending`).
+  cycle (`make table-tests`, `signoff/pending`). A third attempt on the
+  branch `table-rate-elision` passes the test's two streams but not a
+  stream of hits on distinct rows of one bank, and adds 18.6% to the top's
+  cells, so it is not on main.
 - **Throughput mixes.** At `LANES` 10 every mix meets the bound. At
   `LANES` 6 the mixes of 800- and 300-byte messages reach 5,010 and
   4,932 bytes per 1,000 cycles against 5,100 (Specification, section
   3.3). A lane buffer that takes the next message while the lane parses
   meets every mix but needs 9.8% more synthesized cells than the
   partition's die area can take, so it is not on main (`signoff/pending`).
-- **Last signed-off top.** c17 (SIGNOFF OPEN on the IR `tool:` row alone),
-  shipped as release 1.4 (tag `v1.4`, a0eef1c), is of the RTL before
-  the repairs of c18 and c20.
+- **Last release.** Release 1.4 (tag `v1.4`, a0eef1c) holds c17, whose
+  top also failed only the IR `tool:` row, with the RTL before the repairs
+  of c18 and c20.
 
-Left in `signoff/pending`: the top's hold miss after the skew ECO
-(`slack`), the table rate (`make table-tests`), the throughput mixes at
-`LANES` 6 and the SCAN test-mode check `make tap-static`, which the
-bench's `reset_tap` test fails.
+Left in `signoff/pending`: the top's IR `tool:` row, the table rate (`make
+table-tests`), the throughput mixes at `LANES` 6 and the SCAN test-mode
+check `make tap-static`, which the bench's `reset_tap` test fails.
 
 ## Targets and results
 
@@ -78,7 +79,9 @@ the fix-up of 58924eb (`runs/2026-12-27-c19-main-build.rst`), "c18" the
 run before it (`runs/2026-12-26-c18-repairs.rst`), "c16s1" the partition built at e57a715
 (`runs/2026-12-26-c16-rebuild.rst`, section 4) and signed off in run c17,
 and "c17" the top built at aa79eb0 against its views
-(`runs/2026-12-26-c17-main-build.rst`). "c15" is run c15 of 2026-12-25
+(`runs/2026-12-26-c17-main-build.rst`). "c20" is the top built at 6bbc6bc
+(`runs/2026-12-27-c20-table-age.rst`) and "c21" its skew ECO run again at
+d9b087b (`runs/2026-12-27-c21-scan-hold.rst`). "c15" is run c15 of 2026-12-25
 (`runs/2026-12-25-c15-clean-build.rst`): "c15a" its partition (commit
 08c04cd, weight 0), "c15b" the trial partition at weight 5, and "c15" the
 top built at 414350d against c15a's views. Earlier runs: c14
@@ -93,33 +96,32 @@ top built at 414350d against c15a's views. Earlier runs: c14
 (`runs/2026-12-24-v2-port-fence.rst`), and v3
 (`runs/2026-12-24-v3-port-fence-alone.rst`). The partition's figures are
 from c19's whole sign-off run (`--record` at ee416fd, repeated at 6bbc6bc
-with the same figures), the top's from c20's whole sign-off run
-(`--record` at a65d97e, record `runs/2026-12-27-c20-table-age.rst`)
-unless a script or another run is named. "c17" is the last signed-off
-top. Every timing and
+with the same figures), the top's from c21's whole sign-off run
+(`--record` at 9ba1b9c) unless a script or another run is named. "c17" is
+the top of release 1.4. Every timing and
 power figure rests on the fakeram macros' typical-only views (with a 10%
 derate) and is an estimate.
 
-| Target | Specification | Partition (c19 unless named) | Top or block (c20 unless named) |
+| Target | Specification | Partition (c19 unless named) | Top or block (c21 unless named) |
 |---|---|---|---|
-| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +39.1 ps (c18 +13.1 ps) | +5.4 ps (c17 +20.6 ps) |
-| Hold, every corner | >= 0 | +4.1 ps at FF (c18 +3.5 ps) | -3.4 ps at FF on one scan path after the skew ECO, failed (c17 +6.0 ps) |
-| Clock-pin slew at TT | <= 60 ps | 41.8 ps | c17: 45.4 ps (sign-off `clocks` passes) |
-| Port register skew at SS | <= 47.05 ps | 34.3 ps (c18 48.74 ps, failed) | c17: 28.7 ps (sign-off `clocks`) |
+| Main clock, slow corner (SS, 0.63 V, 100 C) | 941 ps, setup WNS >= 0 | +39.1 ps (c18 +13.1 ps) | +5.8 ps (c17 +20.6 ps) |
+| Hold, every corner | >= 0 | +4.1 ps at FF (c18 +3.5 ps) | +8.4 ps at FF (c20 -3.4 ps, failed; c17 +6.0 ps) |
+| Clock-pin slew at TT | <= 60 ps | 41.8 ps | 39.0 ps (c17 45.4 ps) |
+| Port register skew at SS | <= 47.05 ps | 34.3 ps (c18 48.74 ps, failed) | 31.8 ps (c17 28.7 ps) |
 | Data slew at SS | <= 320 ps | passes | passes (`electrical` 31 of 31) |
 | Throughput | >= 6,800 and 27,200 bytes per 1,000 cycles | 7,273 (`test=workload`); mixes with every line parsed at `LANES` 6: 4,932 to 5,336 against 5,100, at `LANES` 10: 7,894 to 8,000 against 7,600 (`make throughput-mix`) | 29,134 (c17 28,914) |
-| Cells, buffers and ties aside | <= 54,000 and 34,000 | 35,527 | 29,562 synthesized (`size` passes; c17 24,527) |
+| Cells, buffers and ties aside | <= 54,000 and 34,000 | 35,527 | 29,376 (sign-off `size` passes; c17 24,527) |
 | Die area | <= 15,700 and 135,500 um² | 15,676 | 134,138 (260.928 x 514.080 um) |
 | Partition utilization (`scripts/check_floorplan.tcl`) | 56%, check band 55% to 57% | 56.3% | no target |
 | SLVT share (`scripts/check_floorplan.tcl`) | <= 28% | 15.8% | 13.3% (c17 9.2%) |
 | Scan chains, equal within 3 (`scripts/check_floorplan.tcl`) | 12 and 8 | 12 of 471 to 472 | 8 of 642 to 643 |
 | Top channels (`scripts/check_floorplan.tcl`) | <= 10 um | | 8.64 um between partitions |
-| Static IR drop at workload power | 0.8% and 1.6% | 0.374% | c20: sign-off `ir` passes (figure in its report, not copied here); c17: 3.686% VDD and 3.772% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.469% VDD and 1.566% VSS, within the top's share (c19: 3.683% and 3.769% single node, 1.472% and 1.562% spread) |
-| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | c17: 2.414% on VSS with `make ir-spread` (c19 2.421%); 5.34% with sign-off's single node (m1) |
-| Workload power | (IR input) | 37.51 mW | c17: 194.04 mW |
-| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | fails: setup +5.4 ps at SS and hold +1.6 ps at SS in every mode, hold -3.4 ps at FF on the scan path of the hold row (c17 passed: +20.6 ps, hold +3.0 ps at FF) |
-| Coverage, lines and branches | 90% | 97.1% and 97.4% | 93.8% and 92.7% (CI at 2460227, before `test=age_move`) |
-| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 | 25 of 30 and 18 of 20 before `test=age_move` (CI at 2460227, failed); c20's run with it had not reached them |
+| Static IR drop at workload power | 0.8% and 1.6% | 0.374% | 3.683% VDD and 3.769% VSS at the partitions' nodes (sign-off's single-node model, a `tool:` row); `make ir-spread` 1.480% VDD and 1.562% VSS, within the top's share (c17: 3.686% and 3.772% single node, 1.469% and 1.566% spread) |
+| Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.421% on VSS with `make ir-spread` (c17 2.414%); 5.34% with sign-off's single node (m1) |
+| Workload power | (IR input) | 37.51 mW | 194.63 mW (c17 194.04 mW) |
+| Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes: setup +5.8 ps at SS, hold +8.6 ps at SS and +4.1 ps at FF in every mode (c20 failed at -3.4 ps at FF; c17 +20.6 ps, hold +3.0 ps at FF) |
+| Coverage, lines and branches | 90% | 97.1% and 97.4% | 94.0% and 93.0% |
+| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 | 26 of 30 and 19 of 20 (before `test=age_move`, CI at 2460227: 25 of 30, failed) |
 | BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS; planted fault caught (`make bist-netlist-bad`) |
 
 `LANES` is 6, set after the first synthesis so that four partitions and the
@@ -144,11 +146,10 @@ synthesized netlists, the table-rate power run, and the bad-input tests of
 the floorplan check, the four-state run, the table-rate run, the flat timing
 verdict, the hand-off SDC writer and the throughput mix check. The
 throughput mix check itself fails at `LANES` 6 (see Status) and runs with
-the whole sign-off instead. CI closes with a line `N passed, N failed`. It
-took 55 minutes on a fresh clone at 2fef92a, beside two layout runs and a
-sign-off run (record c18, section 7), of which coverage took about 5
-minutes (37 s at the partition and 282 s at the top when run alone); that
-run failed the four-state netlist step, which a72531d repairs.
+the whole sign-off instead. CI closes with a line `N passed, N failed`.
+Its steps took 37 minutes on a fresh clone at 04aa70b with an empty
+`HOME`, beside a top layout run (record c21, section 4), 22 of them in
+the top's bench, coverage and mutant run.
 
 ## Required tools
 
@@ -297,10 +298,10 @@ flag and a removed port hold buffer.
   the delay buffers and the last three cells ahead of every macro input,
   and its own report does not show hold at FF; the final timing does.
 - The skew ECO (`flow/eco_skew.tcl`) checks the hold at a delayed
-  register's input with both corners loaded and repairs no hold after
-  its stages. On c20 that reading was about 15 ps above FF alone, and
-  the one scan path into `s7_steps_a[16]` missed hold by 3.4 ps at FF
-  (`signoff/pending`). Its stage delay is an estimate from two runs.
+  register's D input with both corners loaded, and gives its scan input
+  as many stages as its clock instead of timing it. It repairs no other
+  hold after its stages. Its stage delay is an estimate from three runs
+  (c20 twice, c21).
 - A routed database with router violations goes to a mend stage
   (`flow/route_mend.tcl`), which routes the named nets again once in a
   session of its own; it was first needed on run w3's top. Routed again in
