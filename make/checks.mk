@@ -157,6 +157,14 @@ table-tests:
 table-tests-bad:
 	BUILD_ROOT=$(BUILD_ROOT) TABLE_TESTS_BAD_WORK=$(CHECK_WORK)/table_tests_bad tests/table_tests_bad.sh
 
+# ---- top bench against former survivors -------------------------------
+# reset_reg and evict_age must fail on the mutants that CI's top mutant
+# run left alive before they were extended
+.PHONY: top-mutants-bad
+
+top-mutants-bad:
+	BUILD_ROOT=$(BUILD_ROOT) TOP_MUTANTS_BAD_WORK=$(CHECK_WORK)/top_mutants_bad tests/top_mutants_bad.sh
+
 # ---- release checks on the final netlists -----------------------------
 .PHONY: bist-netlist bist-netlist-bad chain-description chain-description-bad
 

@@ -1463,7 +1463,11 @@ module spc_top_tb;
   // 2^19 + 512,512, because an older stamp with bit 20 clear would already
   // have been moved. At the evictions it is past 2^20 lookups old, so it is
   // the older only if the scrub of that bank moved its stamp.
-  localparam int     AgeMoveKeys       = 4;
+  // The last K2 has both entries at scale 7. The one in bank 1 has 2^16 steps
+  // and counts as 2^43 lookups, the other 3 * 2^14 steps. The scrub rewrites
+  // the first with 2^16 steps, so a moved stamp with a wrong bit 15 leaves it
+  // the younger.
+  localparam int     AgeMoveKeys       = 5;
   localparam string  AgeMoveCallIds [AgeMoveKeys][3] = '{
     '{"age-move-a354@sbc1.voice.example.net", "age-move-b319@sbc1.voice.example.net",
       "age-move-126561@sbc1.voice.example.net"},
@@ -1472,13 +1476,18 @@ module spc_top_tb;
     '{"age-move-a202@sbc1.voice.example.net", "age-move-b831@sbc1.voice.example.net",
       "age-move-22404@sbc1.voice.example.net"},
     '{"age-move-a1210@sbc1.voice.example.net", "age-move-b4@sbc1.voice.example.net",
-      "age-move-215818@sbc1.voice.example.net"}
+      "age-move-215818@sbc1.voice.example.net"},
+    '{"age-move-a487@sbc1.voice.example.net", "age-move-b348@sbc1.voice.example.net",
+      "age-move-15447@sbc1.voice.example.net"}
   };
-  localparam int     AgeMoveBanks      [AgeMoveKeys][2] = '{'{0, 3}, '{1, 2}, '{1, 2}, '{1, 3}};
-  localparam int     AgeMoveRows       [AgeMoveKeys][2] = '{'{1, 0}, '{2, 1}, '{1, 0}, '{0, 1}};
-  localparam int     AgeMoveOlderBanks [AgeMoveKeys]    = '{0, 1, 2, 3};
+  localparam int     AgeMoveBanks      [AgeMoveKeys][2] = '{'{0, 3}, '{1, 2}, '{1, 2}, '{1, 3}, '{1, 2}};
+  localparam int     AgeMoveRows       [AgeMoveKeys][2] = '{'{1, 0}, '{2, 1}, '{1, 0}, '{0, 1}, '{3, 2}};
+  localparam int     AgeMoveOlderBanks [AgeMoveKeys]    = '{0, 1, 2, 3, 1};
+  localparam int     AgeMoveLastScale  = 4;
   localparam longint AgeMoveOlderAge   = 1036000;
   localparam longint AgeMoveYoungerAge = (64'd1 << 19) + 1000;
+  localparam int     AgeMoveOlderSteps = 1 << 16;
+  localparam int     AgeMoveYoungSteps = 3 << 14;
   localparam int     AgeMoveMisses     = 14000;
   localparam real    AgeMovePlantNs    = 1500.0;
 
@@ -1494,14 +1503,27 @@ module spc_top_tb;
                        ipv4(198, 51, 100, 31 + 2 * key), 6032 + 4 * key, 0, reason, 0, 1'b1);
   endfunction
 
+  // Scale 7 counts steps of 2^27 lookups, and the run stays below 2^27.
   function automatic longint age_move_age(input int key, input int half);
-    return (half == age_move_older_half(key)) ? AgeMoveOlderAge : AgeMoveYoungerAge;
+    bit older = (half == age_move_older_half(key));
+
+    if (key == AgeMoveLastScale)
+      return capped_age(longint'(older ? AgeMoveOlderSteps : AgeMoveYoungSteps) << 27);
+    return older ? AgeMoveOlderAge : AgeMoveYoungerAge;
+  endfunction
+
+  function automatic logic [20:0] age_move_stamp(input int key, input int half);
+    bit older = (half == age_move_older_half(key));
+
+    if (key == AgeMoveLastScale)
+      return {1'b1, 3'd7, 17'(-(older ? AgeMoveOlderSteps : AgeMoveYoungSteps))};
+    return {1'b0, 20'(-age_move_age(key, half))};
   endfunction
 
   // A planted entry carries its stamp in last_seen and in the signature bits that its row implies.
   function automatic logic [255:0] age_move_entry(input int key, input int half);
     logic [255:0] word  = age_move_record(key, half, 0);
-    logic [20:0]  stamp = {1'b0, 20'(-age_move_age(key, half))};
+    logic [20:0]  stamp = age_move_stamp(key, half);
 
     word[251:240] = stamp[20:9];
     if (half == 0) word[8:0] = stamp[8:0];
@@ -1554,7 +1576,7 @@ module spc_top_tb;
           fail($sformatf("Call-ID %s has a candidate past row 3", AgeMoveCallIds[key][2]));
         if (used.exists(place)) fail($sformatf("bank and row %s planted twice", place));
         used[place] = 1'b1;
-        ages[half]  = age_move_age(key, half) + AgeMoveMisses + key;
+        ages[half]  = capped_age(age_move_age(key, half) + AgeMoveMisses + key);
       end
       if (ages[age_move_older_half(key)] <= 64'd1 << 20 || age_victim(ages[0], ages[1]) != age_move_older_half(key))
         fail($sformatf("ages %0d and %0d of %s do not evict a dialog past 2^20 lookups in bank %0d", ages[0], ages[1],
@@ -1578,8 +1600,8 @@ module spc_top_tb;
       add_top(1, 0, 1, 0, 1, 0, 0);
       expect_record(age_move_record(key, older, ReasonEvicted));
       $display("age_move: %s at s = %0d, ages %0d and %0d, half %s expected out of bank %0d", AgeMoveCallIds[key][2],
-               AgeMoveMisses + key, age_move_age(key, 0) + AgeMoveMisses + key,
-               age_move_age(key, 1) + AgeMoveMisses + key, older ? "B" : "A", AgeMoveOlderBanks[key]);
+               AgeMoveMisses + key, capped_age(age_move_age(key, 0) + AgeMoveMisses + key),
+               capped_age(age_move_age(key, 1) + AgeMoveMisses + key), older ? "B" : "A", AgeMoveOlderBanks[key]);
     end
     finish_phase(1'b0);
   endtask
@@ -1770,6 +1792,8 @@ module spc_top_tb;
   task automatic test_reset_reg();
     logic [31:0] data;
     logic [31:0] scratch [Streams];
+    int          sweep_edges;
+    int          taken = 0;
 
     load_case("top_backpressure");
     expect_case(1'b1);
@@ -1823,6 +1847,39 @@ module spc_top_tb;
     // traffic untouched
     next_cycle();
     finish_phase(1'b1);
+
+    // writes held through the sweep and cut as they are served
+    sweep_edges = int'(256.0 * period_ns / 10.0) - 3;
+    for (int offset = 0; offset < 6; offset++) begin
+      logic [31:0] new_value = 32'h7777_0000 | offset;
+      logic [31:0] bus_value = 32'h8888_0000 | offset;
+
+      fork
+        main_reset(30, -1);
+        begin
+          wait (check_quiet);
+          reg_edge();
+          reg_raise(1'b1, RegScratch, new_value);
+        end
+      join
+
+      // The host resets its side with reg_rst_n and drives other write
+      // data at once. A write the clk side takes after that must still
+      // carry the data of its request.
+      repeat (sweep_edges + offset) reg_edge();
+      reg_rst_n = 1'b0;
+      reg_req   = 1'b0;
+      reg_wdata = bus_value;
+      repeat (8) reg_edge();
+      reg_rst_n = 1'b1;
+
+      reg_read(RegScratch, data);
+      if (data !== 32'd0 && data !== new_value)
+        fail($sformatf("SCRATCH %08h after a write of %08h cut by reg_rst_n at the end of the sweep", data, new_value));
+      if (data === new_value) taken++;
+    end
+    $display("reset_reg: %0d of 6 writes cut at the end of the sweep were taken", taken);
+    finish_phase(1'b0);
   endtask
 
   task automatic test_reset_tap();
