@@ -1320,10 +1320,15 @@ module spc_top_tb;
     return {mix[16], mix[24:17], mix[0], mix[8:1]};
   endfunction
 
+  // Call-IDs of the misses. Those of set 1 all have their half A candidate
+  // in bank 0, so that bank 1 is free at every issue.
+  localparam int MissIds [2][Streams] = '{'{0, 1, 2, 3}, '{2, 3, 6, 7}};
+
   // OPTIONS requests that miss, spread over the four streams
-  task automatic push_misses(input int count);
+  task automatic push_misses(input int count, input int set = 0);
     for (int index = 0; index < count; index++)
-      push_text(index % Streams, {"OPTIONS sip:p SIP/2.0", Crlf, $sformatf("i:f%0d", index % Streams), Crlf, Crlf});
+      push_text(index % Streams, {"OPTIONS sip:p SIP/2.0", Crlf, $sformatf("i:f%0d", MissIds[set][index % Streams]), Crlf,
+                                  Crlf});
     add_top(count, 0, 0, 0, 0, count, 0);
   endtask
 
@@ -1333,9 +1338,9 @@ module spc_top_tb;
   endtask
 
   // in batches, to keep the beat queues short on long runs
-  task automatic run_misses(input int count);
+  task automatic run_misses(input int count, input int set = 0);
     for (int done = 0; done < count; done += MissBatch) begin
-      push_misses((count - done < MissBatch) ? count - done : MissBatch);
+      push_misses((count - done < MissBatch) ? count - done : MissBatch, set);
       wait_streams_empty(100000);
     end
     wait_table_done();
@@ -1455,19 +1460,30 @@ module spc_top_tb;
   // Age stamp moves
   // --------------------------------------------------------------------------
 
-  // Each K2 has both candidates in rows 0 to 3, which the scrub checks within
-  // about 4,100 lookups of the sweep, and no bank row is a candidate of two
-  // K2. The bank models plant a dialog of another Call-ID in each candidate
-  // (+plant_sram) after the sweep. The one in bank AgeMoveOlderBanks[key] is 1,036,000
-  // lookups old at s = 0 and the other 2^19 + 1,000. The first is kept below
+  // Every candidate that the scrub must check is in rows 0 to 10, which it
+  // checks within about 11,300 lookups of the sweep, and no bank row is a
+  // candidate of two K2. The bank models plant a dialog of another Call-ID
+  // in each candidate (+plant_sram) after the sweep. Except where noted
+  // below, the one in bank AgeMoveOlderBanks[key] is 1,036,000 lookups old
+  // at s = 0 and the other 2^19 + 1,000. The first is kept below
   // 2^19 + 512,512, because an older stamp with bit 20 clear would already
-  // have been moved. At the evictions it is past 2^20 lookups old, so it is
-  // the older only if the scrub of that bank moved its stamp.
-  // The last K2 has both entries at scale 7. The one in bank 1 has 2^16 steps
+  // have been moved. Row 5 is the last row that a scrub at one row every
+  // 2,002 lookups reaches before such a stamp wraps at 2^20. At the
+  // evictions it is past 2^20 lookups old, so it is the older only if the
+  // scrub of that bank moved its stamp.
+  // The fifth K2 has both entries at scale 7. The one in bank 1 has 2^16 steps
   // and counts as 2^43 lookups, the other 3 * 2^14 steps. The scrub rewrites
   // the first with 2^16 steps, so a moved stamp with a wrong bit 15 leaves it
   // the younger.
-  localparam int     AgeMoveKeys       = 5;
+  // The sixth K2's bank-1 entry is in row 5, after the empty row 4, and the
+  // misses leave bank 1 free at every issue. A scrub that reads a row in the
+  // cycle in which the previous check ends applies the check to the next
+  // row, so an entry there wraps unmoved or its move lands on the row after
+  // it. Bank 1 rows 6 to 10 therefore alternate between entries 2^19 + 1,000
+  // old, which are due for a move, and entries 2^18 old, whose other
+  // candidate is 400,000 old. A neighbour's move on one of the latter makes
+  // it the older.
+  localparam int     AgeMoveKeys       = 11;
   localparam string  AgeMoveCallIds [AgeMoveKeys][3] = '{
     '{"age-move-a354@sbc1.voice.example.net", "age-move-b319@sbc1.voice.example.net",
       "age-move-126561@sbc1.voice.example.net"},
@@ -1478,14 +1494,31 @@ module spc_top_tb;
     '{"age-move-a1210@sbc1.voice.example.net", "age-move-b4@sbc1.voice.example.net",
       "age-move-215818@sbc1.voice.example.net"},
     '{"age-move-a487@sbc1.voice.example.net", "age-move-b348@sbc1.voice.example.net",
-      "age-move-15447@sbc1.voice.example.net"}
+      "age-move-15447@sbc1.voice.example.net"},
+    '{"age-move-a1251@sbc1.voice.example.net", "age-move-b519@sbc1.voice.example.net",
+      "age-move-96030@sbc1.voice.example.net"},
+    '{"age-move-a283@sbc1.voice.example.net", "age-move-b112@sbc1.voice.example.net",
+      "age-move-409@sbc1.voice.example.net"},
+    '{"age-move-a179@sbc1.voice.example.net", "age-move-b80@sbc1.voice.example.net",
+      "age-move-2204@sbc1.voice.example.net"},
+    '{"age-move-a799@sbc1.voice.example.net", "age-move-b541@sbc1.voice.example.net",
+      "age-move-31@sbc1.voice.example.net"},
+    '{"age-move-a215@sbc1.voice.example.net", "age-move-b186@sbc1.voice.example.net",
+      "age-move-14062@sbc1.voice.example.net"},
+    '{"age-move-a759@sbc1.voice.example.net", "age-move-b51@sbc1.voice.example.net",
+      "age-move-796@sbc1.voice.example.net"}
   };
-  localparam int     AgeMoveBanks      [AgeMoveKeys][2] = '{'{0, 3}, '{1, 2}, '{1, 2}, '{1, 3}, '{1, 2}};
-  localparam int     AgeMoveRows       [AgeMoveKeys][2] = '{'{1, 0}, '{2, 1}, '{1, 0}, '{0, 1}, '{3, 2}};
-  localparam int     AgeMoveOlderBanks [AgeMoveKeys]    = '{0, 1, 2, 3, 1};
+  localparam int     AgeMoveBanks      [AgeMoveKeys][2] = '{'{0, 3}, '{1, 2}, '{1, 2}, '{1, 3}, '{1, 2}, '{1, 3},
+                                                          '{1, 2}, '{1, 2}, '{1, 3}, '{1, 3}, '{1, 2}};
+  localparam int     AgeMoveRows       [AgeMoveKeys][2] = '{'{1, 0}, '{2, 1}, '{1, 0}, '{0, 1}, '{3, 2}, '{5, 4},
+                                                          '{6, 114}, '{7, 5}, '{8, 235}, '{9, 5}, '{10, 137}};
+  localparam int     AgeMoveOlderBanks [AgeMoveKeys]    = '{0, 1, 2, 3, 1, 1, 2, 2, 3, 3, 2};
+  localparam bit     AgeMoveNeighbours [AgeMoveKeys]    = '{0, 0, 0, 0, 0, 0, 1, 0, 1, 0, 1};
   localparam int     AgeMoveLastScale  = 4;
   localparam longint AgeMoveOlderAge   = 1036000;
   localparam longint AgeMoveYoungerAge = (64'd1 << 19) + 1000;
+  localparam longint AgeMoveMiddleAge  = 400000;
+  localparam longint AgeMoveNewerAge   = 64'd1 << 18;
   localparam int     AgeMoveOlderSteps = 1 << 16;
   localparam int     AgeMoveYoungSteps = 3 << 14;
   localparam int     AgeMoveMisses     = 14000;
@@ -1509,6 +1542,8 @@ module spc_top_tb;
 
     if (key == AgeMoveLastScale)
       return capped_age(longint'(older ? AgeMoveOlderSteps : AgeMoveYoungSteps) << 27);
+    if (AgeMoveNeighbours[key])
+      return older ? AgeMoveMiddleAge : AgeMoveNewerAge;
     return older ? AgeMoveOlderAge : AgeMoveYoungerAge;
   endfunction
 
@@ -1572,13 +1607,14 @@ module spc_top_tb;
       for (int half = 0; half < 2; half++) begin
         string place = $sformatf("%0d:%0d", AgeMoveBanks[key][half], AgeMoveRows[key][half]);
 
-        if (AgeMoveRows[key][half] > 3)
-          fail($sformatf("Call-ID %s has a candidate past row 3", AgeMoveCallIds[key][2]));
+        if (age_move_age(key, half) == AgeMoveOlderAge && AgeMoveRows[key][half] > 5)
+          fail($sformatf("Call-ID %s has a candidate %0d old past row 5", AgeMoveCallIds[key][2], AgeMoveOlderAge));
         if (used.exists(place)) fail($sformatf("bank and row %s planted twice", place));
         used[place] = 1'b1;
         ages[half]  = capped_age(age_move_age(key, half) + AgeMoveMisses + key);
       end
-      if (ages[age_move_older_half(key)] <= 64'd1 << 20 || age_victim(ages[0], ages[1]) != age_move_older_half(key))
+      if ((!AgeMoveNeighbours[key] && ages[age_move_older_half(key)] <= 64'd1 << 20) ||
+          age_victim(ages[0], ages[1]) != age_move_older_half(key))
         fail($sformatf("ages %0d and %0d of %s do not evict a dialog past 2^20 lookups in bank %0d", ages[0], ages[1],
                        AgeMoveCallIds[key][2], AgeMoveOlderBanks[key]));
     end
@@ -1592,7 +1628,7 @@ module spc_top_tb;
 
     // misses, then one K2 for each bank
     clear_records(1'b1);
-    run_misses(AgeMoveMisses);
+    run_misses(AgeMoveMisses, 1);
     for (int key = 0; key < AgeMoveKeys; key++) begin
       int older = age_move_older_half(key);
 

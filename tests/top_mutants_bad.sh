@@ -84,6 +84,7 @@ for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
 }
 
 check_mutant relay_hold rtl/top/spc_reg_relay.sv reset_reg
+check_mutant due_pending rtl/top/spc_dialog_table.sv evict_age
 check_mutant moved_bit15 rtl/top/spc_dialog_table.sv evict_age
 
 [ $status -eq 0 ] && echo "TOP MUTANTS BAD PASS" || echo "TOP MUTANTS BAD FAIL"

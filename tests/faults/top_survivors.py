@@ -16,6 +16,11 @@ MUTANTS = {
         "    if (request_start) begin\n      hold_we    <= reg_we;",
         "    if (1'b1) begin\n      hold_we    <= reg_we;",
     ),
+    "due_pending": (
+        "rtl/top/spc_dialog_table.sv",
+        "    assign scrub_due[b]     = scrub_pace[b][10] | scrub_pending[b];",
+        "    assign scrub_due[b]     = scrub_pace[b][10] | ((b == 1) ? ~scrub_pending[b] : scrub_pending[b]);",
+    ),
     "moved_bit15": (
         "rtl/top/spc_dialog_table.sv",
         "        scrub_moved[b] <= moved(sequence_number, scrub_stamp[b]);",
