@@ -321,8 +321,8 @@ flag and a removed port hold buffer.
   partition's whole current, which gave the top's worst drop (3.92%, m1;
   3.69% VDD and 3.77% VSS on c13 to c15). The stand-in `make ir-spread` spreads it evenly over the
   partition's straps, which assumes an even load inside the partition.
-- CI's mutant run of the top for c21 left five mutants alive, and three
-  of them now fail a test. `test=reset_reg` holds a SCRATCH write through
+- CI's mutant run of the top at 04aa70b (26 of 30 and 19 of 20 caught)
+  left five mutants alive, and three of them now fail a test. `test=reset_reg` holds a SCRATCH write through
   the sweep and cuts it with `reg_rst_n` as it is served, with other data
   on `reg_wdata` (Interface Specification, section 4.2), so the relay's
   hold registers loading at every edge write the wrong value.
@@ -331,13 +331,16 @@ flag and a removed port hold buffer.
   with misses that leave bank 1 free at every issue. A scrub of bank 1
   that is due at every lookup then reads a row in the cycle in which the
   previous check ends, and one entry 2^18 lookups old takes its
-  neighbour's moved stamp and is evicted. Two survivors cannot be caught.
+  neighbour's moved stamp and is evicted. That kill rests on the phase of
+  the bench's traffic, since one of the six new plants catches it, and a
+  change to the arbitration or to the miss messages can lose it. Two
+  survivors cannot be caught.
   The wrong constant of scale 6 changes a step count only once the
   sequence number reaches 2^24, more than 33 million cycles after the
   sweep. A scrub read that waits until its bank is overdue still checks a
-  row every 2,000 lookups, which section 7.1 allows, and a comparison of
-  the table with and without it over 1.5 million random lookups at the
-  intake's rate gave the same records. `make top-mutants-bad` expects the
+  row every 2,000 lookups, which section 7.1 allows, and a side-by-side
+  run of the table with and without it over 1.5 million random lookups
+  (not committed) gave the same records. `make top-mutants-bad` expects the
   three caught mutants to fail. At the partition, `active` held at 1 in the
   set term of a lane's `waiting` survives, since `parse_last` is high only
   while the lane parses.
