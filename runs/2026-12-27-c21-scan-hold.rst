@@ -114,7 +114,35 @@ passed all 18 of its steps, ``table_rate`` among them (24.467 mW at 0.450
 lookups a cycle on c20's synthesized top). Its mutant run of the top
 caught 26 of 30 (86.7%) and 19 of 20 in control logic.
 
-5 Table Rate, Third Attempt
+5 Tests for Mutant Survivors
+============================
+
+CI's mutant run of the top at 04aa70b caught 26 of 30 and 19 of 20 in
+control logic, over both bars, and left five alive. Two tests were
+extended within their existing runs, so the bench keeps 12 runs
+(f6bd330, f79e32f):
+
+.. code-block:: text
+
+   mutant                                    caught by        failing line on the mutated copy
+   0  relay hold loads at every reg_clk edge reset_reg        SCRATCH 88880001 after a write of 77770001
+                                                              cut by reg_rst_n at the end of the sweep
+   15 bank 1 scrub due while no move pends   evict_age        record 10 differs (age_move part)
+   27 bank 1 moved stamp bit 15 stuck at 1   evict_age        record 4 differs (age_move part)
+   14 scale-6 constant                       none             equal below sequence number 2^24
+   95 scrub read waits until overdue         none             still one row every 2,000 lookups
+
+``test=reset_reg`` now holds a SCRATCH write through the sweep and cuts it
+with ``reg_rst_n`` as it is served, with other data on ``reg_wdata``
+(Interface Specification, section 4.2). ``test=age_move`` plants a
+saturated scale-7 stamp in bank 1 and entries due for a move in bank 1
+rows 5 to 10, and its misses leave bank 1 free at every issue. On the RTL
+``reset_reg`` takes 22,784 cycles (17,949 before) and ``evict_age``
+296,790 (296,376). ``make top-mutants-bad`` builds the bench on the three
+mutated copies (``tests/faults/top_survivors.py``) and expects each to
+fail. VERIFY_LINE
+
+6 Table Rate, Third Attempt
 ===========================
 
 A lookup on the same bank and row as the lookup just before it can take
@@ -137,7 +165,7 @@ branch adds 18.6% to the top's cells and a multiplexer on the bank's read
 data, on the paths that c20 closed only with the skew ECO, so it was not
 laid out and is not on main.
 
-6 What Is Open
+7 What Is Open
 ==============
 
 - The top's IR ``tool:`` row.

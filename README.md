@@ -321,6 +321,11 @@ flag and a removed port hold buffer.
   partition's whole current, which gave the top's worst drop (3.92%, m1;
   3.69% VDD and 3.77% VSS on c13 to c15). The stand-in `make ir-spread` spreads it evenly over the
   partition's straps, which assumes an even load inside the partition.
+- Sign-off's `ir` of the top takes each partition's power from the
+  partition's sign-off run in `build/signoff/spc_parser`. Without that
+  run it gives the partitions 0 W and passes without a note, as on c20's
+  run. `make signoff` runs the partition first, and a top run on its own
+  needs that folder in place.
 - CI's mutant run of the top at 04aa70b (26 of 30 and 19 of 20 caught)
   left five mutants alive, and three of them now fail a test. `test=reset_reg` holds a SCRATCH write through
   the sweep and cuts it with `reg_rst_n` as it is served, with other data
