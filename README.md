@@ -120,8 +120,8 @@ derate) and is an estimate.
 | Combined IR drop at 1.25 x workload power (`scripts/ir_combined.py`) | <= 3% | | 2.421% on VSS with `make ir-spread` (c17 2.414%); 5.34% with sign-off's single node (m1) |
 | Workload power | (IR input) | 37.51 mW | 194.63 mW (c17 194.04 mW) |
 | Flat timing of both final netlists (`scripts/flat_timing.tcl`) | setup at SS, hold at SS and FF | | passes: setup +5.8 ps at SS, hold +8.6 ps at SS and +4.1 ps at FF in every mode (c20 failed at -3.4 ps at FF; c17 +20.6 ps, hold +3.0 ps at FF) |
-| Coverage, lines and branches | 90% | 97.1% and 97.4% | 94.0% and 93.0% |
-| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 | 26 of 30 and 19 of 20 (before `test=age_move`, CI at 2460227: 25 of 30, failed) |
+| Coverage, lines and branches | 90% | 97.1% and 97.4% | 94.1% and 93.7% (CI at 1e70cdd); c21's whole run 94.0% and 93.0% |
+| Mutants, all and control | 85% and 70% | 29 of 30, 20 of 20 | 29 of 30 and 19 of 20 with the extended `reset_reg` and `age_move` (CI at 1e70cdd); c21's whole run 26 of 30 and 19 of 20 |
 | BIST through the TAP on the final netlists (`make bist-netlist`) | every macro done, no fail | | PASS; planted fault caught (`make bist-netlist-bad`) |
 
 `LANES` is 6, set after the first synthesis so that four partitions and the
