@@ -140,9 +140,35 @@ rows 5 to 10, and its misses leave bank 1 free at every issue. On the RTL
 ``reset_reg`` takes 22,784 cycles (17,949 before) and ``evict_age``
 296,790 (296,376). ``make top-mutants-bad`` builds the bench on the three
 mutated copies (``tests/faults/top_survivors.py``) and expects each to
-fail. VERIFY_LINE
+fail. It passed, each copy failing the test named above.
+CI on a fresh clone at 1e70cdd then caught 29 of 30 mutants and 19 of 20
+in control logic, with 94.1% of lines and 93.7% of branches covered, and
+passed all 18 steps in 37 minutes. On c21's final
+netlists, ``signoff run --only lock,design,bench,coverage,mutants,gatesim``
+at 2c94335 passed all six checks, ``gatesim`` 24 of 24 with the extended
+tests (118 minutes at -j 4 beside the release runs).
 
-6 Table Rate, Third Attempt
+6 Release 1.5
+=============
+
+Both release runs (``--release``, each with its own ``--out``) were made
+on c21's build folder, the partition's at 491601d and the top's at
+0a02788. The partition's inputs are the same at both commits.
+
+.. code-block:: text
+
+   spc_parser   SIGNOFF PASS, 31 passed (frozen, antenna, levels not applicable), 49 min at -j 3
+   spc_top      SIGNOFF FAIL, 31 passed, failed: ir, 106 min at -j 6
+
+The top's one failure is ``ir`` at the figures of section 3, since a
+release run takes no pending row. ``--only slack,ir`` at b3df9ac gave
+``slack`` 102 of 102 and ``ir`` open under its ``tool:`` row. Release 1.5
+(tag ``v1.5`` at 0a02788) goes out with the IR row, ``table_tests``,
+``throughput_mix`` and ``tap_static`` listed, as release 1.4 did with the
+IR row and ``tap_static``. The extended tests of section 5 came after the
+release commit.
+
+7 Table Rate, Third Attempt
 ===========================
 
 A lookup on the same bank and row as the lookup just before it can take
@@ -165,7 +191,7 @@ branch adds 18.6% to the top's cells and a multiplexer on the bank's read
 data, on the paths that c20 closed only with the skew ECO, so it was not
 laid out and is not on main.
 
-7 What Is Open
+8 What Is Open
 ==============
 
 - The top's IR ``tool:`` row.

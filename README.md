@@ -64,9 +64,12 @@ partition's RTL did not change.
   3.3). A lane buffer that takes the next message while the lane parses
   meets every mix but needs 9.8% more synthesized cells than the
   partition's die area can take, so it is not on main (`signoff/pending`).
-- **Last release.** Release 1.4 (tag `v1.4`, a0eef1c) holds c17, whose
-  top also failed only the IR `tool:` row, with the RTL before the repairs
-  of c18 and c20.
+- **Release 1.5** (tag `v1.5`, 0a02788) holds c19's partition and c21's
+  top. The partition's release run (`--release` at 491601d) ended in
+  SIGNOFF PASS with 31 checks passed, and the top's (`--release` at
+  0a02788) passed 31 and failed `ir` alone, since a release run takes no
+  pending row. Release 1.4 (tag `v1.4`, a0eef1c) held c17, which failed
+  the same way, with the RTL before the repairs of c18 and c20.
 
 Left in `signoff/pending`: the top's IR `tool:` row, the table rate (`make
 table-tests`), the throughput mixes at `LANES` 6 and the SCAN test-mode
