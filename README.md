@@ -54,10 +54,10 @@ partition's RTL did not change.
   cycle over 40,000 cycles (before: 0.4286 with misses, 0.375 with hits),
   against one every two cycles (Specification, section 4.2). The scrub
   must check every row within 512,512 lookups, and such a bank has no free
-  cycle (`make table-tests`, `signoff/pending`). A third attempt on the
-  branch `table-rate-elision` passes the test's two streams but not a
-  stream of hits on distinct rows of one bank, and adds 18.6% to the top's
-  cells, so it is not on main.
+  cycle (`make table-tests`, `signoff/pending`). A third attempt (record
+  c21, section 7) passed the test's two streams but not a stream of hits
+  on distinct rows of one bank, and added 18.6% to the top's cells. It was
+  kept on a branch that is not in this repository.
 - **Throughput mixes.** At `LANES` 10 every mix meets the bound. At
   `LANES` 6 the mixes of 800- and 300-byte messages reach 5,010 and
   4,932 bytes per 1,000 cycles against 5,100 (Specification, section
