@@ -191,7 +191,44 @@ branch adds 18.6% to the top's cells and a multiplexer on the bank's read
 data, on the paths that c20 closed only with the skew ECO, so it was not
 laid out and is not on main.
 
-8 What Is Open
+8 Sign-off Again on c21
+=======================
+
+Both levels' whole sign-off runs were made again on c21's build folder,
+each with its own ``--out``, the top's at 3259e34 (``--record``, 112 min
+at -j 8) and the partition's at d29253d (``--record``, 50 min at -j 8).
+The design inputs are those of the release runs, and ``runs/signoff.csv``
+did not change.
+
+.. code-block:: text
+
+   spc_parser   SIGNOFF PASS, 30 passed (frozen, antenna, levels, record not applicable)
+   spc_top      SIGNOFF OPEN, 30 passed, open: ir (tool: row); mutants 29 of 30 and 19 of 20,
+                lines 94.1% and branches 93.7%, gatesim 24 of 24, slack 102 of 102
+
+The top's ``ir`` row was also tried again on its own (``--only ir`` at
+3259e34, signoff 1.6d). It read the figures of section 3:
+
+.. code-block:: text
+
+   fail drop/VDD: 3.6827 % (at most 1.6), 25.8 mV at u_parser2 (73.008, 191.517)
+   fail drop/VSS: 3.7687 % (at most 1.6), 26.4 mV at u_parser3 (73.008, 61.533)
+
+The partition's timing views are written in one session a corner
+(``flow/views_final.tcl`` with ``CORNER`` set by make), so the fast view
+carries the fast corner's delays. Its clock-to-output arc of
+``desc_valid`` starts at 286.1 ps in the FF view and 480.3 ps in the SS
+view.
+
+Copies of the top bench (not committed) tested the kill of mutant 15 of
+section 5. With 0 to 15 idle cycles before the misses, or with up to 300
+lookups between the sweep and the plants, which moves the scrub against
+the traffic, the mutant failed at every offset and the RTL passed. With
+random beat gaps of 70 to 90%, which slow the misses below one issue
+every two cycles, the mutant survived in 1 to 4 of 4 seeds. The kill
+therefore rests on the rate of the misses, and the README says so.
+
+9 What Is Open
 ==============
 
 - The top's IR ``tool:`` row.

@@ -33,9 +33,9 @@ against c19's partition views, and run c21 repeated its last ECO stage
 with a hold repair (record `runs/2026-12-27-c21-scan-hold.rst`). The
 partition's RTL did not change.
 
-- **Partition: signed off.** c19's partition ended a whole sign-off run
-  again at 6bbc6bc (run c20) in SIGNOFF PASS, 30 checks passed, with the
-  figures of c19 (setup +39.1 ps at SS, hold +4.1 ps at FF, port register
+- **Partition: signed off.** c19's partition ended whole sign-off runs
+  again at 6bbc6bc (run c20) and at d29253d in SIGNOFF PASS, 30 checks
+  passed, with the figures of c19 (setup +39.1 ps at SS, hold +4.1 ps at FF, port register
   skew 34.3 ps against 47.05 ps). Its views are those of c19 (ba1f8ae).
 - **Top: every check passes but IR.** The skew ECO (`flow/eco_skew.tcl`)
   gives the registers of the table's age steps a later clock branch, and
@@ -47,7 +47,10 @@ partition's RTL did not change.
   `signoff/pending`. `make ir-spread` reads 1.56% against 1.6%. c20's run
   passed `ir` only because its build folder held no partition sign-off
   run, for which sign-off gave the partitions no power, so the row is
-  back. `make flat-timing`, `scan-shift`, `four-state`, `bist-netlist`,
+  back. The whole run again at 3259e34 (`--record`) passed 30 checks and
+  left `ir` open under that row, with the same figures, and sign-off 1.6d
+  read the same drop when the row was tried again with `--only ir`.
+  `make flat-timing`, `scan-shift`, `four-state`, `bist-netlist`,
   `bist-netlist-bad`, `check-floorplan`, `ir-spread` and `ir-combined`
   pass on c21.
 - **Table rate.** A stream that keeps to one bank reaches 0.4999 lookups a
@@ -99,8 +102,9 @@ top built at 414350d against c15a's views. Earlier runs: c14
 (`runs/2026-12-24-v2-port-fence.rst`), and v3
 (`runs/2026-12-24-v3-port-fence-alone.rst`). The partition's figures are
 from c19's whole sign-off run (`--record` at ee416fd, repeated at 6bbc6bc
-with the same figures), the top's from c21's whole sign-off run
-(`--record` at 9ba1b9c) unless a script or another run is named. "c17" is
+and d29253d with the same figures), the top's from c21's whole sign-off
+run (`--record` at 9ba1b9c, repeated at 3259e34 with the same figures)
+unless a script or another run is named. "c17" is
 the top of release 1.4. Every timing and
 power figure rests on the fakeram macros' typical-only views (with a 10%
 derate) and is an estimate.
@@ -338,11 +342,15 @@ flag and a removed port hold buffer.
   bit 15 of that bank's moved stamp, and entries in bank 1 rows 5 to 10
   with misses that leave bank 1 free at every issue. A scrub of bank 1
   that is due at every lookup then reads a row in the cycle in which the
-  previous check ends, and one entry 2^18 lookups old takes its
-  neighbour's moved stamp and is evicted. That kill rests on the phase of
-  the bench's traffic, since one of the six new plants catches it, and a
-  change to the arbitration or to the miss messages can lose it. Two
-  survivors cannot be caught.
+  previous check ends, so each check lands on the next row, and that row
+  climbs one scale a pass until it counts as the older candidate. The
+  kill rests on the misses issuing one every two cycles. Copies of the
+  bench (not committed) that ran up to 300 lookups before the plant, and
+  so moved the scrub against the traffic, failed the mutant at every
+  offset, through one plant or several, while the RTL passed. With random
+  beat gaps that slow the misses below that rate, the mutant survived in
+  1 of 4 seeds at 70% gaps and in 4 of 4 at 90%. Two survivors cannot be
+  caught.
   The wrong constant of scale 6 changes a step count only once the
   sequence number reaches 2^24, more than 33 million cycles after the
   sweep. A scrub read that waits until its bank is overdue still checks a
