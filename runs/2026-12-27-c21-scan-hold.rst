@@ -228,6 +228,9 @@ random beat gaps of 70 to 90%, which slow the misses below one issue
 every two cycles, the mutant survived in 1 to 4 of 4 seeds. The kill
 therefore rests on the rate of the misses, and the README says so.
 
+CI (``.ci/run`` without ``HOME``, on a fresh clone at 8a3d467) passed all
+18 of its steps in 58 minutes, 31 of them in ``top_function``.
+
 9 What Is Open
 ==============
 
