@@ -156,7 +156,9 @@ throughput mix check itself fails at `LANES` 6 (see Status) and runs with
 the whole sign-off instead. CI closes with a line `N passed, N failed`.
 Its steps took 37 minutes on a fresh clone at 04aa70b with an empty
 `HOME`, beside a top layout run (record c21, section 4), 22 of them in
-the top's bench, coverage and mutant run.
+the top's bench, coverage and mutant run, and 58 minutes at 8a3d467 with
+the machine otherwise idle, 31 of them in that run (record c21, section
+8). The spread was not looked into.
 
 ## Required tools
 
